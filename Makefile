@@ -8,9 +8,23 @@ JOBS        ?= 4
 ARRANGEMENT ?= first
 PLACED      := build/flow/$(ARRANGEMENT)/3_place.odb
 
-.PHONY: all ci model cases bench mutants coverage synth place route early check signoff clean
+.PHONY: all ci model cases bench mutants coverage synth place cts route final early check own full signoff clean \
+        four-state scan-shift utilization clock-skew
 
 all: place
+
+# Runs every step, so that one failure hides no other, and ends with a line
+# that counts them
+define run_steps
+@passed=0; failed=0; \
+for step in $(1); do \
+    echo "=== $$step"; \
+    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+done; \
+echo "$$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
 
 # ==============================================================================
 # Function
@@ -37,7 +51,7 @@ coverage:
 # Flow
 # ==============================================================================
 
-synth place route:
+synth place cts route final:
 	$(MAKE) -C flow $@ ARRANGEMENT=$(ARRANGEMENT)
 
 early: place
@@ -50,18 +64,51 @@ check: place
 # Continuous integration
 # ==============================================================================
 
-# Every step runs, and the last line counts them.
-CI_STEPS := model cases bench mutants place early check
+CI_STEPS := model cases bench mutants coverage four-state place early check
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_steps,$(CI_STEPS))
+
+# ==============================================================================
+# Own checks
+# ==============================================================================
+
+# Each check prints PASS or FAIL last and fails the step on anything else.
+RESULTS  := build/flow/results
+PARASITICS := build/signoff/full/parasitics
+OWN_CHECKS := four-state scan-shift utilization clock-skew
+
+four-state:
+	python3 verify/four_state.py
+
+scan-shift:
+	python3 verify/scan_shift.py $(RESULTS)/6_final.odb
+
+utilization:
+	python3 verify/utilization.py --odb build/flow/$(ARRANGEMENT)/3_place.odb
+
+# Extracted parasitics of the last full sign-off run when there are any,
+# else the placement estimate
+clock-skew:
+	python3 verify/clock_skew.py --odb $(RESULTS)/6_final.odb \
+	    $(if $(wildcard $(PARASITICS)/*.spef),--spef $(sort $(wildcard $(PARASITICS)/*max*.spef $(PARASITICS)/*ss*.spef)) $(sort $(wildcard $(PARASITICS)/*min*.spef $(PARASITICS)/*ff*.spef)))
+
+own:
+	$(call run_steps,$(OWN_CHECKS))
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+# Every level from the committed files to GDS, then the command and the
+# project's own checks.
+SIGNOFF_STEPS := final full own
+
+full: final
+	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS)
+
+signoff:
+	$(call run_steps,$(SIGNOFF_STEPS))
 
 clean:
-	rm -rf build/signoff build/flow
+	rm -rf build/signoff build/flow build/verify

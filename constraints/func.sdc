@@ -85,9 +85,11 @@ set_output_delay {*}$ring_clock -min 0.0               [get_ports {scan_out[8]}]
 # reset synchronizer in their own domain. Each gets its own clock at zero
 # delay so that no input is left without one, and the bound below replaces
 # that clock's setup check. It keeps each synchronizer next to its pin. The
-# hold check would time an asynchronous edge, so it is dropped.
-set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
-set_input_delay {*}$ring_clock 0.0 [get_ports ring_rst_n]
+# delay counts from the ideal edge, because a reference pin would add the
+# tree's latency to a bound that ignores it. The hold check would time an
+# asynchronous edge, so it is dropped.
+set_input_delay -clock clk      0.0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
 set_max_delay 3.3 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -437,6 +437,33 @@ with an acknowledge that the reset cut short.
 The core-ready level (core out of reset and the clear after the reset
 ended) and the ring frame error flag cross through their own synchronizers.
 
+6.4 Clock trees and scan
+------------------------
+
+Each clock has one tree. The SRAM clock pins are sinks of the ``clk`` tree
+beside the clock gates of their capture registers, so the builder balances
+them with the registers that read them. A sky130_fd_sc_hd__clkbuf_16 sits at
+each clock pin and drives the wire to the root, because the port's own
+driver cannot.
+
+Every flip-flop is a scan flop. After global placement the flops are
+stitched in order of position into eight chains on ``clk`` and one on
+``ring_clk``, so no chain crosses a domain and no lockup latch is needed.
+The last flop of a chain is never the first stage of a synchronizer, and
+it is taken from the flops behind a clock gate, which the tree brings in
+near the mean arrival, because it is timed against the budget of its
+``scan_out`` port. ``scan_en`` and ``test_mode`` are buffered as ordinary
+nets, and hold is repaired on the shift paths as well.
+
+The following table gives the chains.
+
+======= ========== ================ =====================================
+Chain   Clock      Ports            Length
+======= ========== ================ =====================================
+0 to 7  clk        scan_in[0..7]    At most 600 flops, equal within one
+8       ring_clk   scan_in[8]       Every ring_clk flop
+======= ========== ================ =====================================
+
 7 Latency and throughput
 ========================
 

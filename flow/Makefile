@@ -1,6 +1,6 @@
 # ==============================================================================
 # Makefile
-# Physical flow of boxelder through global route
+# Physical flow of boxelder from synthesis to GDS
 # ==============================================================================
 
 ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -9,6 +9,7 @@ SCRIPTS     := $(FLOW)/scripts
 BUILD       := $(ROOT)/build/flow
 VIEWS       := $(BUILD)/views
 STAMPS      := $(BUILD)/stamps
+RESULTS     := $(BUILD)/results
 
 FLOW_HOME   ?= /opt/orfs/flow
 PDK_ROOT    ?= /opt/pdk
@@ -33,8 +34,8 @@ export NUM_CORES
 export FLOW_HOME
 export PDK_ROOT
 
-.PHONY: all views synth floorplan place route images check clean FORCE
-all: route
+.PHONY: all views synth floorplan place cts route final images check clean FORCE
+all: final
 
 # ==============================================================================
 # Content stamps
@@ -52,7 +53,7 @@ endef
 # SRAM views
 # ==============================================================================
 
-VIEW_FILES  := $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM).lib $(VIEWS)/$(SRAM).gds
+VIEW_FILES  := $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM).lib $(VIEWS)/$(SRAM)_fast.lib $(VIEWS)/$(SRAM).gds
 
 views: $(VIEW_FILES)
 
@@ -67,6 +68,11 @@ $(VIEWS)/$(SRAM).lef: $(SRAM_KIT)/lef/$(SRAM).lef
 $(VIEWS)/$(SRAM).lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
 	@mkdir -p $(dir $@)
 	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+# The same view serves the fast corner, under a library name of its own,
+# because a session that loads both corners keeps one library a name.
+$(VIEWS)/$(SRAM)_fast.lib: $(VIEWS)/$(SRAM).lib
+	sed 's/^library *(\(.*\))/library (\1_fast)/' $< > $@
 
 $(VIEWS)/$(SRAM).gds: $(SRAM_KIT)/gds/$(SRAM).gds
 	@mkdir -p $(dir $@)
@@ -133,11 +139,54 @@ $(eval $(call stage_rules,3_1_global_place,global_place,$(RUN)/2_6_pdn.odb,$(TIM
 $(eval $(call stage_rules,3_2_scan_stitch,scan_stitch,$(RUN)/3_1_global_place.odb,$(TIMED)))
 $(eval $(call stage_rules,3_3_resize,resize,$(RUN)/3_2_scan_stitch.odb,$(TIMED) $(SCRIPTS)/legalize.tcl))
 $(eval $(call stage_rules,3_place,detail_place,$(RUN)/3_3_resize.odb,$(TIMED) $(SCRIPTS)/legalize.tcl))
-$(eval $(call stage_rules,5_1_global_route,global_route,$(RUN)/3_place.odb,$(TIMED)))
+$(eval $(call stage_rules,4_cts,clock_tree,$(RUN)/3_place.odb,$(TIMED) $(SCRIPTS)/legalize.tcl))
+$(eval $(call stage_rules,5_1_global_route,global_route,$(RUN)/4_cts.odb,$(TIMED) $(SCRIPTS)/legalize.tcl))
+$(eval $(call stage_rules,5_2_route,detail_route,$(RUN)/5_1_global_route.odb))
+$(eval $(call stage_rules,6_final,final,$(RUN)/5_2_route.odb,$(TIMED)))
+
+# Feed points for static IR drop, committed and read by sign-off
+POWER_SOURCES := $(ROOT)/signoff/power_sources.toml
+
+$(POWER_SOURCES): $(RUN)/2_6_pdn.odb $(SCRIPTS)/power_sources.tcl
+	cd $(RUN) && $(OPENROAD) -no_init -exit $(SCRIPTS)/power_sources.tcl > $(RUN)/logs/power_sources.log 2>&1 \
+	    || { tail -20 $(RUN)/logs/power_sources.log; exit 1; }
 
 floorplan: $(RUN)/2_6_pdn.odb
 place:     $(RUN)/3_place.odb
-route:     $(RUN)/5_1_global_route.odb
+cts:       $(RUN)/4_cts.odb
+route:     $(RUN)/5_2_route.odb
+final:     $(RESULTS)/6_final.gds $(POWER_SOURCES)
+
+# ==============================================================================
+# GDS and the results that sign-off reads
+# ==============================================================================
+
+# The technology file's LEF paths count from the DEF's folder, so it is
+# written next to the DEF. A DEF streamed from elsewhere loses its vias.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+GDS_INPUTS   := $(wildcard $(PLATFORM_DIR)/gds/*.gds) $(VIEWS)/$(SRAM).gds
+
+$(RUN)/6_final.gds: $(RUN)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM_DIR)/sky130hd.lyt \
+	    --output $(RUN)/klayout.lyt \
+	    --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)/$(SRAM).lef \
+	    --reference-dir $(RUN) \
+	    --map-files $(wildcard $(PLATFORM_DIR)/*map)
+	klayout -zz -rd design_name=boxelder \
+	    -rd in_def=$(RUN)/6_final.def \
+	    -rd in_files="$(GDS_INPUTS)" \
+	    -rd seal_file="" \
+	    -rd out_file=$@ \
+	    -rd tech_file=$(RUN)/klayout.lyt \
+	    -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(RUN)/logs/gds.log 2>&1 \
+	    || { tail -20 $(RUN)/logs/gds.log; exit 1; }
+
+$(RESULTS)/6_final.gds: $(RUN)/6_final.gds
+	@mkdir -p $(RESULTS)
+	cp $(RUN)/6_final.odb $(RUN)/6_final.def $(RUN)/6_final.v $(RESULTS)/
+	cp $< $@
 
 # ==============================================================================
 # Floorplan and scan targets, layout pictures

@@ -134,3 +134,20 @@ set tie_master         sky130_fd_sc_hd__conb_1
 set signal_layers      {met1 met4}
 set clock_layers       {met3 met4}
 set layer_adjustment   {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+
+# ==============================================================================
+# Clock tree and timing repair
+# ==============================================================================
+
+set clock_port_buffer  sky130_fd_sc_hd__clkbuf_16
+set clock_root_buffer  sky130_fd_sc_hd__clkbuf_16
+set clock_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set setup_margin       0.10
+set hold_margin        0.05
+
+# ==============================================================================
+# Detailed route and fill
+# ==============================================================================
+
+set detail_route_iterations 16
+set fill_masters       {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -18,6 +18,7 @@ STYLES = [
     ("macro", 0x505050, 0xa8a8a8, 0),
     ("cell", 0x1f5fbf, 0x1f5fbf, 0),
     ("fixed cell", 0x00a040, 0x00a040, 0),
+    ("overflow", 0xff00ff, 0xff00ff, 0),
 ]
 
 
@@ -55,9 +56,16 @@ def read_def(path):
     return die, components, blockages
 
 
+def overflow_boxes(path):
+    with open(path) as handle:
+        text = handle.read()
+    return [tuple(float(value) for value in found)
+            for found in re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text)]
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: layout_image.py DEF PNG")
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: layout_image.py DEF PNG [CONGESTION_REPORT]")
     def_file, png_file = sys.argv[1], sys.argv[2]
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "sky130hd")
@@ -85,6 +93,10 @@ def main():
         else:
             kind = "cell"
         top.shapes(layers[kind]).insert(db.DBox(x, y, x + width, y + height))
+
+    if len(sys.argv) == 4:
+        for x0, y0, x1, y1 in overflow_boxes(sys.argv[3]):
+            top.shapes(layers["overflow"]).insert(db.DBox(x0, y0, x1, y1))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")

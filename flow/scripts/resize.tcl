@@ -17,7 +17,12 @@ estimate_parasitics -placement
 # Port buffers of a plain buffer cell; left to choose, the resizer takes a
 # delay cell
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
+
+# scan_en reaches every flop and test_mode every clock gate. Held constant
+# by the functional constraints, their nets would get no buffers at all.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # The tie cells were split and the SRAM ones fixed beside their pins in the
 # tap stage; a second split here would replace those with loose cells.

@@ -72,6 +72,23 @@ foreach clock {clk ring_clk} {
 puts "synchronizer first stages: [llength $first_stages]"
 
 # ==============================================================================
+# Flops behind a clock gate
+# ==============================================================================
+
+# Most flops sit behind a clock gate, so the tree brings them in near the
+# mean arrival, while flops on the bare clock come in early. A chain's last
+# flop is timed against scan_out's budget, so it is taken from the gated ones
+# to keep the port registers together.
+set gated {}
+foreach inst [concat [dict get $flops clk] [dict get $flops ring_clk]] {
+    set driver [driver_of [[$inst findITerm CLK] getNet]]
+    if {$driver ne "" && [string match *sdlclkp* [[$driver getMaster] getName]]} {
+        lappend gated [$inst getName]
+    }
+}
+puts "flops behind a clock gate: [llength $gated]"
+
+# ==============================================================================
 # Chain order
 # ==============================================================================
 
@@ -89,8 +106,15 @@ proc chain_order {insts band} {
 }
 
 proc stitch {block chain port_index} {
-    global first_stages
+    global first_stages gated
     set last [expr {[llength $chain] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+        set name [[lindex $chain $index] getName]
+        if {$name in $gated && $name ni $first_stages} {
+            set chain [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
+            break
+        }
+    }
     while {[[lindex $chain $last] getName] in $first_stages} {
         if {$last == 0} {
             error "chain $port_index holds only synchronizer first stages"

@@ -1,0 +1,79 @@
+# ==============================================================================
+# clock_tree.tcl
+# Clock trees, port budgets and timing repair
+# ==============================================================================
+
+set input_db    3_place.odb
+set both_corners 1
+source $::env(BOXELDER_ROOT)/flow/scripts/load.tcl
+source $::env(BOXELDER_ROOT)/flow/scripts/legalize.tcl
+source $::env(BOXELDER_ROOT)/flow/scripts/timing_report.tcl
+read_sdc $root/constraints/func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+# ==============================================================================
+# Trees of clk and ring_clk
+# ==============================================================================
+
+# The SRAM clock pins are sinks of the clk tree beside the capture gates, so
+# the builder balances them with the registers that read them.
+repair_clock_inverters
+clock_tree_synthesis \
+    -root_buf        $clock_root_buffer \
+    -buf_list        $clock_buffers \
+    -sink_clustering_enable \
+    -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# A strong buffer at each clock pin, because the port's own driver cannot
+# carry the wire to the root of the tree in the middle of the die. It goes in
+# after the tree, since the tree builder skips a net that has a buffer.
+foreach clock_port {clk ring_clk} {
+    set box [[$block findBTerm $clock_port] getBBox]
+    set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set inward [expr {$pin_y > [lindex $die_outline end] - 1 ? {0 -30} : {30 0}}]
+    insert_buffer -buffer_cell $clock_port_buffer -net $clock_port \
+        -location [list [expr {$pin_x + [lindex $inward 0]}] [expr {$pin_y + [lindex $inward 1]}]] \
+        -buffer_name ${clock_port}_port_buffer
+}
+
+# ==============================================================================
+# Port budgets against the built tree
+# ==============================================================================
+
+# The budgets count from the mean arrival at the registers, which the tree
+# has only now fixed, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $root/constraints/func.sdc
+
+estimate_parasitics -placement
+legalize $block $tie_master
+estimate_parasitics -placement
+report_clock_skew -digits 3
+timing_report $reports cts_before_repair
+
+# ==============================================================================
+# Setup and hold repair
+# ==============================================================================
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+
+# The functional constraints hold scan_en at 0, which hides the short paths
+# from each flop to the scan input of the next. It is released here so that
+# hold is repaired on the shift paths too; the shift mode's own constraints
+# judge them at sign-off.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+set_case_analysis 0 [get_ports scan_en]
+
+legalize $block $tie_master
+estimate_parasitics -placement
+check_placement -verbose
+report_clock_skew -digits 3
+timing_report $reports cts
+
+report_design_area
+write_db $run/4_cts.odb

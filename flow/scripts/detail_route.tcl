@@ -1,0 +1,35 @@
+# ==============================================================================
+# detail_route.tcl
+# Detailed route on met1 to met4
+# ==============================================================================
+
+set input_db 5_1_global_route.odb
+source $::env(BOXELDER_ROOT)/flow/scripts/load.tcl
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+if {![grt::have_routes]} {
+    error "the database holds no global route"
+}
+
+detailed_route \
+    -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer    [lindex $signal_layers 1] \
+    -droute_end_iter      $detail_route_iterations \
+    -output_drc           $reports/route_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+
+# Diodes where the routed wires still break a ratio, and a second route
+# around them
+check_antennas -report_file $reports/antennas_routed_first.rpt
+if {[repair_antennas -ratio_margin 10]} {
+    detailed_route \
+        -bottom_routing_layer [lindex $signal_layers 0] \
+        -top_routing_layer    [lindex $signal_layers 1] \
+        -droute_end_iter      $detail_route_iterations \
+        -output_drc           $reports/route_drc.rpt \
+        -verbose 1
+}
+check_antennas -report_file $reports/antennas_routed.rpt
+
+write_db $run/5_2_route.odb
