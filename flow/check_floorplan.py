@@ -758,24 +758,8 @@ def check_constraints(mode, facts, output, report):
     unconstrained = re.search(r"There (?:is|are) (\d+) unconstrained endpoints?", text)
     report.check(unconstrained is None,
                  f"{mode}: no unconstrained endpoint ({unconstrained.group(1) if unconstrained else 0})")
-    # The clock of each SRAM's unused port 1 is tied low by design, so those
-    # pins alone may stand as unclocked register pins
-    lines = text.splitlines()
-    other = []
-    for index, line in enumerate(lines):
-        if not line.startswith("Warning") or "unconstrained endpoint" in line:
-            continue
-        listed = []
-        for follow in lines[index + 1:]:
-            if not follow.startswith("  "):
-                break
-            listed.append(follow.strip())
-        tied = "unclocked register/latch pins" in line and listed and all(
-            re.fullmatch(r"u_(estimate|decision)_memory\.g_bank\[\d\]\.u_sram\.u_macro/clk1", pin) for pin in listed)
-        if tied:
-            report.note(f"{mode}: {len(listed)} unclocked register pins, all SRAM port-1 clocks tied low")
-        else:
-            other.append(line)
+    other = [line for line in text.splitlines()
+             if line.startswith("Warning") and "unconstrained endpoint" not in line]
     report.check(not other, f"{mode}: check_setup is clean {other[:3]}")
 
 

@@ -12,8 +12,9 @@ module sram_512x32 (
     output logic [31:0] read_data
 );
 
-    // Port 1 is unused. Its select, clock and address are tied so that the
-    // read port stays idle and no macro input floats.
+    // Port 1 is unused. Its select and address are tied so that the read
+    // port stays idle and no macro input floats. Its clock follows port 0,
+    // because a clock pin tied low leaves the timer an unclocked register pin.
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
         .clk0   (clk),
         .csb0   (select_n),
@@ -22,7 +23,7 @@ module sram_512x32 (
         .addr0  (address),
         .din0   (write_data),
         .dout0  (read_data),
-        .clk1   (1'b0),
+        .clk1   (clk),
         .csb1   (1'b1),
         .addr1  (9'd0),
         .dout1  ()
