@@ -378,7 +378,7 @@ def collect_facts(arguments):
                 loads.append(entry)
         ports = [bterm.getName() for bterm in net.getBTerms()]
         if any(name in flops for name, _, _ in loads) or any(BUFFER.search(master) for _, _, master in loads) \
-                or ports or (driver and driver[0] in flops):
+                or ports or (driver and (driver[0] in flops or BUFFER.search(driver[2]))):
             nets[net.getName()] = {"driver": driver, "loads": loads, "ports": ports}
     facts["nets"] = nets
     facts["flops"] = flops
@@ -688,7 +688,9 @@ def check_scan(settings, facts, report):
 
     def source_port(net_name):
         """Port that drives a net through buffers, if any."""
-        for _ in range(50):
+        # repair_design strings up to 50 buffers on scan_en, so the walk
+        # stops only at a far larger depth, which guards against a loop
+        for _ in range(1000):
             entry = nets.get(net_name)
             if entry is None:
                 return None

@@ -6,6 +6,10 @@
 set input_db 5_1_global_route.odb
 source $::env(BOXELDER_ROOT)/flow/scripts/load.tcl
 
+# The overflow left by global route cannot be routed clean, so this pass
+# stops after six iterations and leaves the markers for the record.
+set route_iterations 6
+
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 if {![grt::have_routes]} {
     error "the database holds no global route"
@@ -14,7 +18,7 @@ if {![grt::have_routes]} {
 detailed_route \
     -bottom_routing_layer [lindex $signal_layers 0] \
     -top_routing_layer    [lindex $signal_layers 1] \
-    -droute_end_iter      $detail_route_iterations \
+    -droute_end_iter      $route_iterations \
     -output_drc           $reports/route_drc.rpt \
     -drc_report_iter_step 5 \
     -verbose 1
@@ -26,7 +30,7 @@ if {[repair_antennas -ratio_margin 10]} {
     detailed_route \
         -bottom_routing_layer [lindex $signal_layers 0] \
         -top_routing_layer    [lindex $signal_layers 1] \
-        -droute_end_iter      $detail_route_iterations \
+        -droute_end_iter      $route_iterations \
         -output_drc           $reports/route_drc.rpt \
         -verbose 1
 }

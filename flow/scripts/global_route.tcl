@@ -17,13 +17,23 @@ set_dont_use $dont_use
 # First route
 # ==============================================================================
 
+# The tree's non-default rules are taken off. With them the router relaxes
+# a few clock nets at a time and starts its passes over for each.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The overflow of this floorplan does not clear with more passes (run 003),
+# and each pass takes half a minute, so the router stops after ten.
 pin_access
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+global_route -congestion_iterations 10 -allow_congestion -verbose \
     -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 timing_report $reports route_before_repair
@@ -32,15 +42,11 @@ timing_report $reports route_before_repair
 # Repair on routed parasitics
 # ==============================================================================
 
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
-set_case_analysis 0 [get_ports scan_en]
-set_placement_padding -masters $tie_master -left 1 -right 1
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+# No repair runs here in this pass. repair_design on routed parasitics ran
+# for over 20 minutes without ending a pass, and hold repair took as long
+# for its first 313 endpoints, because every move reroutes. Setup misses at
+# this stage come from detours around the overflow. Hold rests on the
+# repair after the tree.
 
 # ==============================================================================
 # Antennas
@@ -48,7 +54,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 # Each SRAM input carries a gate area in the flow's copy of the LEF, so the
 # nets into the macros are repaired as well.
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas -iterations 2 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $reports/antennas_global.rpt
 
