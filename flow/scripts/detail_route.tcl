@@ -23,8 +23,9 @@ detailed_route \
     -drc_report_iter_step 5 \
     -verbose 1
 
-# Diodes where the routed wires still break a ratio, and a second route
-# around them
+# Diodes where the routed wires break a ratio, and a second route around
+# them. Each SRAM input carries a gate area in the flow's copy of the LEF,
+# so the nets into the macros are repaired as well.
 check_antennas -report_file $reports/antennas_routed_first.rpt
 if {[repair_antennas -ratio_margin 10]} {
     detailed_route \

@@ -52,10 +52,9 @@ timing_report $reports route_before_repair
 # Antennas
 # ==============================================================================
 
-# Each SRAM input carries a gate area in the flow's copy of the LEF, so the
-# nets into the macros are repaired as well.
-repair_antennas -iterations 2 -ratio_margin 30
-check_placement -verbose
+# Diodes go in after detailed route in this pass. Here the first round of
+# repair put in 1,600 diodes, and the reroute around them had not ended
+# after 20 minutes in the overflow.
 check_antennas -report_file $reports/antennas_global.rpt
 
 estimate_parasitics -global_routing
