@@ -16,8 +16,6 @@ if {![grt::have_routes]} {
 }
 
 detailed_route \
-    -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer    [lindex $signal_layers 1] \
     -droute_end_iter      $route_iterations \
     -output_drc           $reports/route_drc.rpt \
     -drc_report_iter_step 5 \
@@ -29,8 +27,6 @@ detailed_route \
 check_antennas -report_file $reports/antennas_routed_first.rpt
 if {[repair_antennas -ratio_margin 10]} {
     detailed_route \
-        -bottom_routing_layer [lindex $signal_layers 0] \
-        -top_routing_layer    [lindex $signal_layers 1] \
         -droute_end_iter      $route_iterations \
         -output_drc           $reports/route_drc.rpt \
         -verbose 1
