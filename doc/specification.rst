@@ -523,6 +523,26 @@ Utilization is the standard-cell area (logic, scan flops and clock gates, no
 taps or fill) over the area of the L less the macro footprints. The target
 at the start is 45%.
 
+The outline is fixed at RTL freeze from the measured cell area. The placed
+design at the freeze holds 431,966 um2 of standard cells (port and repair
+buffers included) beside 2,276,308 um2 of macros, and the L is three
+quarters of its bounding box, so 45% gives the outline in the following
+table.
+
+============================== ======================== ===================
+Figure                         Derivation               Value
+============================== ======================== ===================
+Free area                      431,966 / 0.45           959,923 um2
+L area                         free area + macros       3,236,231 um2
+Bounding box area              L area / 0.75            4,314,975 um2
+Bounding box                   1.3:1                    2,368.4 x 1,821.9 um
+North half                     height / 2               910.9 um
+Two macro rows with channel    2 x 416.5 + 40 + 2 x 17  907.1 um
+============================== ======================== ===================
+
+The north half holds the two macro rows with a 40 um channel and tie strips
+of about 19 um, so the 45% outline binds and not the macro rows.
+
 9 Derivation of the main sizes
 ==============================
 
