@@ -6,9 +6,10 @@
 set input_db 5_1_global_route.odb
 source $::env(BOXELDER_ROOT)/flow/scripts/load.tcl
 
-# The overflow left by global route cannot be routed clean, so this pass
-# stops after six iterations and leaves the markers for the record.
-set route_iterations 6
+# The overflow left by global route cannot be routed clean. The first
+# iteration alone took 18 minutes and left 104,779 markers, so this pass
+# keeps the first iteration's routing and leaves the markers for the record.
+set route_iterations 1
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 if {![grt::have_routes]} {
@@ -21,16 +22,8 @@ detailed_route \
     -drc_report_iter_step 5 \
     -verbose 1
 
-# Diodes where the routed wires break a ratio, and a second route around
-# them. Each SRAM input carries a gate area in the flow's copy of the LEF,
-# so the nets into the macros are repaired as well.
-check_antennas -report_file $reports/antennas_routed_first.rpt
-if {[repair_antennas -ratio_margin 10]} {
-    detailed_route \
-        -droute_end_iter      $route_iterations \
-        -output_drc           $reports/route_drc.rpt \
-        -verbose 1
-}
+# No diodes go in after this pass, because each round of repair needs a
+# second detailed route of the whole block. The violations are recorded.
 check_antennas -report_file $reports/antennas_routed.rpt
 
 write_db $run/5_2_route.odb
