@@ -195,8 +195,11 @@ $(RESULTS)/6_final.gds: $(RUN)/6_final.gds
 check: $(RUN)/3_place.odb
 	$(PYTHON_EXE) $(FLOW)/check_floorplan.py --odb $< --arrangement $(ARRANGEMENT)
 
-images: $(RUN)/3_place.odb
+images: $(RUN)/3_place.odb $(RESULTS)/6_final.gds
 	$(PYTHON_EXE) $(SCRIPTS)/layout_image.py $(RUN)/3_place.def $(BUILD)/$(ARRANGEMENT)_placed.png
+	$(PYTHON_EXE) $(SCRIPTS)/layout_image.py $(RUN)/3_place.def $(BUILD)/$(ARRANGEMENT)_congestion.png \
+	    $(dir $(RUN))reports/$(ARRANGEMENT)/congestion.rpt
+	$(PYTHON_EXE) $(SCRIPTS)/gds_image.py $(RESULTS)/6_final.gds $(BUILD)/$(ARRANGEMENT)_routed.png
 
 clean:
 	rm -rf $(BUILD)

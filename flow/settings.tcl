@@ -149,5 +149,4 @@ set hold_margin        0.05
 # Detailed route and fill
 # ==============================================================================
 
-set detail_route_iterations 16
 set fill_masters       {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -19,17 +19,22 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 003   First arrangement, global route    add8277   global route   -6.765      -127.8     +0.396    31,717 -                55,322 (3)
 003   Second arrangement, placement      add8277   placement      -3.820      -25.6      +0.376    -      -                56,500 (3)
 004   Flow of CI to placement            add8277   placement      +0.170      0.0        +0.396    -      -                55,322 (3)
+005   Placement density 0.50             b76171f   global route   -6.939      -314.4     +0.383    69,995 -                -
+006   First full pass, global route      478bd04   global route   -1.904      -39.6      -0.422    25,773 -                55,546, 431,966 um2 (3)
+006   First full pass, sign-off run      478bd04   GDS            -3.162      -66.4      -0.632    25,773 20,838 (4)      57,365, 461,354 um2
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
 (3) Placed cells without taps.
+(4) Sign-off DRC markers; the router's checker finds 19,174.
 
 2 Records
 =========
 
 Each run has a record in this folder, named after its number: the first
 synthesis and the tap count (001), the first placements (002) and the two
-floorplan arrangements (003). Run 004 is the flow as CI runs it, from a
-clean checkout at eight threads; its figures come from the flow's own
-placement report and the floorplan target script, and need no record of
-their own.
+floorplan arrangements (003), the placement density (005) and the first
+full pass to GDS and sign-off (006). Run 004 is the flow as CI runs it,
+from a clean checkout at eight threads; its figures come from the flow's
+own placement report and the floorplan target script, and need no record
+of their own.

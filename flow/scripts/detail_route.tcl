@@ -6,9 +6,9 @@
 set input_db 5_1_global_route.odb
 source $::env(BOXELDER_ROOT)/flow/scripts/load.tcl
 
-# The overflow left by global route cannot be routed clean. The first
-# iteration alone took 18 minutes and left 104,779 markers, so this pass
-# keeps the first iteration's routing and leaves the markers for the record.
+# The overflow left by global route cannot be routed clean. The initial
+# route alone took 18 minutes and left 104,779 markers, so this pass stops
+# after the first repair iteration and leaves the markers for the record.
 set route_iterations 1
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
