@@ -337,8 +337,33 @@ The last decision word (w = 1363) holds carriers 6815 and 6816; its points
 writes 32'h0000_0000 to every estimate address and 32'h2492_4924 (five null
 points) to every decision address, all 512 addresses in all banks at once.
 
-5.2 Schedule
-------------
+5.2 Bank slices and group buses
+-------------------------------
+
+Each macro sits in a bank slice (``estimate_slice``, ``decision_slice``)
+that holds its wrapper, its capture register, its own select and
+write-enable decode, a one-word write buffer and one stage of its group's
+read chain. The cells of a slice are placed at its bank, under its port-0
+pins, so that only the group's buses leave the bank.
+
+The banks of a group share one set of buses, driven from the spine: one
+address bus, the write data, and the bank number and strobes that each slice
+decodes. The read data returns on a chain that starts at the bank farthest
+from the spine. Each slice drives zero when it holds no word for the current
+access and ORs its captured word in, so the chain forms the five-bank or
+three-bank multiplexer spread along the banks, without a register stage. A
+channel between macros therefore carries one bus set of each group that has
+banks behind it, whatever their number. The chain nets keep their names
+through synthesis, so that the placer can follow them and a check of the
+synthesized netlist can find them.
+
+Because a group has one address bus, a read and a write of the same group
+can no longer share a clock. A write waits in its slice's buffer for the
+first clock in which no bank of its group is read. Where a channel needs it,
+a bus set is narrowed by time, as sections 5.3 and 5.4 give per group.
+
+5.3 Estimate schedule
+---------------------
 
 Each position is read once per symbol, three clocks apart, so each estimate
 bank is read every 15 clocks. A scattered position is written back 1 to 6
@@ -347,21 +372,23 @@ interpolator: the window takes the newly filtered value at a scattered
 position and the stored value elsewhere, so no value is read back after it
 is written.
 
-Word w of the previous symbol is read before word w of this symbol is
-written, and each decision bank gets one read and one write every 15 clocks.
-Each decision bank has a one-word write buffer: a write waits until the
-first clock in which its bank is not read.
-
 Inside a burst the schedule moves as one with the advance enable, so a
 stall cannot bring two accesses together. Across a symbol boundary it can,
 because 6,817 = 15 x 454 + 7: the next symbol's slots shift by 7 clocks plus
 the gap g between the bursts while the old symbol's last writes drain. An
 estimate write-back made at most 6 clocks after its read never meets a read
 of the next symbol, whose first read of the same bank comes at least 7
-clocks after the old symbol's last read. The decision write buffer absorbs
-the meetings that remain. A bench run sweeps g over 0 to 40 clocks.
+clocks after the old symbol's last read. A bench run sweeps g over 0 to 40
+clocks.
 
-5.3 Interpolator window
+5.4 Decision schedule
+---------------------
+
+Word w of the previous symbol is read before word w of this symbol is
+written, and each decision bank gets one read and one write every 15 clocks.
+The decision write buffer absorbs the meetings across a symbol boundary.
+
+5.5 Interpolator window
 -----------------------
 
 The interpolator needs position m + TAPS/2, which is carrier k - f +

@@ -111,3 +111,10 @@ max    = 6817
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 32
+
+# Bounding box of the L at 45% utilization, from the standard-cell area
+# measured at RTL freeze (2,368.4 x 1,821.9 um), with room for rounding to
+# the placement grid
+[[goal]]
+figure = "die_area_um2"
+max    = 4330000
