@@ -5,7 +5,7 @@
 
 CONFIG      := signoff/boxelder.toml
 JOBS        ?= 4
-ARRANGEMENT ?= first
+ARRANGEMENT ?= sliced
 PLACED      := build/flow/$(ARRANGEMENT)/3_place.odb
 
 .PHONY: all ci model cases bench mutants coverage synth place cts route final early check own full signoff clean \

@@ -17,7 +17,7 @@ PYTHON_EXE  ?= python3
 OPENROAD    ?= openroad
 NUM_CORES   ?= 8
 
-ARRANGEMENT ?= first
+ARRANGEMENT ?= sliced
 RUN         := $(BUILD)/$(ARRANGEMENT)
 
 VERILOG     ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))

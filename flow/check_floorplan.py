@@ -333,7 +333,7 @@ def collect_facts(arguments):
                 if iterm.getSigType() in ("POWER", "GROUND"):
                     entry["supply"][pin] = [net.getName(), net.getSigType()] if net else None
                     continue
-                if pin.startswith("dout0"):
+                if pin.startswith(("din0", "dout0", "addr0", "wmask0")):
                     entry["dout"].append(box_of(iterm.getBBox()))
                 if not iterm.isInputSignal() or not net:
                     continue
@@ -547,7 +547,7 @@ def check_macros(settings, facts, arrangement, report):
         blocked_pins = [pin for pin in read_pins
                         if any(cover[0] < (pin[0] + pin[2]) / 2 < cover[2] if axis == "y"
                                else cover[1] < (pin[1] + pin[3]) / 2 < cover[3] for cover in inside_channel)]
-        report.check(not blocked_pins, f"channel {first}/{second}: read data pins free of soft blockages")
+        report.check(not blocked_pins, f"channel {first}/{second}: port-0 pins free of soft blockages")
 
     # Orientation: port-0 pins face a channel shared with another bank, never the outline
     for bank, box in boxes.items():
@@ -786,7 +786,7 @@ def run_facts(arguments, mode, directory):
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed design to the floorplan and scan targets.")
     parser.add_argument("--odb", required=True)
-    parser.add_argument("--arrangement", default="first", choices=["first", "second"])
+    parser.add_argument("--arrangement", default="sliced", choices=["sliced"])
     parser.add_argument("--settings", default=SETTINGS)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--facts", help=argparse.SUPPRESS)

@@ -8,9 +8,10 @@
 # ==============================================================================
 
 # L outline, counterclockwise from the origin. The south-east quarter is the
-# notch that holds the deinterleaver's memories.
-set die_outline        {0 0 1200 0 1200 925 2400 925 2400 1850 0 1850}
-set notch              {1200 0 2400 925}
+# notch that holds the deinterleaver's memories. The bounding box is that of
+# RTL freeze at 45% utilization, on the row and site grid.
+set die_outline        {0 0 1184.12 0 1184.12 911.2 2368.24 911.2 2368.24 1822.4 0 1822.4}
+set notch              {1184.12 0 2368.24 911.2}
 set site               unithd
 
 # ==============================================================================
@@ -18,9 +19,9 @@ set site               unithd
 # ==============================================================================
 
 set sram_master        sky130_sram_2kbyte_1rw1r_32x512_8
-set tie_strip_min      15.0
-set tie_strip_max      20.0
-set channel_min        40.0
+set tie_strip_min      9.0
+set tie_strip_max      14.0
+set channel_min        31.0
 set soft_channel_max   100.0
 set capture_margin     10.0
 set top_edge_pitch     6.9
@@ -39,30 +40,21 @@ set banks {
     D2 u_decision_memory.g_bank[2].u_sram.u_macro
 }
 
-# Slots of the first arrangement: bank, x, y, orientation. The spine runs
-# between the first and second columns down into the south-west strip.
-set slots_first {
-    E0   18.000 1413.460 MY
-    E1  973.800 1413.460 R0
-    E2 1698.900 1413.460 R0
-    E3   18.000  943.910 R180
-    D0  973.800  943.910 MX
-    E4 1698.900  943.910 MX
-    D1   18.000  481.610 MY
-    D2   18.000   19.310 R180
-}
-
-# Slots of the second arrangement. The spine runs between the second and
-# third columns, above the north inner edge of the notch.
-set slots_second {
-    E0   18.000 1413.460 MY
-    E1  743.100 1413.460 MY
-    E2 1698.900 1413.460 R0
-    E3   18.000  943.910 R180
-    D0  743.100  943.910 R180
-    E4 1698.900  943.910 MX
-    D1   18.000  481.610 MY
-    D2   18.000   19.310 R180
+# Slots of the sliced arrangement: bank, x, y, orientation. Column A holds
+# four banks at the west edge, columns B and C two each in the north half.
+# Banks face their port-0 pins into the gap that carries their group's
+# buses, and column A's port-0 corners face the spine, which runs between
+# columns A and B down into the south-west strip. Gap g2 of column A carries
+# the FFT stream only.
+set slots_sliced {
+    E4    9.200 1392.410 MY
+    D0    9.200  916.310 R180
+    D1    9.200  460.910 MY
+    D2    9.200   12.410 R180
+    E2  952.840 1392.410 R0
+    E3  952.840  923.210 MX
+    E0 1675.940 1392.410 R0
+    E1 1675.940  923.210 MX
 }
 
 # ==============================================================================
@@ -72,23 +64,19 @@ set slots_second {
 # Pin groups: edge segment {x0 y0 x1 y1}, layer, pitch, ports in order.
 # The north group is centred over the spine of each arrangement.
 set pins_west {
-    {0 1358 0 1416} met3 1.36
-    {fft_ready fft_valid fft_start fft_index[*] clk rst_n fft_re[*] fft_im[*]}
+    {0 912.4 0 881.0} met3 0.68
+    {fft_ready fft_valid fft_start clk rst_n fft_index[*] fft_re[*] fft_im[*]}
 }
 set pins_notch_west {
-    {1200 924 1200 860} met3 1.36
+    {1184.12 908 1184.12 820} met3 1.36
     {dm_re[*] dm_im[*] dm_csi[*]}
 }
 set pins_notch_north {
-    {1202 925 1240 925} met2 1.84
+    {1186 911.2 1220 911.2} met2 0.92
     {dm_valid dm_ready dm_start dm_pilot dm_index[*]}
 }
-set pins_north_first {
-    {800 1850 874 1850} met2 1.84
-    {ring_clk ring_rst_n ring_din_valid ring_din[*] ring_dout_valid ring_dout[*] test_mode scan_en scan_in[*] scan_out[*]}
-}
-set pins_north_second {
-    {1526 1850 1600 1850} met2 1.84
+set pins_north_sliced {
+    {786 1822.4 860 1822.4} met2 1.84
     {ring_clk ring_rst_n ring_din_valid ring_din[*] ring_dout_valid ring_dout[*] test_mode scan_en scan_in[*] scan_out[*]}
 }
 
@@ -123,6 +111,7 @@ set place_density      0.70
 # At 0.05 the placer diverged (GPL-0305) once the routability passes saw
 # only met1 to met4. Cells left in blocked areas are rescued by legalize.tcl.
 set place_overflow     0.10
+set max_fanout         24
 set utilization_max    52.0
 set dont_use           {*probe_p_8 *probec_p_8 *lpflow_* *edfxtp_* *edfxbp_*}
 set tie_master         sky130_fd_sc_hd__conb_1

@@ -12,8 +12,8 @@ set platform $::env(FLOW_HOME)/platforms/sky130hd
 set reports  [file dirname $run]/reports/$::env(ARRANGEMENT)
 file mkdir $reports
 
-if {$::env(ARRANGEMENT) ni {first second}} {
-    error "ARRANGEMENT must be first or second, not $::env(ARRANGEMENT)"
+if {$::env(ARRANGEMENT) ni {sliced}} {
+    error "ARRANGEMENT must be sliced, not $::env(ARRANGEMENT)"
 }
 set slots        [set slots_$::env(ARRANGEMENT)]
 set pins_north   [set pins_north_$::env(ARRANGEMENT)]

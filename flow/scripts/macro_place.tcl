@@ -54,6 +54,14 @@ foreach {bank x y orientation} $slots {
         error "bank $bank: top edge $y1 is $offset um above a multiple of $top_edge_pitch um"
     }
     puts [format "%-3s %-45s %9.3f %9.3f %-5s top edge +%.2f" $bank $name $x0 $y0 $orientation $offset]
+
+    # The LEF leaves a 0.62 um ring of met1 and met2 unobstructed inside the
+    # macro's edge, which the router would use. Every pin is on met3 or met4.
+    foreach layer_name {met1 met2} {
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        lassign [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}] bx0 by0 bx1 by1
+        odb::dbObstruction_create $block $layer $bx0 $by0 $bx1 $by1
+    }
 }
 
 # ==============================================================================
@@ -115,8 +123,8 @@ puts "tie strips: $strips"
 # ==============================================================================
 
 # Soft blockages over channels narrower than soft_channel_max keep the global
-# placer out of the channel mouths, except in front of the read data pins
-# where the capture registers sit.
+# placer out of the channel mouths, except in front of the port-0 pins where
+# the bank slices sit.
 set channels 0
 foreach first [dict keys $macros] {
     foreach second [dict keys $macros] {
@@ -143,12 +151,12 @@ foreach first [dict keys $macros] {
         }
         lassign $channel cx0 cy0 cx1 cy1
 
-        # Read data pins that open into this channel, as a span along it
+        # Port-0 pins that open into this channel, as a span along it
         set zones {}
         foreach name [list $first $second] {
             set along {}
             foreach iterm [[dict get $macros $name] getITerms] {
-                if {![string match dout0* [[$iterm getMTerm] getName]]} continue
+                if {![regexp {^(din0|dout0|addr0|wmask0)} [[$iterm getMTerm] getName]]} continue
                 set pin [$iterm getBBox]
                 lassign [list [microns [$pin xMin]] [microns [$pin yMin]] [microns [$pin xMax]] [microns [$pin yMax]]] px0 py0 px1 py1
                 if {$px1 < $cx0 - 0.01 || $px0 > $cx1 + 0.01 || $py1 < $cy0 - 0.01 || $py0 > $cy1 + 0.01} continue

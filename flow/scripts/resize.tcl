@@ -20,7 +20,10 @@ buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 
 # scan_en reaches every flop and test_mode every clock gate. Held constant
 # by the functional constraints, their nets would get no buffers at all.
+# Without a fanout limit the repair strings scan_en into a chain of up to 50
+# buffers along the rows; with one it builds a tree.
 unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_fanout $max_fanout [current_design]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
