@@ -6,6 +6,7 @@
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 import time
@@ -21,11 +22,15 @@ CORNERS = [
 ]
 SRAM_PORT1_CLOCK = "clk1"
 
-# Port registers stay within 2% of the period or 300 ps of their mean
-SHARE = 0.02
-FLOOR = 0.300
+# Port registers stay within 300 ps of their mean arrival
+LIMIT = 0.300
 
 GROUPS = [("port", "port registers"), ("register", "all registers"), ("sram", "SRAM clk0")]
+
+# Registers of a unit, by instance name, reported beside the groups
+UNITS = [("bank slices", r"^u_(estimate|decision)_memory\.g_bank"),
+         ("interpolator", r"^u_frequency_interpolator\."),
+         ("canceller", r"^u_interference_canceller\.")]
 
 
 # ==============================================================================
@@ -132,7 +137,7 @@ def judge_corner(corner, result, parasitics, side):
     if not result["clocks"]:
         failures.append(f"{corner}: the mode defines no clock")
     for clock, period in result["clocks"].items():
-        limit = max(SHARE * period, FLOOR)
+        limit = LIMIT
         pins = [pin for pin in result["pins"] if pin["clock"] == clock]
         if not pins:
             failures.append(f"{corner} {clock}: the clock reaches no register")
@@ -150,6 +155,13 @@ def judge_corner(corner, result, parasitics, side):
                 failures.append(f"{corner} {clock}: port register {worst['name']} ({worst['port']}) arrives at "
                                 f"{worst['arrival']:.3f} ns, {figures['deviation']:.3f} ns from the mean "
                                 f"{figures['mean']:.3f} ns, limit {limit:.3f} ns")
+
+        for label, pattern in UNITS:
+            members = [pin for pin in pins if pin["kind"] != "sram" and re.match(pattern, pin["name"])]
+            if members:
+                figures = statistics(members)
+                print(f"{clock:<9} {label:<15} {figures['count']:>5} {figures['min']:>7.3f} {figures['max']:>7.3f} "
+                      f"{figures['mean']:>7.3f} {figures['skew']:>7.3f} {figures['deviation']:>7.3f}")
 
         ports = [pin for pin in pins if pin["kind"] == "port"]
         if ports:

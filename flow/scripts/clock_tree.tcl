@@ -16,14 +16,56 @@ set_dont_use $dont_use
 # Trees of clk and ring_clk
 # ==============================================================================
 
-# The SRAM clock pins are sinks of the clk tree beside the capture gates, so
-# the builder balances them with the registers that read them.
+# The builder puts macro clock pins on a tree of their own and clocked the
+# SRAMs well before the registers that read them. Their pins come off the
+# clock before the tree is built and go onto the leaf net that clocks their
+# capture register's gate afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    foreach pin_name {clk0 clk1} {
+        set iterm [$inst findITerm $pin_name]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend sram_clock_pins $iterm
+        $iterm disconnect
+    }
+}
+puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
+
+# Gated branches are balanced by level against the free ones; without it
+# the shallow gated branches arrived 2.7 ns apart from the rest (run 006).
 repair_clock_inverters
 clock_tree_synthesis \
     -root_buf        $clock_root_buffer \
     -buf_list        $clock_buffers \
     -sink_clustering_enable \
+    -balance_levels \
+    -obstruction_aware \
     -repair_clock_nets
+
+# Each SRAM's capture register sits behind a clock gate; the gate's clock
+# input is the leaf that the SRAM joins.
+foreach iterm $sram_clock_pins {
+    set inst [$iterm getInst]
+    set leaf ""
+    set dout [$inst findITerm dout0\[0\]]
+    foreach load [[$dout getNet] getITerms] {
+        set flop [$load getInst]
+        if {$flop eq $inst || ![$load isInputSignal]} continue
+        set clock_pin [$flop findITerm CLK]
+        if {$clock_pin eq "NULL"} continue
+        set gate_clock [[[[$clock_pin getNet] getFirstOutput] getInst] findITerm CLK]
+        set leaf [expr {$gate_clock eq "NULL" ? [$clock_pin getNet] : [$gate_clock getNet]}]
+        if {$leaf ne ""} break
+    }
+    if {$leaf eq ""} {
+        error "no capture gate found for [$inst getName]"
+    }
+    $iterm connect $leaf
+    puts "[$inst getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+}
+repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # A strong buffer at each clock pin, because the port's own driver cannot

@@ -36,5 +36,22 @@ foreach needed {placement met1 met2 met3 met4 met5} {
     }
 }
 
+# The row that sits on the notch's north edge would have its lower rail on
+# the edge itself, which the grid does not draw, so its cells and taps over
+# the notch got no supply. The row ends at the notch's west edge instead.
+lassign $notch_dbu notch_x0 notch_y0 notch_x1 notch_y1
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] != $notch_y1 || [$box xMax] <= $notch_x0} continue
+    set name   [$row getName]
+    set site   [$row getSite]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] origin_x origin_y
+    set sites  [expr {($notch_x0 - $origin_x) / [$site getWidth]}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites [$site getWidth]
+    puts "row $name ends at the notch: $sites sites"
+}
+
 report_design_area
 write_db $run/2_1_floorplan.odb

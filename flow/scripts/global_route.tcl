@@ -30,11 +30,10 @@ foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The overflow of this floorplan does not clear with more passes (run 003),
-# and each pass takes half a minute, so the router stops after ten.
 pin_access
-global_route -congestion_iterations 10 -allow_congestion -verbose \
+global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $reports/congestion.rpt
+write_guides $run/route_first.guide
 estimate_parasitics -global_routing
 timing_report $reports route_before_repair
 
@@ -42,19 +41,24 @@ timing_report $reports route_before_repair
 # Repair on routed parasitics
 # ==============================================================================
 
-# No repair runs here in this pass. repair_design on routed parasitics ran
-# for over 20 minutes without ending a pass, and hold repair took as long
-# for its first 313 endpoints, because every move reroutes. Setup misses at
-# this stage come from detours around the overflow. Hold rests on the
-# repair after the tree.
+# Every move reroutes its nets incrementally. scan_en is released for hold
+# repair as after the tree, so that the shift paths are repaired too.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+set_case_analysis 0 [get_ports scan_en]
+legalize $block $tie_master
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
 # ==============================================================================
 # Antennas
 # ==============================================================================
 
-# Diodes go in after detailed route in this pass. Here the first round of
-# repair put in 1,600 diodes, and the reroute around them had not ended
-# after 20 minutes in the overflow.
+# The SRAM inputs carry the gate area of the flow's LEF copy, so nets into
+# them are judged too.
+repair_antennas -iterations 5 -ratio_margin 30
 check_antennas -report_file $reports/antennas_global.rpt
 
 estimate_parasitics -global_routing

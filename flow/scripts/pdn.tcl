@@ -36,4 +36,8 @@ add_pdn_connect -grid sram -layers [list $vertical_layer $horizontal_layer]
 
 pdngen
 
+# Every rail segment and every SRAM supply pin must reach the grid
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
+
 write_db $run/2_6_pdn.odb
