@@ -11,6 +11,7 @@
     "rtl/ring_node.sv",
     "rtl/pilot_extractor.sv",
     "rtl/time_filter.sv",
+    "rtl/estimate_slice.sv",
     "rtl/estimate_memory.sv",
     "rtl/frequency_interpolator.sv",
     "rtl/interference_canceller.sv",

@@ -29,11 +29,11 @@ set macro_halo         2.0
 
 # Bank instances, by bank name
 set banks {
-    E0 u_estimate_memory.g_bank[0].u_sram.u_macro
-    E1 u_estimate_memory.g_bank[1].u_sram.u_macro
-    E2 u_estimate_memory.g_bank[2].u_sram.u_macro
-    E3 u_estimate_memory.g_bank[3].u_sram.u_macro
-    E4 u_estimate_memory.g_bank[4].u_sram.u_macro
+    E0 u_estimate_memory.g_bank[0].u_slice.u_sram.u_macro
+    E1 u_estimate_memory.g_bank[1].u_slice.u_sram.u_macro
+    E2 u_estimate_memory.g_bank[2].u_slice.u_sram.u_macro
+    E3 u_estimate_memory.g_bank[3].u_slice.u_sram.u_macro
+    E4 u_estimate_memory.g_bank[4].u_slice.u_sram.u_macro
     D0 u_decision_memory.g_bank[0].u_sram.u_macro
     D1 u_decision_memory.g_bank[1].u_sram.u_macro
     D2 u_decision_memory.g_bank[2].u_sram.u_macro

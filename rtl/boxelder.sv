@@ -216,7 +216,6 @@ module boxelder #(
     logic [STAGES:1]   stage_start;
     logic              position_2;
     logic              scattered_2;
-    logic              scattered_3;
     logic [13:0]       pilot_re;
     logic [13:0]       pilot_im;
     logic [13:0]       stored_re;
@@ -248,7 +247,6 @@ module boxelder #(
         .stage_start           (stage_start),
         .position_2            (position_2),
         .scattered_2           (scattered_2),
-        .scattered_3           (scattered_3),
         .pilot_re              (pilot_re),
         .pilot_im              (pilot_im),
         .symbol_early          (symbol_early),
@@ -296,7 +294,8 @@ module boxelder #(
         .head_position_valid   (head_position_valid),
         .head_position_bank    (head_position_bank),
         .head_position_address (head_position_address),
-        .scattered_3           (scattered_3),
+        .position_2            (position_2),
+        .scattered_2           (scattered_2),
         .filtered_re           (filtered_re),
         .filtered_im           (filtered_im),
         .bank_clear            (bank_clear),

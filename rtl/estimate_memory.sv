@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // estimate_memory.sv
-// Estimate banks, access schedule and capture registers
+// Estimate group bus, schedule and read chain
 // ----------------------------------------------------------------------------
 
 module estimate_memory (
@@ -15,8 +15,9 @@ module estimate_memory (
     input  logic [2:0]  head_position_bank,
     input  logic [8:0]  head_position_address,
 
-    // Write-back
-    input  logic        scattered_3,
+    // Stage 2 and write-back
+    input  logic        position_2,
+    input  logic        scattered_2,
     input  logic [13:0] filtered_re,
     input  logic [13:0] filtered_im,
 
@@ -28,8 +29,6 @@ module estimate_memory (
     output logic [13:0] stored_re,
     output logic [13:0] stored_im
 );
-
-    import boxelder_pkg::*;
 
     localparam int BANKS = 5;
 
@@ -47,117 +46,126 @@ module estimate_memory (
     );
 
     // ------------------------------------------------------------------------
-    // Schedule
+    // Position pipeline
     // ------------------------------------------------------------------------
 
-    logic [BANKS-1:0] head_bank;
-    logic [BANKS-1:0] read;
-    logic [BANKS-1:0] write;
-    logic [BANKS-1:0] bank_1;
-    logic [BANKS-1:0] bank_2;
-    logic [BANKS-1:0] bank_3;
-    logic [8:0]       address_1;
-    logic [8:0]       address_2;
-    logic [8:0]       address_3;
-    logic [27:0]      write_word;
+    logic [2:0]  bank_1;
+    logic [2:0]  bank_2;
+    logic [8:0]  address_1;
+    logic [8:0]  address_2;
+    logic [13:0] held_im;
 
-    // A position is read in the cycle in which its carrier leaves the head
-    for (genvar bank = 0; bank < BANKS; bank++) begin : g_request
-        assign head_bank[bank] = head_valid && head_position_valid && (head_position_bank == 3'(bank));
+    always_ff @(posedge advance_clk) begin
+        bank_1    <= head_position_bank;
+        bank_2    <= bank_1;
+        address_1 <= head_position_address;
+        address_2 <= address_1;
+        held_im   <= filtered_im;
     end
 
-    assign read  = {BANKS{advance}} & head_bank;
-    assign write = {BANKS{advance && scattered_3}} & bank_3;
+    // ------------------------------------------------------------------------
+    // Write-back
+    // ------------------------------------------------------------------------
 
-    // Bank and address travel with the carrier to the write-back, which is
-    // issued three advances after the read.
-    always_ff @(posedge advance_clk) begin
-        bank_1     <= head_bank;
-        bank_2     <= bank_1;
-        bank_3     <= bank_2;
-        address_1  <= head_position_address;
-        address_2  <= address_1;
-        address_3  <= address_2;
-        write_word <= {filtered_im, filtered_re};
+    logic        read_now;
+    logic        take;
+    logic        part_one;
+    logic        part_two;
+    logic        write_pending;
+    logic        issue;
+    logic [8:0]  pending_address;
+    logic [13:0] write_part;
+
+    assign read_now = advance && head_valid && head_position_valid;
+    assign take     = advance && scattered_2;
+    assign issue    = write_pending && !read_now;
+
+    // The word crosses in two clocks, real part first. The write waits for
+    // the first clock after both parts in which no bank is read.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            part_one      <= 1'b0;
+            part_two      <= 1'b0;
+            write_pending <= 1'b0;
+        end else begin
+            part_one      <= take;
+            part_two      <= part_one;
+            write_pending <= part_two || (write_pending && read_now);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        write_part <= take ? filtered_re : held_im;
+        if (take) begin
+            pending_address <= address_2;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Group bus
+    // ------------------------------------------------------------------------
+
+    logic [8:0] bus_address;
+    logic [2:0] bus_current;
+
+    // A read and the stage-2 select meet when one bubble separates two
+    // bursts, so the select has a bank field of its own. Code 7 selects no
+    // bank.
+    assign bus_current = bank_2 | {3{!position_2}};
+
+    always_comb begin
+        if (bank_clear) begin
+            bus_address = clear_address;
+        end else if (read_now) begin
+            bus_address = head_position_address;
+        end else begin
+            bus_address = pending_address;
+        end
     end
 
     // ------------------------------------------------------------------------
     // Banks E0 to E4
     // ------------------------------------------------------------------------
 
-    logic [BANKS-1:0][27:0] capture;
+    // E0 to E3 form the north branch, E0 farthest from the spine. E4 reads
+    // on its own branch.
+    logic [BANKS-1:0][27:0] chain_in;
+    logic [BANKS-1:0][27:0] chain_out;
+
+    assign chain_in[0] = '0;
+    assign chain_in[1] = chain_out[0];
+    assign chain_in[2] = chain_out[1];
+    assign chain_in[3] = chain_out[2];
+    assign chain_in[4] = '0;
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-        logic        select_n;
-        logic        write_n;
-        logic [8:0]  address;
-        logic [31:0] write_data;
-        logic [31:0] read_data;
-        logic        read_issued;
-        logic        capture_clk;
-        logic [27:0] captured;
-
-        assign select_n   = !(bank_clear || read[bank] || write[bank]);
-        assign write_n    = !(bank_clear || write[bank]);
-        assign write_data = bank_clear ? ZERO_ESTIMATE : {4'b0000, write_word};
-
-        // A write and a read never meet in one bank, so the head request
-        // alone picks the read address.
-        always_comb begin
-            if (bank_clear) begin
-                address = clear_address;
-            end else if (head_bank[bank]) begin
-                address = head_position_address;
-            end else begin
-                address = address_3;
-            end
-        end
-
-        sram_512x32 u_sram (
-            .clk        (clk),
-            .select_n   (select_n),
-            .write_n    (write_n),
-            .address    (address),
-            .write_data (write_data),
-            .read_data  (read_data)
-        );
-
-        // Capture of the falling-edge read data
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                read_issued <= 1'b0;
-            end else begin
-                read_issued <= read[bank];
-            end
-        end
-
-        clock_gate u_capture_gate (
+        estimate_slice #(
+            .BANK (bank)
+        ) u_slice (
             .clk         (clk),
-            .enable      (read_issued),
-            .test_enable (test_mode),
-            .gated_clk   (capture_clk)
+            .rst_n       (rst_n),
+            .test_mode   (test_mode),
+            .bus_address (bus_address),
+            .bus_bank    (head_position_bank),
+            .bus_current (bus_current),
+            .bus_read    (read_now),
+            .bus_take    (take),
+            .bus_load    (part_one || part_two),
+            .bus_write   (issue),
+            .bus_clear   (bank_clear),
+            .bus_data    (write_part),
+            .chain_in    (chain_in[bank]),
+            .chain_out   (chain_out[bank])
         );
-
-        always_ff @(posedge capture_clk) begin
-            captured <= read_data[27:0];
-        end
-
-        assign capture[bank] = captured;
     end
 
     // ------------------------------------------------------------------------
-    // Five-bank mux
+    // Branch join
     // ------------------------------------------------------------------------
 
     logic [27:0] stored;
 
-    always_comb begin
-        stored = '0;
-        for (int bank = 0; bank < BANKS; bank++) begin
-            stored = stored | ({28{bank_2[bank]}} & capture[bank]);
-        end
-    end
-
+    assign stored    = chain_out[3] | chain_out[4];
     assign stored_re = stored[13:0];
     assign stored_im = stored[27:14];
 

@@ -30,7 +30,6 @@ module pilot_extractor #(
     output logic [STAGES:1]   stage_start,
     output logic              position_2,
     output logic              scattered_2,
-    output logic              scattered_3,
     output logic [13:0]       pilot_re,
     output logic [13:0]       pilot_im,
     output logic              symbol_early,
@@ -223,7 +222,6 @@ module pilot_extractor #(
             position_2  <= 1'b0;
             scattered_1 <= 1'b0;
             scattered_2 <= 1'b0;
-            scattered_3 <= 1'b0;
         end else begin
             stage_valid <= {stage_valid[STAGES-1:1], head_valid};
             stage_start <= {stage_start[STAGES-1:1], head_valid && head_start};
@@ -231,7 +229,6 @@ module pilot_extractor #(
             position_2  <= position_1;
             scattered_1 <= head_valid && head_scattered;
             scattered_2 <= scattered_1;
-            scattered_3 <= scattered_2;
         end
     end
 
