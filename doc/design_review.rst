@@ -122,3 +122,25 @@ The following table lists the cases found by the second reading of the plan.
      - medium
      - The canceller decodes the stored levels with the previous symbol's constellation and the slicer uses the current one
      - Bench run ``constellations`` (changes with nonzero taps); model
+
+4 Findings of the bank slice review
+===================================
+
+The bank slices and group buses of the memory section were reviewed in the
+same way, against the planned floorplan of columns A to C. The following
+table lists the finding for the estimate group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P3
+     - With one address bus, a write-back issued 3 or 6 clocks after its read falls on the read of another bank at every scattered position, every 12 clocks. At a back-to-back boundary the write of position 2272 falls on the next symbol's read of position 1
+     - high
+     - The word crosses as two 14-bit parts into a one-word buffer in the owning slice and is written in the first clock without an estimate read, 5 clocks after its read inside a burst and at most 6 at a boundary, always before the next read of that bank. The parts and the write follow the clock, so a stall holds back only the reads. The stage-2 chain select has its own bank field, because one clock of gap between bursts puts the read of position 0 in the clock that selects position 2272
+     - Bench runs ``gaps`` (every boundary gap 0 to 40 clocks), ``boundary`` (back-to-back bursts and gaps of 0 to 5 clocks in all four symbol phases) and ``stalls``, every carrier compared

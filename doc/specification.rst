@@ -347,7 +347,7 @@ read chain. The cells of a slice are placed at its bank, under its port-0
 pins, so that only the group's buses leave the bank.
 
 The banks of a group share one set of buses, driven from the spine: one
-address bus, the write data, and the bank number and strobes that each slice
+address bus, the write data, and the bank numbers and strobes that each slice
 decodes. The read data returns on a chain that starts at the bank farthest
 from the spine. Each slice drives zero when it holds no word for the current
 access and ORs its captured word in, so the chain forms the five-bank or
@@ -365,21 +365,104 @@ a bus set is narrowed by time, as sections 5.3 and 5.4 give per group.
 5.3 Estimate schedule
 ---------------------
 
-Each position is read once per symbol, three clocks apart, so each estimate
-bank is read every 15 clocks. A scattered position is written back 1 to 6
-clocks after its read. The read serves both the time filter and the
-interpolator: the window takes the newly filtered value at a scattered
-position and the stored value elsewhere, so no value is read back after it
-is written.
+Position p (carrier k = 3 p) is read in the clock in which its carrier leaves
+the input buffer head with the advance enable, so each estimate bank is read
+every 15 clocks inside a burst. The capture register of the bank takes the
+word at the next rising edge. Two advances after the read the position is in
+stage 2, where ``bus_current`` names its bank and that slice ORs its captured
+word into the chain. The north branch runs from E0 through E1 and E2 to E3,
+E4 forms the west branch alone, and one OR in the spine joins the two. The
+read serves both the time filter and the interpolator. The window takes the
+newly filtered value at a scattered position and the stored value elsewhere,
+so no value is read back after it is written.
 
-Inside a burst the schedule moves as one with the advance enable, so a
-stall cannot bring two accesses together. Across a symbol boundary it can,
-because 6,817 = 15 x 454 + 7: the next symbol's slots shift by 7 clocks plus
-the gap g between the bursts while the old symbol's last writes drain. An
-estimate write-back made at most 6 clocks after its read never meets a read
-of the next symbol, whose first read of the same bank comes at least 7
-clocks after the old symbol's last read. A bench run sweeps g over 0 to 40
-clocks.
+The following table gives the estimate group bus. The controller drives 34
+nets, and each branch returns 28.
+
+=============== ====== ========================================================
+Net             Bits   Meaning
+=============== ====== ========================================================
+``bus_address`` 9      Address of a read, a write or the clear
+``bus_bank``    3      Bank of a read
+``bus_current`` 3      Bank whose captured word drives the chain (7 for none)
+``bus_read``    1      Read of the bank in ``bus_bank``
+``bus_take``    1      The current bank owns the next write-back
+``bus_load``    1      A write part is on ``bus_data``
+``bus_write``   1      The owning bank writes its buffer
+``bus_clear``   1      Every bank writes zero
+``bus_data``    14     Write part, the real part first
+``chain_out``   28     Read chain of a slice
+=============== ====== ========================================================
+
+A scattered position is taken at the advance edge that moves it out of stage
+2. Its slice then owns the write-back, and the controller keeps the address.
+In the next two clocks the real part and then the imaginary part cross on
+``bus_data`` into the owner's write buffer. The write is issued at the
+pending address in the first clock after the second part in which no
+estimate bank is read. The parts and the write follow the clock and not the
+advance enable, so a stall holds back only the reads. The following table
+gives the bus inside a burst without stalls, in clocks from the read of a
+scattered position p.
+
+======= ========================================================
+Clock   Bus
+======= ========================================================
+0       Read of p
+1       None (the capture register takes p at the end)
+2       p on the chain, taken at the end
+3       Real part of p, read of p + 1
+4       Imaginary part of p
+5       Write of p
+6       Read of p + 2
+======= ========================================================
+
+Reads are at least three clocks apart except at a back-to-back symbol
+boundary. Because 6,817 = 3 x 2272 + 1, position 0 of the next symbol is
+then read one clock after position 2272. Because 6,817 = 15 x 454 + 7, the
+next symbol reads positions 0, 1 and 2 in the banks of positions 2270, 2271
+and 2272, 7 + g clocks after them, where g is the gap between the bursts.
+With g = 1 the read of position 0 falls in the clock that selects position
+2272 in stage 2, so the chain select has a bank field of its own. With g = 1
+or g = 4 that read also falls in clock 5 of position 2271 or 2272, and the
+write moves to clock 6. The following table gives the worst cases without
+stalls.
+
+============================== ============= ==============================
+Case                           Read to write Write to next read of the bank
+============================== ============= ==============================
+Inside a burst                 5 clocks      10 clocks
+Boundary, g = 0                5 clocks      2 clocks
+Boundary, g = 1                6 clocks      2 clocks
+Boundary, g = 2 to 7           5 or 6 clocks 4 to 9 clocks
+Boundary, g >= 8               5 clocks      10 clocks
+============================== ============= ==============================
+
+With stalls the argument is made in clocks after the take edge t. The parts
+use clocks t + 1 and t + 2. Clocks t + 3 and t + 4 are both reads only when
+they are positions 2272 and 0 of a back-to-back boundary, and then t + 5
+holds no read, because the next read comes at least three advances later.
+The write is therefore issued by t + 5. The next read of the same bank comes
+at least five advances after the take, in clock t + 5 or later, and it can
+fall in t + 5 only when t + 3 or t + 4 was free for the write. A write
+therefore always reaches its bank before the next read of that bank, for any
+stalls and any gap.
+
+The write buffer never holds two words. Takes are at least four advances
+apart, 12 inside a burst and 4 across a boundary (position 2271 to position
+0 from phase 3 to phase 0, and 2272 to position 1 from phase 0 to phase 1).
+A write is issued at t + 5 only when position 2271 was taken and the pair
+2272 and 0 followed after two stalls, and then the next take comes no earlier
+than the end of clock t + 6. Every other write is issued by t + 4, no later
+than the edge of the next take. A take and a write at the same edge belong to
+different banks. The single data field and pending address therefore carry
+every write-back, and no owner is marked while another write waits.
+
+A clear drives ``clear_address`` on the address bus and writes zero to every
+bank at once. It starts only when the pipeline and the output buffer are
+empty, more than 20 clocks after the last take, so it never meets a pending
+write. A core reset clears the owner marks and the pending write. The bench
+covers the boundary with every gap from 0 to 40 clocks and with back-to-back
+bursts and gaps of 0 to 5 clocks in all four symbol phases.
 
 5.4 Decision schedule
 ---------------------
