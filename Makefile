@@ -9,7 +9,7 @@ ARRANGEMENT ?= first
 PLACED      := build/flow/$(ARRANGEMENT)/3_place.odb
 
 .PHONY: all ci model cases bench mutants coverage synth place cts route final early check own full signoff clean \
-        four-state scan-shift utilization clock-skew
+        four-state scan-shift utilization clock-skew slice-netlist
 
 all: place
 
@@ -76,7 +76,7 @@ ci:
 # Each check prints PASS or FAIL last and fails the step on anything else.
 RESULTS  := build/flow/results
 PARASITICS := build/signoff/full/parasitics
-OWN_CHECKS := four-state scan-shift utilization clock-skew
+OWN_CHECKS := four-state scan-shift utilization clock-skew slice-netlist
 
 four-state:
 	python3 verify/four_state.py
@@ -86,6 +86,9 @@ scan-shift:
 
 utilization:
 	python3 verify/utilization.py --odb build/flow/$(ARRANGEMENT)/3_place.odb
+
+slice-netlist: synth
+	python3 verify/slice_netlist.py build/flow/synth/boxelder.v
 
 # Extracted parasitics of the last full sign-off run when there are any,
 # else the placement estimate

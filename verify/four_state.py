@@ -31,6 +31,7 @@ ICARUS_MAJOR = 13
 INJECTIONS = {
     "dm_valid_reset": ("rtl/stream_input.sv", "            dm_valid        <= 1'b0;\n"),
     "ring_valid_reset": ("rtl/ring_node.sv", "            ring_dout_valid <= 1'b0;\n"),
+    "position_2_reset": ("rtl/pilot_extractor.sv", "            position_2  <= 1'b0;\n"),
 }
 
 
@@ -192,7 +193,7 @@ def judge(output):
 
     failures = []
     if errors or sum(count.values()) != errors:
-        failures.append("unknown or wrong values at the outputs")
+        failures.append("unknown or wrong values at the outputs or on the estimate chain")
     # A run that moved no carrier or ring byte has not checked the outputs
     # it was meant to
     if min(carriers_in, carriers_out, ring_bytes) == 0:

@@ -226,6 +226,8 @@ module four_state_tb;
     //   dm_re dm_im dm_csi        data, only while dm_valid is high
     //   dm_index                  data, only while dm_valid is high
     //   ring_dout                 data, only while ring_dout_valid is high
+    //   stored_re stored_im       estimate chain, which the time filter reads
+    //                             in every clock
     // Outputs are sampled on the falling edge, half a cycle after the
     // registers that drive them.
     always @(negedge clk) begin
@@ -253,6 +255,10 @@ module four_state_tb;
                 expect_low("fft_ready", fft_ready, "during the clear");
                 expect_low("dm_valid", dm_valid, "during the clear");
             end
+
+            // Estimate chain inside the block
+            expect_known("stored_re", dut.u_estimate_memory.stored_re);
+            expect_known("stored_im", dut.u_estimate_memory.stored_im);
 
             // Carrier offered to the demapper
             if (dm_valid === 1'b1) begin
