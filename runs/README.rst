@@ -22,6 +22,7 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 005   Placement density 0.50             b76171f   global route   -6.939      -314.4     +0.383    69,995 -                -
 006   First full pass, global route      478bd04   global route   -1.904      -39.6      -0.422    25,773 -                55,546, 431,966 um2 (3)
 006   First full pass, sign-off run      478bd04   GDS            -3.162      -66.4      -0.632    25,773 20,838 (4)      57,365, 461,354 um2
+007   Estimate bank slices, synthesis    48a3786   synthesis      -           -          -         -      -                53,229, 347,714 um2
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
@@ -33,8 +34,9 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 
 Each run has a record in this folder, named after its number: the first
 synthesis and the tap count (001), the first placements (002) and the two
-floorplan arrangements (003), the placement density (005) and the first
-full pass to GDS and sign-off (006). Run 004 is the flow as CI runs it,
+floorplan arrangements (003), the placement density (005), the first
+full pass to GDS and sign-off (006) and the synthesis of the estimate bank
+slices (007). Run 004 is the flow as CI runs it,
 from a clean checkout at eight threads; its figures come from the flow's
 own placement report and the floorplan target script, and need no record
 of their own.
