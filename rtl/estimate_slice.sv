@@ -35,22 +35,22 @@ module estimate_slice #(
 
     logic read_hit;
     logic current;
-    logic pending;
+    logic owner;
     logic write_hit;
 
     assign read_hit  = bus_read && bus_bank == 3'(BANK);
     assign current   = bus_current == 3'(BANK);
-    assign write_hit = bus_write && pending;
+    assign write_hit = bus_write && owner;
 
     // The slice that is current at a take owns the next write-back until
     // the controller issues it.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pending <= 1'b0;
+            owner <= 1'b0;
         end else if (bus_take && current) begin
-            pending <= 1'b1;
+            owner <= 1'b1;
         end else if (bus_write) begin
-            pending <= 1'b0;
+            owner <= 1'b0;
         end
     end
 
@@ -63,7 +63,7 @@ module estimate_slice #(
 
     clock_gate u_buffer_gate (
         .clk         (clk),
-        .enable      (bus_load && pending),
+        .enable      (bus_load && owner),
         .test_enable (test_mode),
         .gated_clk   (buffer_clk)
     );
