@@ -416,14 +416,14 @@ Clock   Bus
 6       Read of p + 2
 ======= ========================================================
 
-Reads are at least three clocks apart except at a back-to-back symbol
-boundary. Because 6,817 = 3 x 2272 + 1, position 0 of the next symbol is
-then read one clock after position 2272. Because 6,817 = 15 x 454 + 7, the
-next symbol reads positions 0, 1 and 2 in the banks of positions 2270, 2271
-and 2272, 7 + g clocks after them, where g is the gap between the bursts.
-With g = 1 the read of position 0 falls in the clock that selects position
-2272 in stage 2, so the chain select has a bank field of its own. With g = 1
-or g = 4 that read also falls in clock 5 of position 2271 or 2272, and the
+Reads are at least three clocks apart except at a symbol boundary with a gap
+g of less than two clocks between the bursts. Because 6,817 = 3 x 2272 + 1,
+position 0 of the next symbol is read g + 1 clocks after position 2272.
+Because 6,817 = 15 x 454 + 7, the next symbol reads positions 0, 1 and 2 in
+the banks of positions 2270, 2271 and 2272, 7 + g clocks after them. With
+g = 1 the read of position 0 falls in the clock that selects position 2272
+in stage 2, so the chain select has a bank field of its own. With g = 1 or
+g = 4 that read also falls in clock 5 of position 2271 or 2272, and the
 write moves to clock 6. The following table gives the worst cases without
 stalls.
 
