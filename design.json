@@ -4,6 +4,7 @@
     "rtl/boxelder_pkg.sv",
     "rtl/sram_512x32.sv",
     "rtl/clock_gate.sv",
+    "rtl/chain_buffer.sv",
     "rtl/synchronizer.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/stream_input.sv",
@@ -14,6 +15,7 @@
     "rtl/estimate_memory.sv",
     "rtl/frequency_interpolator.sv",
     "rtl/interference_canceller.sv",
+    "rtl/decision_slice.sv",
     "rtl/decision_memory.sv",
     "rtl/equalizer.sv",
     "rtl/slicer.sv",

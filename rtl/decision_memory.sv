@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // decision_memory.sv
-// Decision banks, read schedule and write buffers
+// Decision group controller, read schedule and write parts
 // ----------------------------------------------------------------------------
 
 module decision_memory (
@@ -28,8 +28,6 @@ module decision_memory (
     output logic [5:0]  code,
     output logic        busy
 );
-
-    import boxelder_pkg::*;
 
     // ------------------------------------------------------------------------
     // Read stage, S_A - 5
@@ -82,119 +80,131 @@ module decision_memory (
 
     // The word is read at the advance edge that moves its first carrier on
     // to S_A - 4. Points 0 of two words are at least two carriers apart, so
-    // no bank is read at two edges in a row.
+    // two reads never fall on consecutive edges.
     logic read_request;
 
     assign read_request = read_stage_valid && read_position == 3'd0;
 
     // ------------------------------------------------------------------------
-    // Banks D0 to D2
+    // Write parts
     // ------------------------------------------------------------------------
 
-    // A word of this symbol is written at the first edge at which its bank
-    // is not read, one or two edges after the slicer hands it over. Reads
-    // never fall on consecutive edges, and words of one bank are handed
-    // over at least seven advance edges apart (words 1362 and 0 of the next
-    // symbol with no gap), so one buffer per bank always drains before the
-    // next word of the bank arrives. A bubble gap or a stall only moves the
-    // two further apart.
+    // A word crosses to its slice in three 10-bit parts. Part 0 goes straight
+    // from the slicer at the handover edge, and parts 1 and 2 follow from the
+    // queue one clock each. Handovers are at least two clocks apart and only
+    // words 1362 and 1363 come closer than five, so the queue holds at most
+    // one part of the older word when a handover arrives.
+    logic       handover;
+    logic [2:0] queue_valid;
+    logic [1:0] queue_last;
+    logic [1:0] queue_bank [3];
+    logic [9:0] queue_data [3];
 
-    logic [2:0]  read_now;
-    logic [2:0]  buffer_valid;
-    logic [29:0] captured [3];
+    assign handover = advance && write_valid;
 
-    for (genvar b = 0; b < 3; b++) begin : g_bank
-
-        logic        write_now;
-        logic        buffer_load;
-        logic        buffer_clk;
-        logic        buffer_full;
-        logic [8:0]  buffer_address;
-        logic [29:0] buffer_data;
-        logic        read_done;
-        logic        capture_clk;
-        logic [29:0] capture;
-        logic        select_n;
-        logic        write_n;
-        logic [8:0]  address;
-        logic [31:0] macro_write_data;
-        logic [31:0] macro_read_data;
-
-        assign read_now[b]     = read_request && read_bank == 2'(b) && advance;
-        assign write_now       = buffer_full && !read_now[b] && !bank_clear;
-        assign buffer_load     = advance && write_valid && write_bank == 2'(b);
-        assign buffer_valid[b] = buffer_full;
-        assign captured[b]     = capture;
-
-        // Write buffer
-        clock_gate u_buffer_gate (
-            .clk         (clk),
-            .enable      (buffer_load),
-            .test_enable (test_mode),
-            .gated_clk   (buffer_clk)
-        );
-
-        always_ff @(posedge buffer_clk) begin
-            buffer_address <= write_address;
-            buffer_data    <= write_data;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_valid <= '0;
+        end else if (handover) begin
+            queue_valid <= {queue_valid[0], 2'b11};
+        end else begin
+            queue_valid <= {1'b0, queue_valid[2:1]};
         end
+    end
 
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                buffer_full <= 1'b0;
-            end else if (buffer_load) begin
-                buffer_full <= 1'b1;
-            end else if (write_now) begin
-                buffer_full <= 1'b0;
-            end
-        end
-
-        // Port 0 priority: clear, read, buffered write
-        assign select_n = !(bank_clear || read_now[b] || write_now);
-        assign write_n  = !(bank_clear || write_now);
-
-        always_comb begin
-            if (bank_clear) begin
-                address          = clear_address;
-                macro_write_data = NULL_WORD;
-            end else if (read_now[b]) begin
-                address          = read_address;
-                macro_write_data = {2'b00, buffer_data};
+    always_ff @(posedge clk) begin
+        if (handover) begin
+            if (queue_valid[0]) begin
+                queue_last[1] <= 1'b0;
+                queue_bank[1] <= write_bank;
+                queue_data[1] <= write_data[19:10];
             end else begin
-                address          = buffer_address;
-                macro_write_data = {2'b00, buffer_data};
+                queue_last[0] <= 1'b0;
+                queue_bank[0] <= write_bank;
+                queue_data[0] <= write_data[19:10];
+                queue_last[1] <= 1'b1;
+                queue_bank[1] <= write_bank;
+                queue_data[1] <= write_data[29:20];
             end
+            queue_bank[2] <= write_bank;
+            queue_data[2] <= write_data[29:20];
+        end else begin
+            queue_last[0] <= queue_last[1];
+            queue_bank[0] <= queue_bank[1];
+            queue_data[0] <= queue_data[1];
+            queue_last[1] <= 1'b1;
+            queue_bank[1] <= queue_bank[2];
+            queue_data[1] <= queue_data[2];
         end
+    end
 
-        sram_512x32 u_sram (
-            .clk        (clk),
-            .select_n   (select_n),
-            .write_n    (write_n),
-            .address    (address),
-            .write_data (macro_write_data),
-            .read_data  (macro_read_data)
-        );
+    logic [2:0] part_load;
+    logic [1:0] part_bank;
+    logic [9:0] part_data;
 
-        // Capture of the falling-edge read data at the next rising edge
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                read_done <= 1'b0;
-            end else begin
-                read_done <= read_now[b];
-            end
+    always_comb begin
+        if (handover) begin
+            part_load = 3'b001;
+            part_bank = write_bank;
+            part_data = write_data[9:0];
+        end else begin
+            part_load = queue_valid[0] ? (queue_last[0] ? 3'b100 : 3'b010) : 3'b000;
+            part_bank = queue_bank[0];
+            part_data = queue_data[0];
         end
+    end
 
-        clock_gate u_capture_gate (
-            .clk         (clk),
-            .enable      (read_done),
-            .test_enable (test_mode),
-            .gated_clk   (capture_clk)
-        );
+    // ------------------------------------------------------------------------
+    // Access bus
+    // ------------------------------------------------------------------------
 
-        always_ff @(posedge capture_clk) begin
-            capture <= macro_read_data[29:0];
+    // One write address serves both words of the closest pair, because words
+    // 1362 and 1363 share address 454. Every other write is issued before the
+    // next handover reloads the address.
+    logic       read_now;
+    logic       write_pending;
+    logic [1:0] pending_bank;
+    logic [8:0] pending_address;
+    logic       write_issue;
+
+    assign read_now    = read_request && advance;
+    assign write_issue = write_pending && !read_now && !bank_clear;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pending <= 1'b0;
+        end else if (part_load[2]) begin
+            write_pending <= 1'b1;
+        end else if (write_issue) begin
+            write_pending <= 1'b0;
         end
+    end
 
+    always_ff @(posedge clk) begin
+        if (part_load[2]) begin
+            pending_bank <= part_bank;
+        end
+        if (handover) begin
+            pending_address <= write_address;
+        end
+    end
+
+    logic       access_valid;
+    logic [1:0] access_bank;
+    logic [8:0] access_address;
+
+    assign access_valid = read_now || write_issue;
+    assign access_bank  = read_now ? read_bank : pending_bank;
+
+    // Port 0 priority: clear, read, buffered write
+    always_comb begin
+        if (bank_clear) begin
+            access_address = clear_address;
+        end else if (read_now) begin
+            access_address = read_address;
+        end else begin
+            access_address = pending_address;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -230,23 +240,50 @@ module decision_memory (
         unpack_bank[1]     <= unpack_bank[0];
     end
 
-    logic [29:0] unpack_word;
-    logic [5:0]  unpack_code;
+    // ------------------------------------------------------------------------
+    // Bank slices D0 to D2
+    // ------------------------------------------------------------------------
 
-    always_comb begin
-        case (unpack_bank[1])
-            2'd0:    unpack_word = captured[0];
-            2'd1:    unpack_word = captured[1];
-            default: unpack_word = captured[2];
-        endcase
-        case (unpack_position[1])
-            3'd0:    unpack_code = unpack_word[5:0];
-            3'd1:    unpack_code = unpack_word[11:6];
-            3'd2:    unpack_code = unpack_word[17:12];
-            3'd3:    unpack_code = unpack_word[23:18];
-            default: unpack_code = unpack_word[29:24];
-        endcase
+    // The read chain has two branches, D0 alone and D1 into D2, which meet
+    // at the code register.
+    logic [5:0] chain [3];
+
+    for (genvar b = 0; b < 3; b++) begin : g_bank
+
+        logic [5:0] chain_in;
+
+        if (b == 2) begin : g_tail
+            assign chain_in = chain[1];
+        end else begin : g_head
+            assign chain_in = '0;
+        end
+
+        decision_slice #(
+            .BANK (2'(b))
+        ) u_slice (
+            .clk            (clk),
+            .rst_n          (rst_n),
+            .test_mode      (test_mode),
+            .bank_clear     (bank_clear),
+            .access_valid   (access_valid),
+            .access_write   (write_issue),
+            .access_bank    (access_bank),
+            .access_address (access_address),
+            .part_load      (part_load),
+            .part_bank      (part_bank),
+            .part_data      (part_data),
+            .point_valid    (unpack_valid[1]),
+            .point_bank     (unpack_bank[1]),
+            .point_position (unpack_position[1]),
+            .chain_in       (chain_in),
+            .chain_out      (chain[b])
+        );
+
     end
+
+    // ------------------------------------------------------------------------
+    // Code register, S_A - 2
+    // ------------------------------------------------------------------------
 
     logic code_valid;
 
@@ -261,9 +298,10 @@ module decision_memory (
     end
 
     always_ff @(posedge stage_clk) begin
-        code <= unpack_code;
+        code <= chain[0] | chain[2];
     end
 
-    assign busy = read_stage_valid || unpack_valid[0] || unpack_valid[1] || code_valid || (|buffer_valid);
+    assign busy = read_stage_valid || unpack_valid[0] || unpack_valid[1] || code_valid || (|queue_valid)
+               || write_pending;
 
 endmodule
