@@ -350,7 +350,7 @@ The banks of a group share one set of buses, driven from the spine: one
 address bus, the write data, and the bank number and strobes that each slice
 decodes. The read data returns on a chain that starts at the bank farthest
 from the spine. Each slice drives zero when it holds no word for the current
-access and ORs its captured word in, so the chain forms the five-bank or
+access and ORs in its captured word (its current point in the decision group), so the chain forms the five-bank or
 three-bank multiplexer spread along the banks, without a register stage. A
 channel between macros therefore carries one bus set of each group that has
 banks behind it, whatever their number. The chain nets keep their names
@@ -384,9 +384,118 @@ clocks.
 5.4 Decision schedule
 ---------------------
 
+5.4.1 Group bus
+~~~~~~~~~~~~~~~
+
+The decision group has one bus set, driven by ``decision_memory`` in the
+spine and decoded by each ``decision_slice`` against its own bank number. The
+following table gives its nets.
+
+=================== ===== ================================================
+Net                 Bits  Use
+=================== ===== ================================================
+``bank_clear``      1     All banks write five null points
+``access_valid``    1     One bank is read or written at this edge
+``access_write``    1     The access is a write
+``access_bank``     2     Bank of the access
+``access_address``  9     Address of the access or of the clear
+``part_load``       3     One-hot, part 0, 1 or 2 of a word is loaded
+``part_bank``       2     Bank whose write buffer takes the part
+``part_data``       10    Bits 9:0, 19:10 or 29:20 of the word
+``point_valid``     1     A carrier is at S_A - 3
+``point_bank``      2     Bank of its word
+``point_position``  3     Its point in the word (0 to 4)
+``chain_out``       6     Point code returned on the read chain
+=================== ===== ================================================
+
+With the clock, reset and test_mode, 44 decision nets cross the mouth of gap
+g1 for D0 and the mouth of gap g3 for D1 and D2, before scan. The gaps allow
+about 100 and 60 nets.
+
+5.4.2 Reads and point chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Word w (carriers 5 w to 5 w + 4) is read once per symbol, at the advance
+edge that moves carrier 5 w from S_A - 5 to S_A - 4. The slice registers the
+read data at the next rising edge and keeps the whole word. While a carrier
+is at S_A - 3, the slice whose number matches ``point_bank`` ORs point
+``point_position`` of its word onto its 6-bit chain, and every other slice
+passes the chain on unchanged. The chain has no register stage and two
+branches: D0 alone, and D1 into D2 with D1 farthest from the spine. The
+branches meet in one OR in front of the code register, which takes the point
+at S_A - 2, so the latency stays 25 clocks. The select is qualified by
+``point_valid``, a reset register, so the chain carries no unknown after
+reset.
+
+5.4.3 Write parts and write issue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slicer hands a word over at an advance edge H. Part 0 (bits 9:0) crosses
+at H, and parts 1 and 2 follow from a three-part queue in the controller,
+one per clock, whether the pipeline advances or not. Each part is loaded
+into its field of the addressed slice's write buffer, and the parts of two
+words keep their order.
+
+A buffered write is issued in the first clock after its part 2 in which no
+decision bank is read and no clear runs, because one address bus cannot
+carry a read and a write in one clock. Two reads never fall on consecutive
+edges, so a write waits at most one clock. The controller holds one write
+address, loaded at each handover. The only handovers less than five clocks
+apart are words 1362 and 1363, which share address 454, so a pending write
+never finds the address of another word in the register.
+
+5.4.4 Worst case
+~~~~~~~~~~~~~~~~
+
+Inside a symbol, handovers are at least five clocks apart and those of one
+bank at least 15. Part 2 crosses at H + 2, and the write is issued at H + 3,
+or at H + 4 when a read falls at H + 3. The queue is empty at every
+handover.
+
+At a back-to-back symbol boundary (gap 0, no stall), word 1362 of bank 0 is
+handed over at H, word 1363 of bank 1 two carriers later, and word 0 of the
+next symbol (bank 0) five carriers after that. The following table gives the
+worst case.
+
+======= ================ =================================================
+Edge    Part bus         Access bus
+======= ================ =================================================
+H       1362 part 0
+H + 1   1362 part 1
+H + 2   1363 part 0      Queue holds 1362 part 2, 1363 parts 1 and 2
+H + 3   1362 part 2
+H + 4   1363 part 1      1362 write, or a read
+H + 5   1363 part 2      1362 write after a read at H + 4
+H + 6                    1363 write, or a read
+H + 7   Word 0 part 0    1363 write after a read at H + 6
+======= ================ =================================================
+
+Words 1362 and 1363 each wait at most five clocks from handover to write.
+The queue holds at most three parts, and only from H + 2. A stall or a gap
+between bursts only moves handovers further apart in clocks, while the
+queue and the write issue still move every clock, so neither can raise these
+figures. The write of word 1363 at H + 7 can fall on the edge at which the
+handover of word 0 reloads the address register, and still takes the old
+address.
+
+5.4.5 Order and buffer depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No write buffer overflows. The next word of a bank arrives at least
+15 clocks after the last inside a symbol, and seven clocks after word 1362
+at the boundary, while every write is issued within five clocks of its
+handover.
+
 Word w of the previous symbol is read before word w of this symbol is
-written, and each decision bank gets one read and one write every 15 clocks.
-The decision write buffer absorbs the meetings across a symbol boundary.
+written. Carrier 5 w leaves S_A - 5 at the read edge, and the handover of
+word w comes when carrier 5 w + 4 (6816 for w = 1363) leaves S_A + 9, at
+least 15 advance edges later. The write follows the handover, and is issued
+long before word w is read in the next symbol.
+
+A clear starts only when the pipeline is empty, and the queue and a pending
+write count as busy, so no write is left behind a clear. A core reset
+empties the queue and drops a pending write, and the clear that follows
+writes every address.
 
 5.5 Interpolator window
 -----------------------
