@@ -36,11 +36,11 @@
     "plusargs": [
       "+test=workload",
       "+test=gaps",
+      "+test=boundary",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
       "+test=flags",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_drift",
       "+test=settings",
       "+test=saturate",
       "+test=constellations",

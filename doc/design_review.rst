@@ -31,7 +31,7 @@ reason for none, and the test or run that covers it.
      - 6,817 = 15 x 454 + 7, so the next symbol's bank slots shift by 7 clocks plus the burst gap. A write 16 clocks after its read meets the next symbol's first read of the same bank, and port 0 loses one access
      - high
      - Estimate write-back 1 to 6 clocks after the read; a one-word write buffer on each decision bank that waits for a clock without a read
-     - Bench run ``gaps`` (every boundary gap 0 to 40 clocks, every carrier compared)
+     - Bench run ``gaps`` (every boundary gap 0 to 40 clocks, every carrier compared); bench run ``boundary`` (gaps of 0 to 5 clocks into each symbol phase after the four a = 0 symbols, canceller on)
    * - R2
      - 6,817 = 3 x 2272 + 1, so position 0 of the next symbol enters one clock after position 2272 and pushes the oldest position out of an 8-deep window while the last carriers of the old symbol still need it
      - high
@@ -51,7 +51,7 @@ reason for none, and the test or run that covers it.
      - A ring reset clears address and data after the core has synchronized the request, so the core writes 0 to address 0; a core reset clears read data that the ring then returns as valid
      - high
      - Held words take no reset and load only while request and acknowledge are low; a synchronized core-ready level; an access is done whole or not at all
-     - Bench runs ``core_reset`` and ``ring_reset``; crossing check
+     - Bench runs ``core_reset`` and ``ring_drift`` (ring resets and accesses while the ring clock period moves by up to 1%); crossing check
    * - R6
      - dm_ready falls in cycle c and the registered advance still moves the pipeline, so a carrier that was never taken is overwritten
      - high
@@ -122,3 +122,29 @@ The following table lists the cases found by the second reading of the plan.
      - medium
      - The canceller decodes the stored levels with the previous symbol's constellation and the slicer uses the current one
      - Bench run ``constellations`` (changes with nonzero taps); model
+
+4 Surviving mutant
+==================
+
+The mutant check leaves one survivor, ``hold_open`` in ``ring_node`` stuck
+at 1. It is equivalent in functional mode at every ring clock period above
+one clk period (13.333 ns) and at every phase, so no test within the
+specification's 80 ns ring clock can catch it. The signal gates the loading
+of the held words and the rise of ``request``, and both are also gated by
+``frame_access``, which only a frame accepted while the node is idle can
+set. The mutant therefore differs only if ``acknowledge_sync`` rises during
+bytes 1 to 3 of such a frame while ``request`` stays low.
+
+The register file raises ``acknowledge`` only while its synchronized
+request is high, and lowers it at the first clk edge after that request has
+fallen. In a normal access ``request`` falls only once ``acknowledge_sync``
+is high, and the node stays busy until the synchronized acknowledge is low
+again. Only a ring reset drops ``request`` first, and ``acknowledge`` is then
+low again at most three clk periods after the assertion. The node must then
+leave its reset synchronizer and pass the core-ready level through its own
+synchronizer before it accepts a frame, so the first acknowledge sample that
+could reach bytes 1 to 3 is taken more than three ring clock periods after
+the assertion. The mutant would show only with a ring clock period below
+the clk period. The bench run ``ring_drift`` moves the ring period between
+79.2 and 80.8 ns at every cycle through ring resets and 120 register writes
+and reads, and the mutant still survives it.

@@ -28,11 +28,27 @@ module boxelder_tb;
         // verilator lint_on ZERODLY
     end
 
-    // The ring clock starts off the core clock edges, so the domains meet at
-    // a phase that drifts slowly through the run
+    // The ring clock starts off the core clock edges. At 80 ns against
+    // 6 x 13.333 ns the phase between the domains moves by 2 ps a ring clock,
+    // so every crossing of one access meets the same phase. The ring_drift
+    // run moves the period by up to 1% either way at every cycle.
+    real         ring_half_ns  = 40.0;
+    bit          ring_drift    = 1'b0;
+    logic [31:0] ring_random   = 32'h1;
+    real         ring_min_ns   = 80.0;
+    real         ring_max_ns   = 80.0;
+
     initial begin
         #3.7;
-        forever #40.0 ring_clk = ~ring_clk;
+        forever begin
+            #(ring_half_ns) ring_clk = ~ring_clk;
+            if (ring_clk && ring_drift) begin
+                ring_random  = next_random(ring_random);
+                ring_half_ns = 39.6 + 0.8 * real'(ring_random[15:0]) / 65535.0;
+                if (2.0 * ring_half_ns < ring_min_ns) ring_min_ns = 2.0 * ring_half_ns;
+                if (2.0 * ring_half_ns > ring_max_ns) ring_max_ns = 2.0 * ring_half_ns;
+            end
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -130,6 +146,16 @@ module boxelder_tb;
     int     gap_after [MAX_SYMBOLS];
     int     taps                = 0;
     int     expected_latency    = 0;
+
+    // Boundary sweep. The first four symbols after the clear load the
+    // estimates with a = 0, so the sweep starts after symbol 4, where both
+    // symbols at every boundary filter and write back.
+    localparam int BOUNDARY_FIRST = 4;
+    localparam int BOUNDARY_GAPS  = 6;
+
+    // Ring accesses of the ring_drift run
+    localparam int DRIFT_ACCESSES  = 120;
+    localparam int RING_PHASE_BINS = 16;
 
     // Flag events of the flags run
     int     gap_event_symbol    = -1;
@@ -339,6 +365,7 @@ module boxelder_tb;
     int          clear_interval_min = 1 << 30;
     int          stall_cycles       = 0;
     int          held_input_cycles  = 0;
+    int          input_gap [MAX_SYMBOLS];
 
     function automatic void check_clear_interval(input int symbol);
         int interval;
@@ -452,6 +479,9 @@ module boxelder_tb;
                 if (source_counted) begin
                     if (carriers_in % CARRIERS == 0) begin
                         check_clear_interval(carriers_in / CARRIERS);
+                        if (carriers_in > 0) begin
+                            input_gap[carriers_in / CARRIERS - 1] = cycle - last_input_cycle - 1;
+                        end
                     end
                     input_cycles[carriers_in % 1024] = cycle;
                     input_stalls[carriers_in % 1024] = stall_cycles;
@@ -497,6 +527,34 @@ module boxelder_tb;
         end
     end
 
+    // Ring edges against the last core edge, counted during the accesses
+    realtime clk_edge_time  = 0.0;
+    realtime last_phase     = 0.0;
+    bit      count_phases   = 1'b0;
+    int      ring_phase_hits [RING_PHASE_BINS];
+    int      ring_phase_steps = 0;
+
+    always @(posedge clk) begin
+        clk_edge_time = $realtime;
+    end
+
+    always @(posedge ring_clk) begin
+        realtime phase;
+        realtime step;
+        int      bin;
+
+        phase = $realtime - clk_edge_time;
+        step  = phase > last_phase ? phase - last_phase : last_phase - phase;
+        bin   = int'($floor(phase / clk_period_ns * RING_PHASE_BINS));
+        if (count_phases && bin >= 0 && bin < RING_PHASE_BINS) begin
+            ring_phase_hits[bin] = ring_phase_hits[bin] + 1;
+            if (step >= clk_period_ns / (2 * RING_PHASE_BINS)) begin
+                ring_phase_steps = ring_phase_steps + 1;
+            end
+        end
+        last_phase = phase;
+    end
+
     // ------------------------------------------------------------------------
     // Setup
     // ------------------------------------------------------------------------
@@ -504,12 +562,16 @@ module boxelder_tb;
     task automatic configure();
         for (int symbol = 0; symbol < MAX_SYMBOLS; symbol++) begin
             gap_after[symbol]    = 0;
+            input_gap[symbol]    = -1;
             clear_before[symbol] = 1'b0;
             phase_of[symbol]     = 0;
         end
         for (int i = 0; i < 1024; i++) begin
             input_cycles[i] = 0;
             input_stalls[i] = 0;
+        end
+        for (int bin = 0; bin < RING_PHASE_BINS; bin++) begin
+            ring_phase_hits[bin] = 0;
         end
 
         if (!$value$plusargs("test=%s", test_name)) begin
@@ -533,9 +595,16 @@ module boxelder_tb;
                     gap_after[symbol] = symbol;
                 end
             end
+            "boundary": begin
+                case_name       = "main";
+                symbols_to_play = BOUNDARY_FIRST + 4 * BOUNDARY_GAPS + 1;
+                for (int step = 0; step < 4 * BOUNDARY_GAPS; step++) begin
+                    gap_after[BOUNDARY_FIRST + step] = step / 4;
+                end
+            end
             "stalls": begin
                 case_name       = "main";
-                symbols_to_play = 4;
+                symbols_to_play = 8;
                 random_traffic  = 1'b1;
                 check_latency   = 1'b0;
                 allow_gap_flag  = 1'b1;
@@ -552,9 +621,15 @@ module boxelder_tb;
                 start_event_symbol  = 2;
                 start_event_carrier = 3000;
             end
-            "core_reset", "ring_reset": begin
+            "core_reset": begin
                 case_name       = "main";
                 symbols_to_play = 3;
+            end
+            "ring_drift": begin
+                case_name       = "main";
+                symbols_to_play = 3;
+                ring_drift      = 1'b1;
+                ring_random     = (32'(seed) * 32'hC2B2_AE35) | 32'h1;
             end
             "settings": begin
                 case_name       = "settings";
@@ -817,13 +892,16 @@ module boxelder_tb;
         if (test_name == "flags") begin
             flag_checks(symbol);
         end
-        if (test_name == "ring_reset" && symbol == 0) begin
+        if (test_name == "ring_drift" && symbol == 0) begin
             for (int delay = 0; delay <= 5; delay++) begin
                 if (delay != 4) begin
                     ring_reset_case(1'b0, delay, delay % 4);
                     ring_reset_case(1'b1, delay, (delay + 2) % 4);
                 end
             end
+        end
+        if (test_name == "ring_drift" && symbol == 1) begin
+            drift_accesses();
         end
     endtask
 
@@ -1119,6 +1197,96 @@ module boxelder_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Ring accesses under a drifting ring clock
+    // ------------------------------------------------------------------------
+
+    task automatic drift_accesses();
+        logic [7:0]  address;
+        logic [15:0] data;
+        int          idle_cycles;
+
+        count_phases = 1'b1;
+        for (int access = 0; access < DRIFT_ACCESSES; access++) begin
+            address     = 8'(int'(ADDR_TAP_M1_RE) + access % 6);
+            ring_random = next_random(ring_random);
+            data        = ring_random[31:16];
+            host.timed_write(address, data, idle_cycles);
+            if (idle_cycles > ACCESS_LIMIT) begin
+                fail($sformatf("write %0d under a drifting ring clock took %0d ring clocks, not at most %0d",
+                               access, idle_cycles, ACCESS_LIMIT));
+            end
+            expect_register(address, data & 16'h0FFF, "under a drifting ring clock");
+            expect_register(ADDR_IDENT, {IDENT_CODE, 8'(taps)}, "under a drifting ring clock");
+        end
+        count_phases = 1'b0;
+    endtask
+
+    // Every sixteenth of the clk period must see at least a quarter of an
+    // even share of the ring edges, and at least a quarter of the edges must
+    // move the phase by half a sixteenth or more. A fixed 80 ns ring clock
+    // passes the first and fails the second.
+    task automatic drift_figures();
+        int fewest;
+        int edges;
+
+        fewest = 1 << 30;
+        edges  = 0;
+        for (int bin = 0; bin < RING_PHASE_BINS; bin++) begin
+            edges = edges + ring_phase_hits[bin];
+            if (ring_phase_hits[bin] < fewest) begin
+                fewest = ring_phase_hits[bin];
+            end
+        end
+        $display("run %s: ring period %0.3f to %0.3f ns, %0d ring edges during the accesses, at least %0d in each 1/%0d of the clk period, %0d moving the phase by %0.3f ns or more",
+                 test_name, ring_min_ns, ring_max_ns, edges, fewest, RING_PHASE_BINS, ring_phase_steps,
+                 clk_period_ns / (2 * RING_PHASE_BINS));
+        $display("run %s: %0d writes and read-backs, each write back to idle within %0d ring clocks", test_name,
+                 DRIFT_ACCESSES, ACCESS_LIMIT);
+        if (4 * RING_PHASE_BINS * fewest < edges) begin
+            fail($sformatf("ring clock edges during the accesses fall unevenly on the clk period, %0d of %0d in the emptiest 1/%0d",
+                           fewest, edges, RING_PHASE_BINS));
+        end
+        if (4 * ring_phase_steps < edges) begin
+            fail($sformatf("only %0d of %0d ring clock edges during the accesses moved the phase to clk",
+                           ring_phase_steps, edges));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Boundary sweep
+    // ------------------------------------------------------------------------
+
+    // Gaps are measured at the input, so a sweep that the source or the
+    // block shifted fails here rather than passing with boundaries missed
+    task automatic boundary_figures();
+        bit covered [BOUNDARY_GAPS][4];
+        int gap;
+        int missing;
+
+        foreach (covered[g, l]) begin
+            covered[g][l] = 1'b0;
+        end
+        for (int symbol = BOUNDARY_FIRST; symbol + 1 < symbols_to_play; symbol++) begin
+            gap = input_gap[symbol];
+            if (gap >= 0 && gap < BOUNDARY_GAPS) begin
+                covered[gap][phase_of[symbol + 1]] = 1'b1;
+            end
+        end
+        missing = 0;
+        foreach (covered[g, l]) begin
+            if (!covered[g][l]) begin
+                missing = missing + 1;
+                fail($sformatf("no boundary with a gap of %0d clocks into phase %0d after symbol %0d",
+                               g, l, BOUNDARY_FIRST));
+            end
+        end
+        if (missing == 0) begin
+            $display("run %s: gaps of 0 to %0d clocks into each phase 0 to 3, from symbol %0d on", test_name,
+                     BOUNDARY_GAPS - 1, BOUNDARY_FIRST);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Run
     // ------------------------------------------------------------------------
 
@@ -1154,9 +1322,13 @@ module boxelder_tb;
                 fail("the random stalls never held the input");
             end
         end
-        if (test_name == "ring_reset") begin
+        if (test_name == "ring_drift") begin
             $display("run %s: first read after a ring reset lost %0d, busy %0d, accepted %0d", test_name,
                      ring_first_lost, ring_first_busy, ring_first_accepted);
+            drift_figures();
+        end
+        if (test_name == "boundary") begin
+            boundary_figures();
         end
         $display("FIGURE cycles %0d", last_output_cycle - first_input_cycle + 1);
         if (!failed) begin
