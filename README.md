@@ -23,9 +23,9 @@ figures come from extracted parasitics.
 |---|---|---|---|
 | Throughput | 6,817 clocks per symbol | 6,817 (`bench_symbol_cycles`) | bench, b83abdc |
 | Latency | at most 32 clocks, constant | 25 (`bench_latency_cycles`, TAPS = 6) | bench, b83abdc |
-| Bench runs | every run passes | 12 of 12 pass | bench, b83abdc |
-| Coverage | 90% lines and branches | 99.6% lines, 98.3% branches | coverage, b83abdc |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | mutants, b83abdc |
+| Bench runs | every run passes | 12 of 12 pass | bench, dab13bb |
+| Coverage | 90% lines and branches | 99.6% lines, 98.3% branches | coverage, dab13bb |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | mutants, dab13bb |
 | Cells | about 37,000 placed | 53,677 synthesized, 55,546 placed without taps (50% over the estimate) | run 006, 478bd04 |
 | Core clock | 75 MHz at ss_100C_1v60, hold at ff_n40C_1v95 | setup WNS -3.162 ns at ss_100C_1v60 (79 of 9,046 endpoints), hold WNS -0.277 ns at ff_n40C_1v95 and -0.632 ns at ss, extracted | run 006, 478bd04 |
 | Utilization | 45% at the start | 41.0% on the trial outline (431,966 um2 of cells over 1,053,692 um2) | run 006, 478bd04 |
@@ -78,9 +78,9 @@ Open, each with its figure in `signoff/pending`:
   judges. A fanout limit in the placement repair would make it a tree.
 - The design is 53,677 cells at synthesis against the plan's 37,000 placed
   cells (run 001); the canceller and equalizer are the excess.
-- One control mutant survives (`hold_open` in the ring node stuck at 1): it
-  changes nothing at the ports at the specified clock ratio, so no test of
-  the specification can see it.
+- One control mutant survives (`hold_open` in the ring node stuck at 1). It
+  could only show with a ring clock faster than `clk`, so no test within the
+  specification can see it (Design Review, section 4).
 - The functional ECO and its revision are not built yet.
 
 The block is flat, so flat timing across a hierarchy does not apply.
