@@ -112,3 +112,26 @@ signoff:
 
 clean:
 	rm -rf build/signoff build/flow build/verify
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+# One folder a revision under build/views. ECO_RESULTS names the folder of
+# the ECO revision's final database once it exists. Every OpenROAD session
+# runs on one thread, VIEW_JOBS of them at a time.
+BASE_RESULTS ?= $(RESULTS)
+ECO_RESULTS  ?=
+VIEW_JOBS    ?= 4
+VIEWS_MAKE   := $(MAKE) --no-print-directory -f flow/views.mk -j $(VIEW_JOBS)
+
+.PHONY: views pin-order
+
+views:
+	$(VIEWS_MAKE) REVISION=base FINAL=$(abspath $(BASE_RESULTS))
+	$(if $(ECO_RESULTS),$(VIEWS_MAKE) REVISION=eco FINAL=$(abspath $(ECO_RESULTS)))
+
+# Demapper pins along the notch, for the deinterleaver's owner
+pin-order:
+	openroad -threads 1 -no_init -no_splash -python -exit flow/scripts/pin_order.py \
+	    --odb $(BASE_RESULTS)/6_final.odb --output doc/pin_order.rst

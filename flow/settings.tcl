@@ -150,3 +150,11 @@ set hold_margin        0.05
 # ==============================================================================
 
 set fill_masters       {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+set view_corners       {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+set extraction_rules   {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+set via_resistance     {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
