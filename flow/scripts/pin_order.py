@@ -1,0 +1,190 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# pin_order.py
+# Demapper pin order along the notch edges
+# ==============================================================================
+
+import argparse
+import hashlib
+import os
+import sys
+import textwrap
+
+import odb
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+PREFIX = "dm_"
+TOLERANCE = 0.001
+
+
+def inside(outline, x, y):
+    count = 0
+    for (xa, ya), (xb, yb) in zip(outline, outline[1:] + outline[:1]):
+        if (ya > y) != (yb > y) and x < xa + (y - ya) * (xb - xa) / (yb - ya):
+            count += 1
+    return count % 2 == 1
+
+
+# Edges of the outline that lie off its bounding box bound the notch. Each
+# gets the side of the notch that it forms, and both share the inner corner.
+def notch_edges(outline):
+    xs = [x for x, _ in outline]
+    ys = [y for _, y in outline]
+    edges = []
+    for (xa, ya), (xb, yb) in zip(outline, outline[1:] + outline[:1]):
+        if xa == xb and xa not in (min(xs), max(xs)):
+            middle = (ya + yb) / 2
+            side = "west" if not inside(outline, xa + 1, middle) else "east"
+            edges.append({"side": side, "axis": "x", "at": xa, "span": sorted((ya, yb))})
+        elif ya == yb and ya not in (min(ys), max(ys)):
+            middle = (xa + xb) / 2
+            side = "south" if not inside(outline, middle, ya + 1) else "north"
+            edges.append({"side": side, "axis": "y", "at": ya, "span": sorted((xa, xb))})
+    if len(edges) != 2:
+        raise RuntimeError(f"expected the two inner edges of an L, found {len(edges)}")
+
+    vertical = next((edge for edge in edges if edge["axis"] == "x"), None)
+    horizontal = next((edge for edge in edges if edge["axis"] == "y"), None)
+    if vertical is None or horizontal is None:
+        raise RuntimeError("the inner edges of the outline are not one vertical and one horizontal")
+    corner = (vertical["at"], horizontal["at"])
+    return edges, corner
+
+
+def port_rows(block, edges, corner):
+    dbu = block.getDbUnitsPerMicron()
+    rows = {edge["side"]: [] for edge in edges}
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if not name.startswith(PREFIX):
+            continue
+        boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        if len(boxes) != 1:
+            raise RuntimeError(f"{name} has {len(boxes)} pin shapes, expected one")
+        box = boxes[0]
+        x0, y0, x1, y1 = (value / dbu for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+        for edge in edges:
+            low, high = edge["span"]
+            if edge["axis"] == "x":
+                touches = x0 - TOLERANCE <= edge["at"] <= x1 + TOLERANCE
+                along = (y0 + y1) / 2
+                point = (edge["at"], along)
+                width, depth = y1 - y0, x1 - x0
+                offset = abs(along - corner[1])
+            else:
+                touches = y0 - TOLERANCE <= edge["at"] <= y1 + TOLERANCE
+                along = (x0 + x1) / 2
+                point = (along, edge["at"])
+                width, depth = x1 - x0, y1 - y0
+                offset = abs(along - corner[0])
+            if touches and low <= along <= high:
+                rows[edge["side"]].append({
+                    "name": name,
+                    "direction": str(bterm.getIoType()).lower(),
+                    "x": point[0],
+                    "y": point[1],
+                    "layer": box.getTechLayer().getName(),
+                    "width": width,
+                    "depth": depth,
+                    "offset": offset,
+                })
+                break
+        else:
+            raise RuntimeError(f"{name} at ({x0}, {y0}) lies on neither inner edge of the notch")
+
+    for side in rows:
+        rows[side].sort(key=lambda row: row["offset"])
+    return rows
+
+
+def table(rows):
+    header = ["Order", "Port", "Direction", "x (um)", "y (um)", "Layer", "Width (um)", "Depth (um)", "From corner (um)"]
+    body = [[str(index), f"``{row['name']}``", row["direction"], f"{row['x']:.3f}", f"{row['y']:.3f}",
+             row["layer"], f"{row['width']:.3f}", f"{row['depth']:.3f}", f"{row['offset']:.3f}"]
+            for index, row in enumerate(rows, 1)]
+    widths = [max(len(line[column]) for line in [header] + body) for column in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule, " ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += [" ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip() for line in body]
+    lines.append(rule)
+    return lines
+
+
+def document(database, digest, edges, corner, rows):
+    title = "Boxelder-CE Channel Estimator and Echo Canceller: Demapper Pin Order"
+    rule = "=" * len(title)
+    directions = {"west": "southward", "east": "southward", "north": "eastward", "south": "eastward"}
+    lines = [
+        f".. Generated by flow/scripts/pin_order.py (make pin-order) from {database},",
+        f"   sha256 {digest}. Do not edit.",
+        "",
+        rule,
+        title,
+        rule,
+        "",
+        "1 Pins",
+        "======",
+        "",
+        textwrap.fill(
+            f"The demapper stream leaves on the two inner edges of the notch, which meet at the inner corner "
+            f"({corner[0]:.3f}, {corner[1]:.3f}) um. Each edge lists its ports in order from that corner. "
+            f"Coordinates are the centre of the pin where it meets the outline, from the block's origin. "
+            f"Width is the pin's extent along the edge and depth its extent into the block.", 76),
+        "",
+        textwrap.fill(f"The figures come from the final database {database} (sha256 {digest[:16]}).", 76),
+        "",
+    ]
+    for number, edge in enumerate(sorted(edges, key=lambda edge: edge["axis"]), 2):
+        side = edge["side"]
+        heading = f"{number} Notch {side} edge"
+        position = f"x = {edge['at']:.3f} um" if edge["axis"] == "x" else f"y = {edge['at']:.3f} um"
+        lines += [
+            heading,
+            "=" * len(heading),
+            "",
+            textwrap.fill(f"The following table gives the {len(rows[side])} ports on the notch's {side} edge "
+                          f"({position}), {directions[side]} from the inner corner.", 76),
+            "",
+        ]
+        lines += table(rows[side])
+        lines.append("")
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Demapper pin order along the notch edges")
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+
+    with open(arguments.odb, "rb") as handle:
+        digest = hashlib.sha256(handle.read()).hexdigest()
+    database = os.path.relpath(os.path.abspath(arguments.odb), ROOT)
+    if database.startswith(".."):
+        database = os.path.abspath(arguments.odb)
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, arguments.odb)
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    outline = [(point.x() / dbu, point.y() / dbu) for point in block.getDieAreaPolygon().getPoints()]
+    if outline[0] == outline[-1]:
+        outline = outline[:-1]
+
+    edges, corner = notch_edges(outline)
+    rows = port_rows(block, edges, corner)
+    if not all(rows.values()):
+        raise RuntimeError("an inner edge of the notch has no demapper port")
+
+    with open(arguments.output, "w") as handle:
+        handle.write(document(database, digest, edges, corner, rows))
+    print(f"{arguments.output}: " + ", ".join(f"{len(found)} ports on the {side} edge" for side, found in rows.items()))
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except RuntimeError as error:
+        print(f"pin_order.py: {error}", file=sys.stderr)
+        sys.exit(1)
