@@ -119,6 +119,8 @@ three hours at eight threads and runs outside CI.
 | `make full` | The full `signoff run` on the final database |
 | `make own` | The project's own checks, listed below |
 | `make signoff` | `final`, `full` and `own` in turn |
+| `make views` | Hand-off views (GDS, abstract LEF, netlists, SPEF, Liberty and SDC) of each revision in `build/views/` |
+| `make pin-order` | Regenerates the demapper pin order in `doc/` from the final database |
 
 The project's own checks cover what the sign-off command does not measure.
 Each prints PASS or FAIL last, and each was seen to fail on a bad input that
@@ -137,7 +139,7 @@ Build results go to `build/`, which is not part of the repository.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface, design review |
+| `doc/` | Specification, interface, design review, integration notes, demapper pin order |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Self-checking testbench |
 | `model/` | Reference model and test-case generator |
