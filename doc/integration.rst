@@ -293,7 +293,7 @@ Views built with ``make views``   to be filled               to be filled
 
 ``make views`` was run on the final database of run 006 (sha256
 5ad6c5c6..., flow of 478bd04, RTL of b83abdc), with four sessions of one
-thread at a time, in 2 minutes 35 seconds. The following table gives what
+thread at a time, in 1 minute 44 seconds. The following table gives what
 was checked on its output.
 
 ======================================================= =======================================
