@@ -35,9 +35,9 @@ set banks {
     E2 u_estimate_memory.g_bank[2].u_slice.u_sram.u_macro
     E3 u_estimate_memory.g_bank[3].u_slice.u_sram.u_macro
     E4 u_estimate_memory.g_bank[4].u_slice.u_sram.u_macro
-    D0 u_decision_memory.g_bank[0].u_sram.u_macro
-    D1 u_decision_memory.g_bank[1].u_sram.u_macro
-    D2 u_decision_memory.g_bank[2].u_sram.u_macro
+    D0 u_decision_memory.g_bank[0].u_slice.u_sram.u_macro
+    D1 u_decision_memory.g_bank[1].u_slice.u_sram.u_macro
+    D2 u_decision_memory.g_bank[2].u_slice.u_sram.u_macro
 }
 
 # Slots of the sliced arrangement: bank, x, y, orientation. Column A holds
@@ -111,6 +111,12 @@ set place_density      0.70
 # At 0.05 the placer diverged (GPL-0305) once the routability passes saw
 # only met1 to met4. Cells left in blocked areas are rescued by legalize.tcl.
 set place_overflow     0.10
+
+# Region kept below 35% density for the functional ECO, in the spine beside
+# the slicer's packing register and the decision write bus to gap g3. Two of
+# every three rows in it are blocked.
+set eco_region         {700.0 500.0 750.0 550.0}
+set eco_rows_free      3
 set max_fanout         24
 set utilization_max    52.0
 set dont_use           {*probe_p_8 *probec_p_8 *lpflow_* *edfxtp_* *edfxbp_*}

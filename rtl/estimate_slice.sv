@@ -127,8 +127,18 @@ module estimate_slice #(
     // Chain stage
     // ------------------------------------------------------------------------
 
-    // chain_out is kept through synthesis, so that placement and the
-    // netlist check can follow the chain from bank to bank.
-    assign chain_out = chain_in | ({28{current}} & captured);
+    logic [27:0] chain_sum;
+
+    assign chain_sum = chain_in | ({28{current}} & captured);
+
+    // The stage ends in kit buffers, because a keep attribute alone leaves
+    // ABC free to feed the next stage from a copy of the logic and to leave
+    // chain_out driving nothing.
+    chain_buffer #(
+        .WIDTH (28)
+    ) u_chain_buffer (
+        .data_in  (chain_sum),
+        .data_out (chain_out)
+    );
 
 endmodule

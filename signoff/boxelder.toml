@@ -77,7 +77,7 @@ reason = "held words, stable from before the request or acknowledge that qualifi
 # The SRAM's Liberty limits addr and wmask to 0.04 ns of slew, which no
 # standard cell meets at the slow corner. The SDC holds them to 0.75 ns.
 [[timing.macro_pin]]
-name   = ["u_*_memory.g_bank*.u_sram.u_macro/addr*", "u_*_memory.g_bank*.u_sram.u_macro/wmask*"]
+name   = ["u_*_memory.g_bank*.u_slice.u_sram.u_macro/addr*", "u_*_memory.g_bank*.u_slice.u_sram.u_macro/wmask*"]
 reason = "0.04 ns input slew limit of the SRAM's Liberty, below any driver of the kit"
 
 # ------------------------------------------------------------------

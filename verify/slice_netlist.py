@@ -170,15 +170,16 @@ def read_netlist(path, inject):
 
 def check(widths, instances, outputs, groups):
     drivers = {}
+    loads = {}
     unknown = set()
     for name, (cell, connections) in instances.items():
         if cell not in outputs:
             unknown.add(cell)
             continue
         for pin, expression in connections:
-            if pin in outputs[cell]:
-                for net, bit in bits_of(expression, widths):
-                    drivers.setdefault(split_bit(net, bit), []).append(f"{name}/{pin}")
+            side = drivers if pin in outputs[cell] else loads
+            for net, bit in bits_of(expression, widths):
+                side.setdefault(split_bit(net, bit), []).append(f"{name}/{pin}")
 
     present = net_bits(widths)
     failures = []
@@ -203,6 +204,11 @@ def check(widths, instances, outputs, groups):
                     problems.append(f"{len(undriven)} chain_out bits driven by no cell")
                 if multiple:
                     problems.append(f"{len(multiple)} chain_out bits driven by more than one cell")
+                # A kept name on a copy of the logic that drives nothing
+                # would pass the checks above
+                unloaded = [bit for bit in bits if (chain, bit) not in loads]
+                if unloaded:
+                    problems.append(f"{len(unloaded)} chain_out bits drive no cell")
             print(f"  {slice_name:40} {'ok' if not problems else '; '.join(problems)}")
             failures += [f"{slice_name}: {problem}" for problem in problems]
     if unknown:

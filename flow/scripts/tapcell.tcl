@@ -221,4 +221,23 @@ foreach inst [$block getInsts] {
     odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $site_width}] [$box yMax]
 }
 
+# ==============================================================================
+# ECO region
+# ==============================================================================
+
+lassign [lmap value $eco_region {ord::microns_to_dbu $value}] eco_x0 eco_y0 eco_x1 eco_y1
+set eco_blocked 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $eco_y0 || [$box yMax] > $eco_y1 || [$box xMin] > $eco_x0 || [$box xMax] < $eco_x1} continue
+    set index [expr {([$box yMin] - $eco_y0) / [$box dy]}]
+    if {$index % $eco_rows_free == 0} continue
+    odb::dbBlockage_create $block $eco_x0 [$box yMin] $eco_x1 [$box yMax]
+    incr eco_blocked
+}
+if {$eco_blocked == 0} {
+    error "the ECO region holds no row"
+}
+puts "ECO region: $eco_blocked rows blocked"
+
 write_db $run/2_4_tapcell.odb

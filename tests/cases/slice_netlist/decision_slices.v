@@ -129,5 +129,34 @@ module boxelder (clk, code);
     .B1(\u_decision_memory.g_bank[1].u_slice.chain_out [5]),
     .X(\u_decision_memory.g_bank[2].u_slice.chain_out [5])
   );
-  assign code = \u_decision_memory.g_bank[2].u_slice.chain_out ;
+  sky130_fd_sc_hd__or2_1 _120_ (
+    .A(\u_decision_memory.g_bank[2].u_slice.chain_out [0]),
+    .B(\u_decision_memory.g_bank[0].u_slice.chain_out [0]),
+    .X(code[0])
+  );
+  sky130_fd_sc_hd__or2_1 _121_ (
+    .A(\u_decision_memory.g_bank[2].u_slice.chain_out [1]),
+    .B(\u_decision_memory.g_bank[0].u_slice.chain_out [1]),
+    .X(code[1])
+  );
+  sky130_fd_sc_hd__or2_1 _122_ (
+    .A(\u_decision_memory.g_bank[2].u_slice.chain_out [2]),
+    .B(\u_decision_memory.g_bank[0].u_slice.chain_out [2]),
+    .X(code[2])
+  );
+  sky130_fd_sc_hd__or2_1 _123_ (
+    .A(\u_decision_memory.g_bank[2].u_slice.chain_out [3]),
+    .B(\u_decision_memory.g_bank[0].u_slice.chain_out [3]),
+    .X(code[3])
+  );
+  sky130_fd_sc_hd__or2_1 _124_ (
+    .A(\u_decision_memory.g_bank[2].u_slice.chain_out [4]),
+    .B(\u_decision_memory.g_bank[0].u_slice.chain_out [4]),
+    .X(code[4])
+  );
+  sky130_fd_sc_hd__or2_1 _125_ (
+    .A(\u_decision_memory.g_bank[2].u_slice.chain_out [5]),
+    .B(\u_decision_memory.g_bank[0].u_slice.chain_out [5]),
+    .X(code[5])
+  );
 endmodule
