@@ -38,12 +38,17 @@ GAINS           = (724, 324, 158, 158)
 PILOT_AMPLITUDE = 1365
 TPS_AMPLITUDE   = 1024
 
-ADDRESS_CONTROL = 0x00
-ADDRESS_COMMAND = 0x01
+ADDRESS_CONTROL   = 0x00
+ADDRESS_COMMAND   = 0x01
+ADDRESS_THRESHOLD = 0x04
 ADDRESS_TAPS    = 0x08
 ADDRESS_COEFFS  = (0x20, 0x30, 0x40)
 
 CONTROL_RESET = 0x51D4
+
+# Null threshold t of the ECO revision. P below 2^(30 - t) is weak.
+POWER_BITS      = 30
+THRESHOLD_RESET = 15
 
 COMMAND_COMMIT     = 0x0001
 COMMAND_CLEAR      = 0x0002
@@ -181,6 +186,18 @@ def slice_points(z_re, z_im, power, constellation):
     return np.where(codes == NULL_CODE, CORNER_FIX, codes)
 
 
+def weak_carriers(power, thresholds):
+    # Full scale of P is 2^30, so P < 2^(30 - t) when its top t bits are zero
+    return (np.asarray(power, dtype=np.int64) >> (POWER_BITS - np.asarray(thresholds))) == 0
+
+
+def carrier_thresholds(threshold, changes):
+    thresholds = np.full(CARRIERS, threshold, dtype=np.int64)
+    for carrier, value in sorted(changes):
+        thresholds[carrier:] = value & 0xF
+    return thresholds
+
+
 def rebuild_points(codes, classes, gain, previous_exists):
     v_re = sign_extend(codes >> 3, 3)
     v_im = sign_extend(codes, 3)
@@ -282,10 +299,12 @@ class SymbolResult:
 class BoxelderModel:
     """Channel estimator state after reset, fed one symbol at a time."""
 
-    def __init__(self, taps=8):
+    def __init__(self, taps=8, null_rule=False):
         if taps not in (6, 8, 10):
             raise ValueError(f"TAPS must be 6, 8 or 10, not {taps}")
         self.tap_count = taps
+        self.null_rule = null_rule
+        self.threshold = THRESHOLD_RESET
         self.shadow = Settings.reset(taps)
         self.active = self.shadow.copy()
         self.commit_pending = False
@@ -314,6 +333,8 @@ class BoxelderModel:
             if data & COMMAND_LOAD_PHASE:
                 self.load_phase_pending = True
                 self.loaded_phase = (data >> 4) & 0x3
+        elif address == ADDRESS_THRESHOLD and self.null_rule:
+            self.threshold = data & 0xF
         elif ADDRESS_TAPS <= address < ADDRESS_TAPS + 6:
             self.shadow.taps[address - ADDRESS_TAPS] = data & 0xFFF
         else:
@@ -337,7 +358,10 @@ class BoxelderModel:
             self.phase = (self.phase + 1) % 4
         return self.phase
 
-    def run_symbol(self, fft_re, fft_im):
+    def run_symbol(self, fft_re, fft_im, threshold_changes=()):
+        """threshold_changes: (carrier, t) pairs, each t deciding from that carrier on."""
+        if threshold_changes and not self.null_rule:
+            raise ValueError("threshold writes need the ECO revision's null rule")
         fft_re = np.asarray(fft_re, dtype=np.int64)
         fft_im = np.asarray(fft_im, dtype=np.int64)
         if fft_re.shape != (CARRIERS,) or fft_im.shape != (CARRIERS,):
@@ -415,6 +439,10 @@ class BoxelderModel:
         codes[data] = slice_points(z_re[data], z_im[data], power[data], settings.constellation)
         tps = classes == TPS
         codes[tps] = np.where(z_re[tps] >= 0, TPS_PLUS, TPS_MINUS)
+        if self.null_rule:
+            thresholds = carrier_thresholds(self.threshold, threshold_changes)
+            codes[weak_carriers(power, thresholds)] = NULL_CODE
+            self.threshold = int(thresholds[-1])
         words = pack_codes(codes)
 
         self.decision_words = words
@@ -425,13 +453,19 @@ class BoxelderModel:
                             h_re, h_im, r_re, r_im, codes, words)
 
 
-def run_case(fft_re, fft_im, writes, taps=8):
-    """Run symbols (arrays of shape symbols x 6817) with (symbol, address, data) writes."""
-    model = BoxelderModel(taps)
+def run_case(fft_re, fft_im, writes, taps=8, null_rule=False, threshold_writes=()):
+    """Run symbols (arrays of shape symbols x 6817) with (symbol, address, data) writes.
+
+    With null_rule, threshold_writes are (symbol, carrier, t): t decides that
+    symbol's carriers from that carrier on.
+    """
+    model = BoxelderModel(taps, null_rule)
     results = []
     for symbol in range(len(fft_re)):
         for write_symbol, address, data in writes:
             if write_symbol == symbol:
                 model.write(address, data)
-        results.append(model.run_symbol(fft_re[symbol], fft_im[symbol]))
+        changes = [(carrier, value) for write_symbol, carrier, value in threshold_writes
+                   if write_symbol == symbol]
+        results.append(model.run_symbol(fft_re[symbol], fft_im[symbol], changes))
     return results

@@ -378,6 +378,36 @@ def test_scalar_reference():
 
 
 # ----------------------------------------------------------------------------
+# Null rule of the ECO revision
+# ----------------------------------------------------------------------------
+
+def check_null_rule(weak):
+    # The threshold of code t is 2^(30 - t), so t = 0 takes every 30-bit P
+    for t in range(16):
+        bound = 1 << (30 - t)
+        assert weak(np.array([bound - 1]), t)[0], f"t = {t}: P = 2^(30 - t) - 1 kept"
+        if t > 0:
+            assert not weak(np.array([bound]), t)[0], f"t = {t}: P = 2^(30 - t) nulled"
+    assert weak(np.array([0]), 15)[0], "P = 0 kept at t = 15"
+
+
+def test_null_rule():
+    check_null_rule(model.weak_carriers)
+    expect_failure(check_null_rule, lambda power, t: model.weak_carriers(power + 1, t))
+
+    # Off by default, so the base revision's results are unchanged
+    symbols, seed, writes = cases.case_writes(8)["weak"]
+    case = cases.build_case("weak", symbols, writes, seed, 8)
+    base = model.run_case(case["fft_re"], case["fft_im"], writes + [(0, model.ADDRESS_THRESHOLD, 0)], 8)
+    assert not cases.outputs_differ(case["results"], base), "THRESHOLD write changed the base revision"
+
+    # The weak case stays below 2^15, so the reset threshold nulls every data and TPS carrier
+    eco = model.run_case(case["fft_re"], case["fft_im"], writes, 8, True)
+    assert np.all(eco[1].codes == model.NULL_CODE)
+    assert cases.outputs_differ(case["results"], eco), "null rule changed nothing in the weak case"
+
+
+# ----------------------------------------------------------------------------
 # Runner without pytest
 # ----------------------------------------------------------------------------
 
