@@ -106,9 +106,9 @@ CSI_PEAK = 0.7 * 4095
 INPUT_LEVEL = {"weak": 1 / 32}
 
 
-def channel_response():
+def channel_response(echoes=ECHOES):
     k = np.arange(model.CARRIERS) - CENTRE_CARRIER
-    response = sum(gain * np.exp(-2j * np.pi * k * delay / FFT_SIZE) for gain, delay in ECHOES)
+    response = sum(gain * np.exp(-2j * np.pi * k * delay / FFT_SIZE) for gain, delay in echoes)
     return response / np.sqrt(np.mean(np.abs(response) ** 2))
 
 
@@ -186,14 +186,15 @@ def lowpass_coefficients(taps, cutoff=0.5):
 # Cases
 # ----------------------------------------------------------------------------
 
-def build_case(name, symbols, writes, seed, taps):
+def build_case(name, symbols, writes, seed, taps, echoes=ECHOES, threshold_writes=None):
     phases, constellations = schedule(symbols, writes, taps)
     rng = np.random.default_rng(seed)
     carriers, levels = transmit(rng, phases, constellations)
-    response = channel_response()
+    response = channel_response(echoes)
     scale = scaling(response)[0] * INPUT_LEVEL.get(name, 1.0)
     fft_re, fft_im = receive(rng, carriers, response, KERNEL, scale)
-    results = model.run_case(fft_re, fft_im, writes, taps)
+    null_rule = threshold_writes is not None
+    results = model.run_case(fft_re, fft_im, writes, taps, null_rule, threshold_writes or ())
     if [result.phase for result in results] != phases:
         raise RuntimeError(f"{name}: model phases differ from the schedule")
     return {
@@ -204,6 +205,8 @@ def build_case(name, symbols, writes, seed, taps):
         "results": results,
         "levels": levels,
         "constellations": constellations,
+        "threshold_writes": threshold_writes,
+        "taps": taps,
     }
 
 
@@ -281,6 +284,100 @@ def case_writes(taps):
 
 
 # ----------------------------------------------------------------------------
+# ECO revision cases
+# ----------------------------------------------------------------------------
+
+# Base cases that the ECO revision's bench plays again, with the symbols it
+# plays. Only their expected outputs change.
+ECO_REPLAYS = {"main": 10, "settings": 6}
+
+# A second path of nearly the direct path's gain, 40 samples late, cancels
+# it every 205 carriers. Its phase puts one notch on TPS carrier 2299.
+NOTCH_CARRIER = 2299
+NOTCH_DELAY   = 40
+NOTCH_GAIN    = 0.99
+
+
+def notch_echoes():
+    phase = np.pi + 2 * np.pi * (NOTCH_CARRIER - CENTRE_CARRIER) * NOTCH_DELAY / FFT_SIZE
+    return ((1.00, 0), (NOTCH_GAIN * np.exp(1j * phase), NOTCH_DELAY), ECHOES[-1])
+
+
+def eco_case_writes(taps):
+    _, output_shift, csi_shift = scaling(channel_response(notch_echoes()))
+    setup = [
+        (0, model.ADDRESS_CONTROL, control_word(1, model.QAM64, 2, output_shift, csi_shift)),
+        *tap_writes(0, quantised_taps(KERNEL)),
+        (0, model.ADDRESS_COMMAND, model.COMMAND_COMMIT),
+    ]
+
+    # Thresholds are (symbol, carrier, data). Carrier 0 is written while the
+    # pipeline is drained before the symbol, any other carrier while an
+    # output stall holds it at the slicer.
+    return {
+        "notch":           (7, 11, setup, [(1, 0, 12), (2, 0, 0), (3, 0, 15), (4, 0, 0xFFF7),
+                                           (5, 0, 10)]),
+        "tps_null":        (3, 12, setup, [(1, 0, 8)]),
+        "threshold_stall": (3, 13, setup, [(1, 0, 9), (1, 1526, 0), (1, 5017, 12)]),
+        "threshold_start": (3, 14, setup, [(1, 2, 0)]),
+    }
+
+
+def outputs_differ(first, second):
+    return any(np.any(a.dm_re != b.dm_re) or np.any(a.dm_im != b.dm_im) or np.any(a.dm_csi != b.dm_csi)
+               for a, b in zip(first, second))
+
+
+def replay(case, threshold_writes, symbols):
+    return model.run_case(case["fft_re"][:symbols], case["fft_im"][:symbols], case["writes"],
+                          case["taps"], True, threshold_writes)
+
+
+def tps_kept(case, symbol):
+    # The same thresholds, with the TPS carriers of one symbol decided at 15
+    changes = []
+    current = model.THRESHOLD_RESET
+    for write_symbol, carrier, data in case["threshold_writes"]:
+        if write_symbol < symbol:
+            current = data & 0xF
+    tps = model.CLASS_TABLE[case["results"][symbol].phase] == model.TPS
+    for carrier in np.flatnonzero(tps):
+        changes += [(symbol, int(carrier), 15), (symbol, int(carrier) + 1, current)]
+    return [write for write in case["threshold_writes"] if write[0] != symbol] + changes
+
+
+# Each threshold write must change the outputs against leaving it out, and a
+# write during a stall also against the carriers on either side of its own.
+def eco_sensitivity(case):
+    faults = []
+    writes = case["threshold_writes"]
+    for index, (symbol, carrier, data) in enumerate(writes):
+        symbols = symbol + 2
+        if symbols > len(case["results"]):
+            faults.append(f"write {index} has no later symbol that shows it")
+            continue
+        actual = case["results"][:symbols]
+        others = {"left out": writes[:index] + writes[index + 1:]}
+        if carrier != 0:
+            for other in (carrier - 1, carrier + 1):
+                others[f"at carrier {other}"] = writes[:index] + [(symbol, other, data)] + writes[index + 1:]
+        for label, changed in others.items():
+            if not outputs_differ(actual, replay(case, changed, symbols)):
+                faults.append(f"write {index} {(symbol, carrier, data)} reads the same {label}")
+    return faults
+
+
+def null_counts(case):
+    counts = []
+    for result in case["results"]:
+        classes = model.CLASS_TABLE[result.phase]
+        null = result.codes == model.NULL_CODE
+        counts.append((int(np.count_nonzero(null & (classes == model.DATA))),
+                       int(np.count_nonzero(null & (classes == model.TPS)))))
+    return counts
+
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -326,21 +423,34 @@ def write_lines(path, lines):
     path.write_text(HEADER + "\n".join(lines) + "\n")
 
 
+def write_expected(path, results):
+    expected = []
+    for result in results:
+        words = (result.dm_pilot << 44) | (result.dm_csi << 32) \
+            | ((result.dm_re & 0xFFFF) << 16) | (result.dm_im & 0xFFFF)
+        expected += [f"{value:012x}" for value in words]
+    write_lines(path, expected)
+
+
+# An ECO case has a third length, its threshold writes, and only the ECO
+# revision's expected outputs.
 def write_case(folder, case):
     folder.mkdir(parents=True, exist_ok=True)
     symbols = len(case["results"])
+    thresholds = case["threshold_writes"]
 
-    write_lines(folder / "length.hex", [f"{symbols:08x}", f"{len(case['writes']):08x}"])
+    lengths = [symbols, len(case["writes"])] + ([len(thresholds)] if thresholds is not None else [])
+    write_lines(folder / "length.hex", [f"{length:08x}" for length in lengths])
 
     stimulus = ((case["fft_re"] & 0xFFF) << 12) | (case["fft_im"] & 0xFFF)
     write_lines(folder / "stimulus.hex", [f"{value:06x}" for value in stimulus.ravel()])
 
-    expected = []
-    for result in case["results"]:
-        words = (result.dm_pilot << 44) | (result.dm_csi << 32) \
-            | ((result.dm_re & 0xFFFF) << 16) | (result.dm_im & 0xFFFF)
-        expected += [f"{value:012x}" for value in words]
-    write_lines(folder / "expected.hex", expected)
+    if thresholds is None:
+        write_expected(folder / "expected.hex", case["results"])
+    else:
+        write_expected(folder / "expected_eco.hex", case["results"])
+        write_lines(folder / "thresholds.hex",
+                    [f"{symbol:02x}{carrier:04x}{data:04x}" for symbol, carrier, data in thresholds])
 
     write_lines(folder / "writes.hex",
                 [f"{symbol:02x}{address:02x}{data:04x}" for symbol, address, data in case["writes"]])
@@ -367,6 +477,14 @@ def main():
     for name, (symbols, seed, writes) in case_writes(arguments.taps).items():
         case = build_case(name, symbols, writes, seed, arguments.taps)
         write_case(arguments.out / name, case)
+
+        # The same carriers and writes on the ECO revision
+        if name in ECO_REPLAYS:
+            played = ECO_REPLAYS[name]
+            results = model.run_case(case["fft_re"][:played], case["fft_im"][:played], writes,
+                                     arguments.taps, True)
+            write_expected(arguments.out / name / "expected_eco.hex", results)
+
         size = sum(path.stat().st_size for path in (arguments.out / name).glob("*.hex"))
         total_bytes += size
         print(f"{name:15s} {symbols:3d} symbols {len(writes):3d} writes {size / 1e6:6.2f} MB "
@@ -380,6 +498,22 @@ def main():
             if agreement < 0.99:
                 print("error: fewer than 99 % of the main decisions match", file=sys.stderr)
                 status = 1
+
+    for name, (symbols, seed, writes, thresholds) in eco_case_writes(arguments.taps).items():
+        case = build_case(name, symbols, writes, seed, arguments.taps, notch_echoes(), thresholds)
+        write_case(arguments.out / name, case)
+        size = sum(path.stat().st_size for path in (arguments.out / name).glob("*.hex"))
+        total_bytes += size
+        print(f"{name:15s} {symbols:3d} symbols {len(thresholds):3d} thresholds {size / 1e6:6.2f} MB "
+              "nulled data/TPS " + " ".join(f"{data}/{tps}" for data, tps in null_counts(case)))
+
+        # Every threshold write, and the TPS nulls of tps_null, must show at the outputs
+        faults = eco_sensitivity(case)
+        if name == "tps_null" and not outputs_differ(case["results"], replay(case, tps_kept(case, 1), symbols)):
+            faults.append("the TPS nulls of symbol 1 do not change the outputs")
+        for fault in faults:
+            print(f"error: {name}: {fault}", file=sys.stderr)
+            status = 1
 
     print(f"total {total_bytes / 1e6:.2f} MB")
     if total_bytes > 15e6:
