@@ -97,6 +97,31 @@ own:
 	$(call run_steps,$(OWN_CHECKS))
 
 # ==============================================================================
+# ECO revision
+# ==============================================================================
+
+# rtl/ and tb/ stay as the base revision. The ECO revision is a patched copy
+# under build/eco with its own design description.
+ECO_CONFIG := signoff/boxelder_eco.toml
+ECO_COPY   := build/eco
+
+.PHONY: eco eco-bench eco-mutants
+
+eco:
+	rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb
+	mkdir -p $(ECO_COPY)
+	cp -r rtl tb $(ECO_COPY)/
+	patch -p1 --dry-run --quiet -d $(ECO_COPY) < eco/eco.patch
+	patch -p1 --quiet -d $(ECO_COPY) < eco/eco.patch
+	python3 eco/design_eco.py --copy $(ECO_COPY) --out $(ECO_COPY)/design_eco.json
+
+eco-bench: eco
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench -j $(JOBS)
+
+eco-mutants: eco
+	signoff run $(ECO_CONFIG) --only mutants --out build/signoff/eco_mutants -j $(JOBS)
+
+# ==============================================================================
 # Sign-off
 # ==============================================================================
 

@@ -1,0 +1,434 @@
+diff --git a/rtl/boxelder.sv b/rtl/boxelder.sv
+index 0ceac6e..ed05d68 100644
+--- a/rtl/boxelder.sv
++++ b/rtl/boxelder.sv
+@@ -120,6 +120,7 @@ module boxelder #(
+     logic [4:0]           csi_shift;
+     logic [6*12-1:0]      taps;
+     logic [3*TAPS*12-1:0] coeff;
++    logic [3:0]           null_threshold;
+ 
+     // Ring handshake
+     logic        request;
+@@ -438,6 +439,7 @@ module boxelder #(
+         .z_im                 (z_im),
+         .constellation        (constellation),
+         .active_constellation (active_constellation),
++        .null_threshold       (null_threshold),
+         .write_valid          (decision_write_valid),
+         .write_bank           (decision_write_bank),
+         .write_address        (decision_write_address),
+@@ -483,7 +485,8 @@ module boxelder #(
+         .output_shift       (output_shift),
+         .csi_shift          (csi_shift),
+         .taps               (taps),
+-        .coeff              (coeff)
++        .coeff              (coeff),
++        .null_threshold     (null_threshold)
+     );
+ 
+     // ------------------------------------------------------------------------
+diff --git a/rtl/register_file.sv b/rtl/register_file.sv
+index b522e27..72157bf 100644
+--- a/rtl/register_file.sv
++++ b/rtl/register_file.sv
+@@ -41,7 +41,10 @@ module register_file #(
+     output logic [4:0]             output_shift,
+     output logic [4:0]             csi_shift,
+     output logic [6*12-1:0]        taps,
+-    output logic [3*TAPS*12-1:0]   coeff
++    output logic [3*TAPS*12-1:0]   coeff,
++
++    // Direct settings
++    output logic [3:0]             null_threshold
+ );
+ 
+     import boxelder_pkg::*;
+@@ -52,6 +55,7 @@ module register_file #(
+ 
+     localparam logic [15:0] CONTROL_RESET    = 16'h51D4;
+     localparam logic [7:0]  BLOCK_CODE       = 8'hCE;
++    localparam logic [3:0]  THRESHOLD_RESET  = 4'd15;
+     localparam int          COEFFICIENTS     = 3 * TAPS;
+     // Advances until a start leaves the last stage that loads settings
+     localparam int          FLIGHT_ADVANCES  = 3 * TAPS / 2 + 15;
+@@ -105,6 +109,7 @@ module register_file #(
+     logic                   select_control;
+     logic                   select_command;
+     logic                   select_status;
++    logic                   select_threshold;
+     logic                   select_tap;
+     logic                   select_coeff;
+     logic                   select_shadow;
+@@ -121,6 +126,7 @@ module register_file #(
+     assign select_control = access_address == ADDR_CONTROL;
+     assign select_command = access_address == ADDR_COMMAND;
+     assign select_status  = access_address == ADDR_STATUS;
++    assign select_threshold = access_address == ADDR_THRESHOLD;
+     assign select_tap     = (access_address[7:3] == ADDR_TAP_BASE[7:3]) && (tap_select < 3'd6);
+     assign select_coeff   = (coeff_phase < 4'd3) && (coeff_tap < 4'(TAPS));
+     assign select_shadow  = select_control || select_tap || select_coeff;
+@@ -229,6 +235,16 @@ module register_file #(
+         assign coeff[entry*12 +: 12] = coeff_shadow[entry];
+     end
+ 
++    // THRESHOLD is not a shadow. It reaches the slicer at once, so it is
++    // never held by a committed start in flight.
++    always_ff @(posedge register_clk or negedge rst_n) begin
++        if (!rst_n) begin
++            null_threshold <= THRESHOLD_RESET;
++        end else if (register_write && select_threshold) begin
++            null_threshold <= access_data[3:0];
++        end
++    end
++
+     assign cancel_en     = control_shadow[0];
+     assign constellation = control_shadow[2:1];
+     assign filter_shift  = control_shadow[5:3];
+@@ -308,6 +324,8 @@ module register_file #(
+             read_value = {8'd0, current_phase, clear_pending, commit_pending, clearing, frame_error_sync, order_flag, gap_flag};
+         end else if (access_address == ADDR_SYMBOL_COUNT) begin
+             read_value = symbol_count;
++        end else if (select_threshold) begin
++            read_value = {12'd0, null_threshold};
+         end else if (access_address == ADDR_IDENT) begin
+             read_value = {BLOCK_CODE, 8'(TAPS)};
+         end else if (select_tap) begin
+diff --git a/rtl/slicer.sv b/rtl/slicer.sv
+index 1a14e49..3a19aa2 100644
+--- a/rtl/slicer.sv
++++ b/rtl/slicer.sv
+@@ -24,6 +24,9 @@ module slicer (
+     input  logic [1:0]  constellation,
+     output logic [1:0]  active_constellation,
+ 
++    // Null threshold t, direct
++    input  logic [3:0]  null_threshold,
++
+     // Decision word, taken by decision_memory at an advance edge
+     output logic        write_valid,
+     output logic [1:0]  write_bank,
+@@ -199,9 +202,27 @@ module slicer (
+         end
+     end
+ 
++    // ------------------------------------------------------------------------
++    // Null rule, S_A + 4
++    // ------------------------------------------------------------------------
++
++    // A carrier with P below 2^(30 - t) enters the class pipeline as a
++    // scattered pilot, which stores the null code. Reusing the class flops
++    // keeps the change free of new pipeline flops.
++    logic [14:0] power_mask;
++    logic        power_weak;
++    logic [1:0]  slice_class;
++
++    for (genvar bit_index = 0; bit_index < 15; bit_index++) begin : g_power_mask
++        assign power_mask[bit_index] = null_threshold > 4'(14 - bit_index);
++    end
++
++    assign power_weak  = (power[29:15] & power_mask) == 15'd0;
++    assign slice_class = power_weak ? CLASS_SCATTERED : power_class;
++
+     always_ff @(posedge stage_clk) begin
+         start         <= {start[7:5], power_start};
+-        class_code[5] <= power_class;
++        class_code[5] <= slice_class;
+         class_code[6] <= class_code[5];
+         class_code[7] <= class_code[6];
+         class_code[8] <= class_code[7];
+diff --git a/tb/boxelder_tb.sv b/tb/boxelder_tb.sv
+index d755a69..dacaee2 100644
+--- a/tb/boxelder_tb.sv
++++ b/tb/boxelder_tb.sv
+@@ -108,9 +108,11 @@ module boxelder_tb;
+     logic [27:0] stimulus [MAX_ENTRIES];
+     logic [47:0] expected [MAX_ENTRIES];
+     logic [35:0] writes   [MAX_WRITES];
+-    logic [31:0] lengths  [2];
++    logic [43:0] thresholds [MAX_THRESHOLDS];
++    logic [31:0] lengths  [3];
+     int          case_symbols = 0;
+     int          write_count  = 0;
++    int          threshold_count = 0;
+     bit          clear_before [MAX_SYMBOLS];
+     int          phase_of     [MAX_SYMBOLS];
+ 
+@@ -273,6 +275,9 @@ module boxelder_tb;
+     int          sink_stall   = 0;
+     int          sink_chatter = 0;
+     int          sink_symbol  = 0;
++    int          sink_taken   = 0;
++    int          hold_target  = -1;
++    bit          hold_active  = 1'b0;
+ 
+     always @(posedge clk) begin
+         // The last carrier before a clear is held at the output while the
+@@ -280,7 +285,9 @@ module boxelder_tb;
+         // buffer alone
+         if (!rst_n) begin
+             sink_symbol = 0;
++            sink_taken  = 0;
+         end else if (dm_valid && dm_ready) begin
++            sink_taken = sink_taken + 1;
+             if (dm_start) begin
+                 sink_symbol = sink_symbol + 1;
+             end
+@@ -306,6 +313,9 @@ module boxelder_tb;
+                     sink_chatter = 8 + int'(sink_random[19:14]);
+                 end
+             end
++        end else if (hold_target >= 0 && sink_taken >= hold_target) begin
++            hold_active = 1'b1;
++            dm_ready <= 1'b0;
+         end else if (sink_stall > 0) begin
+             sink_stall = sink_stall - 1;
+             dm_ready <= 1'b0;
+@@ -560,9 +570,16 @@ module boxelder_tb;
+                 case_name       = "settings";
+                 readback_writes = 1'b1;
+             end
+-            "saturate", "constellations", "clear", "weak": begin
++            "saturate", "constellations", "clear", "weak", "notch", "tps_null": begin
+                 case_name = test_name;
+             end
++
++            // The hold for a THRESHOLD write runs the input buffer empty
++            // once it is released, which costs one clock beyond the stall
++            "threshold_stall", "threshold_start": begin
++                case_name     = test_name;
++                check_latency = 1'b0;
++            end
+             default: begin
+                 fail($sformatf("unknown test %s", test_name));
+             end
+@@ -577,15 +594,20 @@ module boxelder_tb;
+         folder     = {"tests/cases/", case_name, "/"};
+         lengths[0] = '0;
+         lengths[1] = '0;
++        lengths[2] = '0;
+         $readmemh({folder, "length.hex"}, lengths);
+-        case_symbols = int'(lengths[0]);
+-        write_count  = int'(lengths[1]);
++        case_symbols    = int'(lengths[0]);
++        write_count     = int'(lengths[1]);
++        threshold_count = int'(lengths[2]);
+         if (case_symbols < 1 || case_symbols > MAX_SYMBOLS) begin
+             fail($sformatf("%slength.hex gives %0d symbols", folder, case_symbols));
+         end
+         if (write_count < 0 || write_count > MAX_WRITES) begin
+             fail($sformatf("%slength.hex gives %0d writes", folder, write_count));
+         end
++        if (threshold_count < 0 || threshold_count > MAX_THRESHOLDS) begin
++            fail($sformatf("%slength.hex gives %0d threshold writes", folder, threshold_count));
++        end
+         if (symbols_to_play == 0) begin
+             symbols_to_play = case_symbols;
+         end
+@@ -599,12 +621,14 @@ module boxelder_tb;
+             expected[i] = '1;
+         end
+         $readmemh({folder, "stimulus.hex"}, stimulus);
+-        $readmemh({folder, "expected.hex"}, expected);
++        $readmemh({folder, "expected_eco.hex"}, expected);
+         if (stimulus[entries - 1][27:24] != 4'h0) begin
+             fail($sformatf("%sstimulus.hex has fewer than %0d lines", folder, entries));
+         end
+-        if (expected[entries - 1][47:45] != 3'b000) begin
+-            fail($sformatf("%sexpected.hex has fewer than %0d lines", folder, entries));
++
++        // ECO expectations may cover only the symbols that the runs play
++        if (expected[symbols_to_play * CARRIERS - 1][47:45] != 3'b000) begin
++            fail($sformatf("%sexpected_eco.hex has fewer than %0d lines", folder, symbols_to_play * CARRIERS));
+         end
+ 
+         if (write_count > 0) begin
+@@ -617,6 +641,16 @@ module boxelder_tb;
+             end
+         end
+ 
++        if (threshold_count > 0) begin
++            for (int w = 0; w < threshold_count; w++) begin
++                thresholds[w] = '1;
++            end
++            $readmemh({folder, "thresholds.hex"}, thresholds);
++            if (thresholds[threshold_count - 1][43:40] != 4'h0) begin
++                fail($sformatf("%sthresholds.hex has fewer than %0d lines", folder, threshold_count));
++            end
++        end
++
+         // Clears and symbol phases from the writes
+         phase = -1;
+         for (int symbol = 0; symbol < case_symbols; symbol++) begin
+@@ -794,6 +828,7 @@ module boxelder_tb;
+ 
+     task automatic play_case(input int symbols);
+         do_writes(0);
++        drained_writes(0);
+         writes_done = 0;
+         request_source(SOURCE_STREAM, symbols);
+         for (int symbol = 0; symbol < symbols; symbol++) begin
+@@ -801,16 +836,91 @@ module boxelder_tb;
+             run_hook(symbol);
+             if (symbol + 1 < symbols) begin
+                 do_writes(symbol + 1);
+-                writes_done = symbol + 1;
++                if (drained_write_before(symbol + 1)) begin
++                    stalled_writes(symbol);
++                    drained_writes(symbol + 1);
++                    writes_done = symbol + 1;
++                end else begin
++                    writes_done = symbol + 1;
++                    stalled_writes(symbol);
++                end
+                 if (clear_before[symbol + 1]) begin
+                     check_clearing(symbol + 1);
+                 end
++            end else begin
++                stalled_writes(symbol);
+             end
+         end
+         wait (carriers_out == symbols * CARRIERS);
+         repeat (64) @(posedge clk);
+     endtask
+ 
++    // ------------------------------------------------------------------------
++    // Threshold writes
++    // ------------------------------------------------------------------------
++
++    // A line of thresholds.hex is {symbol, carrier, data}: THRESHOLD decides
++    // that symbol from that carrier on. Carrier 0 is written while the
++    // pipeline is drained before the symbol starts, any other carrier while
++    // an output stall holds the pipeline.
++    function automatic bit drained_write_before(input int symbol);
++        for (int w = 0; w < threshold_count; w++) begin
++            if (int'(thresholds[w][39:32]) == symbol && thresholds[w][31:16] == 16'd0) begin
++                return 1'b1;
++            end
++        end
++        return 1'b0;
++    endfunction
++
++    task automatic drained_writes(input int symbol);
++        logic [15:0] data;
++
++        for (int w = 0; w < threshold_count; w++) begin
++            if (int'(thresholds[w][39:32]) == symbol && thresholds[w][31:16] == 16'd0) begin
++                data = thresholds[w][15:0];
++                wait (carriers_out == symbol * CARRIERS);
++                repeat (8) @(posedge clk);
++                host.write_register(ADDR_THRESHOLD, data);
++                expect_register(ADDR_THRESHOLD, {12'd0, data[3:0]}, "THRESHOLD written while drained");
++                if (carriers_in != symbol * CARRIERS || carriers_out != carriers_in) begin
++                    fail($sformatf("pipeline not drained during the THRESHOLD write before symbol %0d", symbol));
++                end
++            end
++        end
++    endtask
++
++    // The sink holds carrier n at the port, and the write is made once the
++    // output buffer is full and the pipeline has stopped
++    task automatic stalled_writes(input int symbol);
++        logic [15:0] data;
++        int          held;
++        int          taken;
++
++        for (int w = 0; w < threshold_count; w++) begin
++            held = int'(thresholds[w][39:32]) * CARRIERS + int'(thresholds[w][31:16]) - THRESHOLD_OFFSET;
++            if (thresholds[w][31:16] != 16'd0 && held / CARRIERS == symbol) begin
++                data = thresholds[w][15:0];
++                if (sink_taken > held) begin
++                    fail($sformatf("output carrier %0d already taken before its THRESHOLD write", held));
++                end
++                hold_target = held;
++                wait (hold_active);
++                repeat (8) @(posedge clk);
++                taken = carriers_in;
++                if (!dm_valid || int'(dm_index) != held % CARRIERS || carriers_out != held) begin
++                    fail($sformatf("carrier %0d not held at the port for its THRESHOLD write", held));
++                end
++                host.write_register(ADDR_THRESHOLD, data);
++                expect_register(ADDR_THRESHOLD, {12'd0, data[3:0]}, "THRESHOLD written during a stall");
++                if (carriers_in != taken || carriers_out != held) begin
++                    fail($sformatf("pipeline moved during the THRESHOLD write at output carrier %0d", held));
++                end
++                hold_target = -1;
++                hold_active = 1'b0;
++            end
++        end
++    endtask
++
+     // Work done while the start of a symbol has been taken and before the
+     // next symbol's writes, so that no commit is pending meanwhile
+     task automatic run_hook(input int symbol);
+@@ -840,7 +950,7 @@ module boxelder_tb;
+         expect_register(ADDR_COMMAND, 16'h0000, "reset value");
+         expect_register(ADDR_STATUS, 16'h0000, "reset value");
+         expect_register(ADDR_SYMBOL_COUNT, 16'h0000, "reset value");
+-        expect_register(ADDR_THRESHOLD, 16'h0000, "reset value");
++        expect_register(ADDR_THRESHOLD, THRESHOLD_RESET, "reset value");
+         for (logic [7:0] address = ADDR_TAP_M1_RE; address <= ADDR_TAP_P1_IM; address++) begin
+             expect_register(address, 16'h0000, "reset value");
+         end
+@@ -870,8 +980,11 @@ module boxelder_tb;
+         expect_register(ADDR_IDENT, {IDENT_CODE, 8'(taps)}, "write to IDENT");
+         host.write_register(ADDR_SYMBOL_COUNT, 16'hFFFF);
+         expect_register(ADDR_SYMBOL_COUNT, 16'h0000, "write to SYMBOL_COUNT");
+-        host.write_register(ADDR_THRESHOLD, 16'hFFFF);
+-        expect_register(ADDR_THRESHOLD, 16'h0000, "write to THRESHOLD");
++        host.write_register(ADDR_THRESHOLD, 16'hFFF5);
++        expect_register(ADDR_THRESHOLD, 16'h0005, "write to THRESHOLD");
++        host.write_register(ADDR_THRESHOLD, 16'h0000);
++        expect_register(ADDR_THRESHOLD, 16'h0000, "write of zero to THRESHOLD");
++        host.write_register(ADDR_THRESHOLD, THRESHOLD_RESET);
+         expect_register(ADDR_CONTROL, CONTROL_RESET, "after writes elsewhere");
+     endtask
+ 
+@@ -1007,6 +1120,7 @@ module boxelder_tb;
+         if (during_read) begin
+             host.write_register(ADDR_CONTROL, CONTROL_PATTERN);
+         end
++        host.write_register(ADDR_THRESHOLD, 16'h0003);
+ 
+         // Access cut by the reset
+         if (during_read) begin
+@@ -1048,6 +1162,7 @@ module boxelder_tb;
+             end
+         end
+         expect_register(ADDR_TAP_M1_RE, TAP_PATTERN, "write after a core reset");
++        expect_register(ADDR_THRESHOLD, THRESHOLD_RESET, "after a core reset");
+         host.read_register(ADDR_CONTROL, value);
+         if (value != CONTROL_RESET && (during_read || value != CONTROL_PATTERN)) begin
+             fail($sformatf("CONTROL reads %04h after a %s cut by a core reset %0d ring and %0d core clocks in",
+@@ -1113,6 +1228,7 @@ module boxelder_tb;
+ 
+         // Bytes dropped by the node in reset leave no frame error
+         expect_status(16'h0004, 16'h0000, "after a frame cut by the ring reset");
++        expect_register(ADDR_THRESHOLD, THRESHOLD_RESET, "after a ring reset");
+         if (!during_read) begin
+             host.write_register(ADDR_CONTROL, old_value);
+         end
+diff --git a/tb/boxelder_tb_pkg.sv b/tb/boxelder_tb_pkg.sv
+index d928708..08995fd 100644
+--- a/tb/boxelder_tb_pkg.sv
++++ b/tb/boxelder_tb_pkg.sv
+@@ -16,6 +16,7 @@ package boxelder_tb_pkg;
+     localparam int MAX_SYMBOLS  = 48;
+     localparam int MAX_ENTRIES  = MAX_SYMBOLS * CARRIERS;
+     localparam int MAX_WRITES   = 4096;
++    localparam int MAX_THRESHOLDS = 64;
+     localparam int MAX_LATENCY  = 32;
+ 
+     // fft_ready must be back this many clocks after the 512-clock clear,
+@@ -43,6 +44,11 @@ package boxelder_tb_pkg;
+ 
+     localparam logic [15:0] CONTROL_RESET     = 16'h51D4;
+     localparam logic [7:0]  IDENT_CODE        = 8'hCE;
++    localparam logic [15:0] THRESHOLD_RESET   = 16'h000F;
++
++    // A THRESHOLD write made while an output stall holds carrier n at the
++    // port decides from carrier n + 6 on
++    localparam int THRESHOLD_OFFSET = 6;
+ 
+     // STATUS bits
+     localparam int STATUS_GAP            = 0;
