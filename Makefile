@@ -97,6 +97,23 @@ own:
 	$(call run_steps,$(OWN_CHECKS))
 
 # ==============================================================================
+# Sign-off
+# ==============================================================================
+
+# Every level from the committed files to GDS, then the command and the
+# project's own checks.
+SIGNOFF_STEPS := final full own
+
+full: final
+	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS)
+
+signoff:
+	$(call run_steps,$(SIGNOFF_STEPS))
+
+clean:
+	rm -rf build/signoff build/flow build/verify
+
+# ==============================================================================
 # ECO revision
 # ==============================================================================
 
@@ -121,19 +138,6 @@ eco-bench: eco
 eco-mutants: eco
 	signoff run $(ECO_CONFIG) --only mutants --out build/signoff/eco_mutants -j $(JOBS)
 
-# ==============================================================================
-# Sign-off
-# ==============================================================================
-
-# Every level from the committed files to GDS, then the command and the
-# project's own checks.
-SIGNOFF_STEPS := final full own
-
-full: final
-	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS)
-
-signoff:
-	$(call run_steps,$(SIGNOFF_STEPS))
-
-clean:
-	rm -rf build/signoff build/flow build/verify
+# The ECO mutants take about ten minutes, so CI runs the ECO bench alone.
+CI_STEPS      += eco-bench
+SIGNOFF_STEPS += eco-bench eco-mutants

@@ -11,8 +11,9 @@ import pathlib
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 
 # The bench takes twelve runs at most. The ECO revision keeps the base runs
-# that reach the register file, the ring and the stream control, and drops
-# gaps, saturate, constellations, clear and weak, whose units it leaves alone.
+# that reach the register file, the ring, the stream control and the clear,
+# and drops gaps, saturate, constellations and weak, whose units it leaves
+# alone.
 PLUSARGS = [
     "+test=workload",
     "+test=stalls +seed=1",
@@ -21,6 +22,7 @@ PLUSARGS = [
     "+test=core_reset",
     "+test=ring_reset",
     "+test=settings",
+    "+test=clear",
     "+test=notch",
     "+test=tps_null",
     "+test=threshold_stall",

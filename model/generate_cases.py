@@ -289,7 +289,7 @@ def case_writes(taps):
 
 # Base cases that the ECO revision's bench plays again, with the symbols it
 # plays. Only their expected outputs change.
-ECO_REPLAYS = {"main": 10, "settings": 6}
+ECO_REPLAYS = {"main": 10, "settings": 6, "clear": 10}
 
 # A second path of nearly the direct path's gain, 40 samples late, cancels
 # it every 205 carriers. Its phase puts one notch on TPS carrier 2299.
@@ -305,21 +305,25 @@ def notch_echoes():
 
 def eco_case_writes(taps):
     _, output_shift, csi_shift = scaling(channel_response(notch_echoes()))
-    setup = [
-        (0, model.ADDRESS_CONTROL, control_word(1, model.QAM64, 2, output_shift, csi_shift)),
-        *tap_writes(0, quantised_taps(KERNEL)),
-        (0, model.ADDRESS_COMMAND, model.COMMAND_COMMIT),
-    ]
+
+    def setup(constellation, step):
+        return [
+            (0, model.ADDRESS_CONTROL, control_word(1, constellation, 2, output_shift, csi_shift)),
+            *tap_writes(0, offset_taps(quantised_taps(KERNEL), step)),
+            (0, model.ADDRESS_COMMAND, model.COMMAND_COMMIT),
+        ]
 
     # Thresholds are (symbol, carrier, data). Carrier 0 is written while the
     # pipeline is drained before the symbol, any other carrier while an
     # output stall holds it at the slicer.
+    # The stall cases decide QPSK and 16-QAM with moved taps, so that the
+    # rebuild of every constellation meets the null rule
     return {
-        "notch":           (7, 11, setup, [(1, 0, 12), (2, 0, 0), (3, 0, 15), (4, 0, 0xFFF7),
-                                           (5, 0, 10)]),
-        "tps_null":        (3, 12, setup, [(1, 0, 8)]),
-        "threshold_stall": (3, 13, setup, [(1, 0, 9), (1, 1526, 0), (1, 5017, 12)]),
-        "threshold_start": (3, 14, setup, [(1, 2, 0)]),
+        "notch":           (7, 11, setup(model.QAM64, 1), [(1, 0, 12), (2, 0, 0), (3, 0, 15),
+                                                          (4, 0, 0xFFF7), (5, 0, 10)]),
+        "tps_null":        (3, 12, setup(model.QAM64, 1), [(1, 0, 8)]),
+        "threshold_stall": (3, 13, setup(model.QPSK, 2), [(1, 0, 9), (1, 1526, 0), (1, 5017, 12)]),
+        "threshold_start": (3, 14, setup(model.QAM16, 3), [(1, 2, 0)]),
     }
 
 
