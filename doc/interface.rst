@@ -197,7 +197,7 @@ Address    Name             Access    Reset                   Fields
 8'h01      ``COMMAND``      W, R      0                       See 5.3
 8'h02      ``STATUS``       R, W1C    0                       See 5.4
 8'h03      ``SYMBOL_COUNT`` R         0                       Bursts since reset, wraps
-8'h04      ``THRESHOLD``    R         0                       Reserved for the functional ECO
+8'h04      ``THRESHOLD``    R         0                       Reserved, see 5.5 for the ECO
 8'h05      ``IDENT``        R         {8'hCE, 8'd TAPS}       Block code and tap count
 8'h08      ``TAP_M1_RE``    RW shadow 0                       c(-1) real part, bits 11:0
 8'h09      ``TAP_M1_IM``    RW shadow 0                       c(-1) imaginary part
@@ -263,3 +263,37 @@ Bits   Field                Function
 5      ``CLEAR_PENDING``    A clear waits for the symbol boundary
 7:6    ``PHASE``            Phase of the burst in progress or the last one
 ====== ==================== ===========================================================
+
+5.5 THRESHOLD (ECO revision only)
+---------------------------------
+
+In the base revision ``THRESHOLD`` reads zero and ignores writes. In the
+ECO revision it is a direct setting, read and written at once and not
+through the shadow set. The following table gives its fields.
+
+====== ==================== ======= ====================================================
+Bits   Field                Reset   Function
+====== ==================== ======= ====================================================
+3:0    ``NULL_THRESHOLD``   15      Null threshold t: a data or TPS carrier with
+                                    P < 2^(30 - t) stores the null point
+15:4                        0       Read as zero, writes ignored
+====== ==================== ======= ====================================================
+
+A write applies to every carrier whose channel power reaches the slicer
+after the write has completed, within a symbol and across a symbol start.
+The following table gives the outcome of a write at each point of the
+stream.
+
+================================================= ==================================================
+Case                                              Outcome
+================================================= ==================================================
+Written between bursts, pipeline drained          Applies from carrier 0 of the next burst
+Written while ``dm_ready`` holds carrier n at     Applies from carrier n + 6 on, in the next symbol
+the port and the output buffer is full            when n + 6 passes 6816
+Written while carriers stream                     Applies from a carrier that depends on the phase
+                                                  of the ring crossing
+Written while a committed start is in flight      Not held, unlike a shadow write
+Core reset                                        Returns to 15
+Ring reset                                        Unchanged
+================================================= ==================================================
+

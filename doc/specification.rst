@@ -615,3 +615,98 @@ The canceller (about 14,700 cells) and the equalizer (about 7,400) are
 about 1.5 times their plan estimates, because each carrier takes twelve
 real 12 x 17 products in the canceller and four 16 x 15 products and two
 squares in the equalizer every clock.
+
+10 ECO revision
+===============
+
+10.1 Null rule
+--------------
+
+The ECO revision changes the slicer's write path into the decision banks
+and nothing else. The host sets a 4-bit null threshold t in ``THRESHOLD``
+(interface specification, section 5.5). Full scale of P (section 3.8) is
+2^30, the range of its 30 bits, so a carrier is weak when P < 2^(30 - t).
+This holds exactly when bits 29 down to 30 - t of P are all zero, which
+makes the compare a test of at most 15 bits. A weak data or TPS carrier
+stores the null code 6'b100_100 in place of the code of section 3.9.
+Pilots store the null code in both revisions. The next symbol's rebuild
+(section 3.6) then gives D' = 0 for the carrier, so the canceller builds no
+tail from an unreliable point in a deep channel notch.
+
+The following table gives the rule for all sixteen codes.
+
+======== ================== ==========================================
+t        Weak when          Bits of P that are all zero
+======== ================== ==========================================
+0        P < 2^30           None tested, every carrier is weak
+1        P < 2^29           29
+2 to 14  P < 2^(30 - t)     29 down to 30 - t
+15       P < 2^15           29 down to 15
+======== ================== ==========================================
+
+Note that P stays below 2^27 with the reset coefficients, because their
+taps are non-negative and sum to 1.0, so each component of H is at most
+8,191 in magnitude. Codes 0 to 3 then all null every carrier. Coefficients
+that overshoot can take H to its 15-bit limit and P up to 2^29.
+
+10.2 Reset value
+----------------
+
+No code leaves the ECO revision working as the base revision, because even
+t = 15 nulls every carrier with P < 2^15, and P = 0 wherever the estimate
+is still zero. The reset value is 15, the code that nulls the fewest
+carriers. At reset the ECO revision therefore differs from the base
+revision in two cases:
+
+1. The first three symbols after a clear, where positions that have not
+   yet held a scattered pilot give H = 0. The base revision stores the
+   outer point for such a carrier, since Z = 0 and T = 0 meet every
+   threshold of section 3.9, and the ECO revision stores the null code.
+2. A channel whose P stays below 2^15 at every carrier, about 45 dB under
+   full scale. Every data and TPS carrier is then weak, and the canceller
+   rebuilds the pilots alone. The host sets t to suit the received level.
+
+10.3 Direct setting
+-------------------
+
+t is a direct setting, not a shadow. Its four flops are the only flops
+that the ECO adds, and a shadow would need a second four at the slicer,
+loaded at each committed start. A symbol that is decided with two
+thresholds is harmless, because its decisions are read only by the next
+symbol's rebuild, which takes each stored point as it finds it. A
+``THRESHOLD`` write is therefore never held by a committed start in
+flight, and it takes effect within a symbol.
+
+The threshold is sampled for each carrier as its P moves from stage
+S_A + 4 into the slicer at an advance. A write applies to every carrier
+that makes that move after the write has completed, across a symbol start
+too. The interface specification gives the carrier from which a write
+applies during a stall and between bursts.
+
+10.4 Implementation
+-------------------
+
+The change is written as a netlist ECO would add it to the routed base
+revision. The slicer decodes t into a mask of bits 29 to 15 (bit 29 - j
+is tested when t > j), ANDs it with P at stage S_A + 4, and gives a weak
+carrier the scattered pilot class as it enters the class flops. These
+flops already carry the class to the decision at stage S_A + 9, where a
+pilot class selects the null code, so the rule adds no pipeline flop. The
+register file adds the four flops of t on its existing clock gate
+(``u_register_gate``) and write path, an address decode and the read-back.
+
+The following table gives the added logic as written in the RTL.
+
+========================= =================================== ============
+Place                     Logic                               Flops
+========================= =================================== ============
+``slicer``                15-bit mask from t, AND, 15-input   0
+                          NOR, 2-bit class select
+``register_file``         Address decode, write enable,       4
+                          read-back of bits 3:0
+``boxelder``              Wiring of t                         0
+========================= =================================== ============
+
+The ECO revision's RTL and testbench are a patch on the base revision,
+kept in the repository's ``eco`` folder together with the way it is
+applied and checked.

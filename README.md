@@ -33,7 +33,7 @@ figures come from extracted parasitics.
 | Routing | met1 to met4, no violation | global-route overflow 25,773; 19,174 router markers and 363 antenna nets after one repair iteration | run 006, 478bd04 |
 | Static IR drop | 3% per rail | 0.30% (5.4 mV), fed at the met5 strap ends, SRAMs at 6 mW | run 006, 478bd04 |
 | DRC, LVS | clean | 20,838 DRC markers; LVS 1,664 shorts, VDD in 78 pieces | run 006, 478bd04 |
-| ECO | at most 150 cells | not built yet | |
+| ECO | at most 150 cells added or moved | layout not built; the ECO RTL passes its bench, 11 of 11 runs | eco-bench, b1fd44c |
 
 ## RTL freeze
 
@@ -81,7 +81,9 @@ Open, each with its figure in `signoff/pending`:
 - One control mutant survives (`hold_open` in the ring node stuck at 1): it
   changes nothing at the ports at the specified clock ratio, so no test of
   the specification can see it.
-- The functional ECO and its revision are not built yet.
+- The functional ECO (the null threshold) is a patch in `eco/` with its
+  model, cases, bench runs and sign-off configuration. Its layout is not
+  built: the ECO stage on the routed database is not written yet.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -119,6 +121,8 @@ three hours at eight threads and runs outside CI.
 | `make full` | The full `signoff run` on the final database |
 | `make own` | The project's own checks, listed below |
 | `make signoff` | `final`, `full` and `own` in turn |
+| `make eco` | The ECO revision: `eco/eco.patch` applied to a copy of `rtl/` and `tb/` in `build/eco` |
+| `make eco-bench`, `make eco-mutants` | `signoff run --only lock,design,bench`, and the mutants, on the ECO revision |
 
 The project's own checks cover what the sign-off command does not measure.
 Each prints PASS or FAIL last, and each was seen to fail on a bad input that
@@ -138,6 +142,7 @@ Build results go to `build/`, which is not part of the repository.
 | Folder | Contents |
 |---|---|
 | `doc/` | Specification, interface, design review |
+| `eco/` | The ECO revision's patch, its design description and how it is applied |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Self-checking testbench |
 | `model/` | Reference model and test-case generator |
