@@ -644,10 +644,11 @@ t        Weak when          Bits of P that are all zero
 15       P < 2^15           29 down to 15
 ======== ================== ==========================================
 
-Note that P stays below 2^27 with the reset coefficients, because their
-taps are non-negative and sum to 1.0, so each component of H is at most
-8,191 in magnitude. Codes 0 to 3 then all null every carrier. Coefficients
-that overshoot can take H to its 15-bit limit and P up to 2^29.
+Note that P stays below 2^27 with the reset coefficients. Their taps are
+non-negative and sum to 1.0, so no component of H exceeds the 6,144 of an
+estimate (section 3.3), and 2 x 6,144^2 < 2^27. Codes 0 to 3 then all null
+every carrier. Coefficients that overshoot can take H to its 15-bit limit
+and P up to 2^29.
 
 10.2 Reset value
 ----------------

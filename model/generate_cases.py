@@ -306,9 +306,9 @@ def notch_echoes():
 def eco_case_writes(taps):
     _, output_shift, csi_shift = scaling(channel_response(notch_echoes()))
 
-    def setup(constellation, step):
+    def setup(constellation, step, csi=csi_shift):
         return [
-            (0, model.ADDRESS_CONTROL, control_word(1, constellation, 2, output_shift, csi_shift)),
+            (0, model.ADDRESS_CONTROL, control_word(1, constellation, 2, output_shift, csi)),
             *tap_writes(0, offset_taps(quantised_taps(KERNEL), step)),
             (0, model.ADDRESS_COMMAND, model.COMMAND_COMMIT),
         ]
@@ -317,13 +317,14 @@ def eco_case_writes(taps):
     # pipeline is drained before the symbol, any other carrier while an
     # output stall holds it at the slicer.
     # The stall cases decide QPSK and 16-QAM with moved taps, so that the
-    # rebuild of every constellation meets the null rule
+    # rebuild of every constellation meets the null rule. CSI shift 0 in
+    # threshold_start shows the low bits of P at the notch bottoms.
     return {
         "notch":           (7, 11, setup(model.QAM64, 1), [(1, 0, 12), (2, 0, 0), (3, 0, 15),
                                                           (4, 0, 0xFFF7), (5, 0, 10)]),
         "tps_null":        (3, 12, setup(model.QAM64, 1), [(1, 0, 8)]),
         "threshold_stall": (3, 13, setup(model.QPSK, 2), [(1, 0, 9), (1, 1526, 0), (1, 5017, 12)]),
-        "threshold_start": (3, 14, setup(model.QAM16, 3), [(1, 2, 0)]),
+        "threshold_start": (3, 14, setup(model.QAM16, 3, 0), [(1, 2, 0)]),
     }
 
 
