@@ -33,7 +33,7 @@ figures come from extracted parasitics.
 | Routing | met1 to met4, no violation | global-route overflow 25,773; 19,174 router markers and 363 antenna nets after one repair iteration | run 006, 478bd04 |
 | Static IR drop | 3% per rail | 0.30% (5.4 mV), fed at the met5 strap ends, SRAMs at 6 mW | run 006, 478bd04 |
 | DRC, LVS | clean | 20,838 DRC markers; LVS 1,664 shorts, VDD in 78 pieces | run 006, 478bd04 |
-| ECO | at most 150 cells added or moved | layout not built; the ECO RTL passes its bench, 11 of 11 runs | eco-bench, b1fd44c |
+| ECO | at most 150 cells added or moved | layout not built; the ECO RTL passes its bench (12 of 12 runs) and mutants (30 of 30, 19 of 20) | eco-bench, eco-mutants, a2b4a9a |
 
 ## RTL freeze
 
