@@ -118,6 +118,8 @@ clean:
 
 # ==============================================================================
 # Hand-off views
+# =======================================================================
+
 # ==============================================================================
 
 # One folder a revision under build/views. ECO_RESULTS names the folder of
@@ -138,3 +140,31 @@ views:
 pin-order:
 	openroad -threads 1 -no_init -no_splash -python -exit flow/scripts/pin_order.py \
 	    --odb $(BASE_RESULTS)/6_final.odb --output doc/pin_order.rst
+=======
+# ECO revision
+# ==============================================================================
+
+# rtl/ and tb/ stay as the base revision. The ECO revision is a patched copy
+# under build/eco with its own design description.
+ECO_CONFIG := signoff/boxelder_eco.toml
+ECO_COPY   := build/eco
+
+.PHONY: eco eco-bench eco-mutants
+
+eco:
+	rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb
+	mkdir -p $(ECO_COPY)
+	cp -r rtl tb $(ECO_COPY)/
+	patch -p1 --dry-run --quiet -d $(ECO_COPY) < eco/eco.patch
+	patch -p1 --quiet -d $(ECO_COPY) < eco/eco.patch
+	python3 eco/design_eco.py --copy $(ECO_COPY) --out $(ECO_COPY)/design_eco.json
+
+eco-bench: eco
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench -j $(JOBS)
+
+eco-mutants: eco
+	signoff run $(ECO_CONFIG) --only mutants --out build/signoff/eco_mutants -j $(JOBS)
+
+# The ECO mutants take about ten minutes, so CI runs the ECO bench alone.
+CI_STEPS      += eco-bench
+SIGNOFF_STEPS += eco-bench eco-mutants
