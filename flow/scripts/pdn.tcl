@@ -37,7 +37,7 @@ add_pdn_connect -grid sram -layers [list $vertical_layer $horizontal_layer]
 pdngen
 
 # Every rail segment and every SRAM supply pin must reach the grid
-check_power_grid -net $power_net
-check_power_grid -net $ground_net
+check_power_grid -net $power_net -floorplanning
+check_power_grid -net $ground_net -floorplanning
 
 write_db $run/2_6_pdn.odb
