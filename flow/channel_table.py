@@ -411,8 +411,17 @@ def strip_rows(block, settings, boxes, bank_of, insts):
     return rows
 
 
-def placement_check(design):
-    """Whether check_placement passes, with the end of its report."""
+def placement_check(design, unplaced):
+    """Whether check_placement passes, with the end of its report.
+
+    On a floorplan database the cells that the placer has not reached are
+    deleted first, in memory, so that the check judges the fixed cells.
+    """
+    if unplaced:
+        import odb
+        for inst in list(design.getBlock().getInsts()):
+            if not inst.isFixed():
+                odb.dbInst.destroy(inst)
     text = design.evalTclString(
         "sta::redirect_string_begin; set failed [catch {check_placement -verbose} message]; "
         "set report [sta::redirect_string_end]; list $failed $report $message")
@@ -493,7 +502,7 @@ def build_table(arguments):
         missed = [row[0] for row in strips if row[2] != row[3]]
         if missed:
             loaded.append(f"tied pins without a tie cell in their strip: {', '.join(missed)}")
-        passed, text = placement_check(design)
+        passed, text = placement_check(design, unplaced)
         loaded.append(f"check_placement: {'clean' if passed else 'failed'} {text[-300:]}".rstrip())
         if not passed:
             unplaced = unplaced or -1

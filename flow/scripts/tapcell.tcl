@@ -150,6 +150,58 @@ foreach inst [$block getInsts] {
 puts "SRAM tie cells: $ties"
 
 # ==============================================================================
+# Taps beside the strip tie cells
+# ==============================================================================
+
+# tapcell leaves the 6.9 um row pieces of the west and east strips without a
+# tap, so a tie cell there would sit in an untapped well. Each such tie cell
+# gets a tap of its own on the same row piece, one padding site away.
+set tap        [$db findMaster $tap_master]
+set tap_width  [$tap getWidth]
+set tapped [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tap} {
+        dict lappend tapped [[$inst getBBox] yMin] [[$inst getBBox] xMin]
+    }
+}
+
+set strip_taps 0
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tie || ![$inst isFixed]} continue
+    set box [$inst getBBox]
+    set row_y [$box yMin]
+    foreach row [dict get $rows $row_y] {
+        lassign $row row_x0 row_x1 row_orient
+        if {[$box xMin] >= $row_x0 && [$box xMax] <= $row_x1} break
+    }
+    set has_tap 0
+    if {[dict exists $tapped $row_y]} {
+        foreach x [dict get $tapped $row_y] {
+            if {$x >= $row_x0 && $x < $row_x1} {
+                set has_tap 1
+            }
+        }
+    }
+    if {$has_tap} continue
+
+    set left [expr {[$box xMin] - $site_width - $tap_width}]
+    if {$left < $row_x0} {
+        set left [expr {[$box xMax] + $site_width}]
+    }
+    if {$left + $tap_width > $row_x1} {
+        error "no room for a tap beside [$inst getName]"
+    }
+    set tap_inst [odb::dbInst_create $block $tap tap_[$inst getName]]
+    $tap_inst setOrient $row_orient
+    $tap_inst setLocation $left $row_y
+    $tap_inst setPlacementStatus LOCKED
+    dict lappend tapped $row_y $left
+    dict lappend occupied $row_y [list $left [expr {$left + $tap_width}]]
+    incr strip_taps
+}
+puts "strip taps: $strip_taps"
+
+# ==============================================================================
 # Tie strips around their fixed cells
 # ==============================================================================
 
