@@ -122,3 +122,31 @@ The following table lists the cases found by the second reading of the plan.
      - medium
      - The canceller decodes the stored levels with the previous symbol's constellation and the slicer uses the current one
      - Bench run ``constellations`` (changes with nonzero taps); model
+
+4 Findings of the floorplan rework
+==================================
+
+The floorplan and memory sections were rewritten after run 006, which could
+not route, and the rework was reviewed in the same way against the
+requirements, the plan and the figures of run 006. The following table
+lists the findings on the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - With 15 um tie strips above and below, the 77.8 um that columns B and C leave beside two macros holds a channel of at most 47.9 um, which is 38.2 to 46.5 um on the 6.9 um top-edge grid. That gives 79 to 93 usable tracks for a bus set of 75 to 80 nets, 81% to 101% before pin access
+     - high
+     - Tie strips of 9.2 to 13.45 um, shown by the strip trial; a B/C channel of 52.66 um, the widest step that the grid allows at this outline, which carries only the estimate group's bus set; estimate write data narrowed to two 14-bit parts
+     - Channel table of the specification (section 8.7) and the global route usage against it, run 007
+   * - P2
+     - Column A holds one estimate bank, the three decision banks and the FFT stream in 155.7 um. With full-width buses the pairs that share gaps need about 221 um at 70% of their tracks, and the plan's minimum gaps alone need 165 um
+     - high
+     - Decision bus set narrowed over three clocks (write data in three 10-bit parts, a read chain of one 6-bit point) and estimate write data in two parts; the FFT stream alone in gap g2; gaps of 59.56, 38.86 and 31.96 um chosen from the channel table
+     - Channel table and the global route of the kept arrangement, run 007

@@ -9,7 +9,8 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import ROOT, SETTINGS, banks_of, channels, read_settings, slots_of, tcl_list, tie_strips
+from check_floorplan import (ROOT, SETTINGS, banks_of, channels, outline_edges, read_settings, slots_of, tcl_list,
+                             tie_strips)
 
 TOLERANCE = 0.01
 EDGE_STEP = 0.05
@@ -33,6 +34,7 @@ class Channel:
         self.along = along
         self.names = names
         self.joints = []
+        self.spans = [along]
 
     @property
     def name(self):
@@ -48,17 +50,37 @@ class Channel:
         return (self.band[0], low, self.band[1], high)
 
 
+def to_outline(outline, axis, band, along, reach):
+    """A gap that ends within reach of the outline runs on through the tie strip to it."""
+    low, high = along
+    for x0, y0, x1, y1 in outline_edges(outline):
+        if axis == "h" and x0 == x1 and y0 < band[1] and y1 > band[0]:
+            edge = x0
+        elif axis == "v" and y0 == y1 and x0 < band[1] and x1 > band[0]:
+            edge = y0
+        else:
+            continue
+        if 0 < low - edge <= reach:
+            low = edge
+        if 0 < edge - high <= reach:
+            high = edge
+    return (low, high)
+
+
 def pieces_of(settings, boxes, bank_of):
     outline = [float(value) for value in tcl_list(settings["die_outline"])]
+    reach = float(settings["tie_strip_max"])
     pieces = []
     for first, second, gap, box, axis in channels(boxes, float(settings["soft_channel_max"])):
         pair = f"{bank_of[first]}/{bank_of[second]}"
         if axis == "y":
-            pieces.append(("gap", "h", (box[1], box[3]), (box[0], box[2]), pair))
+            band = (box[1], box[3])
+            pieces.append(("gap", "h", band, to_outline(outline, "h", band, (box[0], box[2]), reach), pair))
         else:
-            pieces.append(("gap", "v", (box[0], box[2]), (box[1], box[3]), pair))
+            band = (box[0], box[2])
+            pieces.append(("gap", "v", band, to_outline(outline, "v", band, (box[1], box[3]), reach), pair))
     for name, box in boxes.items():
-        for side, gap, strip in tie_strips(outline, box, float(settings["tie_strip_max"])):
+        for side, gap, strip in tie_strips(outline, box, reach):
             label = f"{side} {bank_of[name]}"
             if side in ("north", "south"):
                 pieces.append(("strip", "h", (strip[1], strip[3]), (strip[0], strip[2]), label))
@@ -77,6 +99,7 @@ def merge(pieces, reach):
                     and 0 <= along[0] - channel.along[1] < reach:
                 channel.joints.append((channel.along[1] + along[0]) / 2)
                 channel.along = (channel.along[0], along[1])
+                channel.spans.append(along)
                 if kind == "strip":
                     label = label.split()[1]
                 channel.names.append(label)
@@ -272,24 +295,28 @@ def track_layers(block, signal_layers):
 
 def crossing_nets(channel, cut, nets):
     """Nets with a pin inside the channel on one side of the cut and a pin
-    anywhere on the other side of the cut line."""
+    anywhere on the other side of the cut line.
+
+    Inside means within one of the channel's own pieces, so a pin where the
+    channel crosses another gap does not count as inside.
+    """
     along_index = 0 if channel.axis == "h" else 1
     band_index = 1 - along_index
     low, high = channel.band
-    parts = [(channel.along[0], cut), (cut, channel.along[1])]
     count = 0
     for points in nets.values():
         before = after = False
         inside_before = inside_after = False
         for point in points:
             along = point[along_index]
-            in_band = low - TOLERANCE <= point[band_index] <= high + TOLERANCE
+            inside = low - TOLERANCE <= point[band_index] <= high + TOLERANCE \
+                and any(start - TOLERANCE <= along <= end + TOLERANCE for start, end in channel.spans)
             if along < cut:
                 before = True
-                inside_before |= in_band and along >= parts[0][0] - TOLERANCE
+                inside_before |= inside
             else:
                 after = True
-                inside_after |= in_band and along <= parts[1][1] + TOLERANCE
+                inside_after |= inside
         if (inside_before and after) or (inside_after and before):
             count += 1
     return count
