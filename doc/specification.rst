@@ -519,32 +519,14 @@ and TAPS = 10 gives 31 clocks against the limit of 32.
 8 Floorplan
 ===========
 
+8.1 Outline
+-----------
+
 The outline is an L: a bounding box of 1.3:1, wider than tall, without its
-south-east quarter, which holds the deinterleaver's memories. The trial
-bounding box is 2,400 x 1,850 um. The macros (683.1 x 416.5 um each) take
-eight fixed slots: two rows of three in the north half, because four across
-would need 2,912 um, and a column of two at the west edge of the south-west
-quarter, because two across would need 1,426 um. The north half is at least
-two macro heights plus its channel and tie strips tall, about 910 um.
-
-In the first arrangement the upper row holds E0, E1 and E2 with port-0 pins
-facing down, and the lower row holds E3, D0 and E4 with port-0 pins facing
-up, so all five estimate banks read into the inter-row channel. A spine of
-about 300 um between the first and second columns holds the time filter and
-the interpolator and runs down into the strip between the south-west pair
-(D1, D2) and the notch, where the canceller, equalizer and slicer sit.
-
-Pins follow the neighbours: the FFT stream, ``clk`` and ``rst_n`` on the
-west edge at the mouth of the inter-row channel, the demapper stream on the
-notch's inner edges next to the elbow, and the ring, scan and test ports on
-the north edge at the top of the spine. The notch is a placement blockage
-and a routing obstruction on met1 to met5. Signals route on met1 to met4.
-The power grid uses met1 rails, vertical met4 straps and horizontal met5
-straps, with a macro grid from the SRAMs' met4 pins to met5.
-
-Macros keep a strip of 15 to 20 um on each side that faces the die edge or
-the notch, because the tied port-1 pins there are reached only from outside
-the macro. Channels between macros are at least 40 um wide.
+south-east quarter, which holds the deinterleaver's memories. On the row and
+site grid the bounding box is 2,368.24 x 1,822.4 um and the notch is the
+quarter from (1,184.12, 0) to (2,368.24, 911.2). The notch is a placement
+blockage and a routing obstruction on met1 to met5, with no power grid.
 
 Utilization is the standard-cell area (logic, scan flops and clock gates, no
 taps or fill) over the area of the L less the macro footprints. The target
@@ -567,8 +549,249 @@ North half                     height / 2               910.9 um
 Two macro rows with channel    2 x 416.5 + 40 + 2 x 17  907.1 um
 ============================== ======================== ===================
 
-The north half holds the two macro rows with a 40 um channel and tie strips
-of about 19 um, so the 45% outline binds and not the macro rows.
+The last row is the arrangement of the trial floorplan, with a 40 um channel
+and 17 um strips. The arrangement below keeps the outline and divides the
+78.1 um that the north half leaves beside two macros differently.
+
+8.2 Slots
+---------
+
+The macros (683.1 x 416.54 um each) fit in exactly eight slots: column A of
+four at the west edge, and columns B and C of two each in the north half. A
+quarter is 1,184.12 um wide and holds one macro across, so every
+arrangement without rotation reduces to these slots. The spine runs between
+columns A and B (x 692.3 to 952.84) from the north edge down into the
+south-west strip beside the notch (x 692.3 to 1,184.12, y 0 to 911.2), so
+the logic is one connected region.
+
+The following table gives the slots. Each macro faces its port-0 data pins
+into the gap that carries its group's buses, and the port-0 control pins of
+column A face the spine.
+
+====== ====== ======================== =========== ===================== ===================
+Bank   Column Lower-left corner (um)   Orientation Port-0 data pins face Port-0 control pins
+====== ====== ======================== =========== ===================== ===================
+E4     A      (9.20, 1,392.41)         MY          gap g1                spine
+D0     A      (9.20, 916.31)           R180        gap g1                spine
+D1     A      (9.20, 460.91)           MY          gap g3                spine
+D2     A      (9.20, 12.41)            R180        gap g3                spine
+E2     B      (952.84, 1,392.41)       R0          B/C channel           spine
+E3     B      (952.84, 923.21)         MX          B/C channel           spine
+E0     C      (1,675.94, 1,392.41)     R0          B/C channel           B/C gap
+E1     C      (1,675.94, 923.21)       MX          B/C channel           B/C gap
+====== ====== ======================== =========== ===================== ===================
+
+8.3 Free space
+--------------
+
+The slots leave a fixed amount of free space, derived in the following
+table. Only its division into strips, gaps and the spine is a choice.
+
+================================ ============================ ============ ==========================================
+Figure                           Derivation                   Value        Division
+================================ ============================ ============ ==========================================
+Free width in the north half     2,368.24 - 3 x 683.1         318.94 um    strips 9.2 and 9.2, spine 260.54, B/C gap 40
+Free height in columns B and C   911.2 - 2 x 416.54           78.12 um     strips 13.45 and 12.01, B/C channel 52.66
+Free height in column A          1,822.4 - 4 x 416.54         156.24 um    strips 13.45 and 12.41, gaps 59.56, 38.86, 31.96
+Strip beside the south-west pair 1,184.12 - 692.3             491.82 um    south part of the spine
+================================ ============================ ============ ==========================================
+
+The SRAM LEF obstructs met1 to met4 over nearly all of the macro, so no net
+crosses a macro. Every net between a bank of columns B or C and the spine
+therefore runs on met1 and met3 in one channel, and every net of a column A
+bank leaves through the gap or strip that its pins face.
+
+8.4 Top-edge grid and channel widths
+------------------------------------
+
+Each macro's top edge must lie 0.8 to 1.5 um above a multiple of 6.9 um.
+The macro placement script and the floorplan target script reject any other
+slot. Because 416.54 = 60 x 6.9 + 2.54, the gap between two stacked macros
+is 6.9 k - 2.54 um within 0.7 um, so it comes in the steps of the following
+table.
+
+====== ================= =============================
+Step   Gap (um)          Used for
+====== ================= =============================
+k = 5  31.3 to 32.7      gap g3 (31.96 um)
+k = 6  38.2 to 39.6      gap g2 (38.86 um)
+k = 7  45.1 to 46.5
+k = 8  52.0 to 53.4      B/C channel (52.66 um)
+k = 9  58.9 to 60.3      gap g1 (59.56 um)
+====== ================= =============================
+
+The B/C channel is 52.66 um because the 58.9 um step does not fit on the
+grid at a height of 1,822.4 um. With a strip of at least 9 um at the north
+edge, the highest top edge of the upper row is 262 x 6.9 + 1.5 = 1,809.3 um
+(1,808.95 um is used). With a strip of at least 9 um above the notch, the
+lower row's top edge must be at least 911.2 + 9 + 416.54 = 1,336.74 um, and
+the lowest allowed one is 194 x 6.9 + 0.8 = 1,339.4 um (1,339.75 um is
+used). The channel between them is 52.66 um. One more grid step would leave
+6.2 to 6.9 um at the north edge or 4.8 to 5.5 um above the notch.
+
+8.5 Channels and their buses
+----------------------------
+
+The banks of a group share one bus set (section 5.2), so a channel carries
+one set of each group that has banks behind it. The following table gives
+what each channel carries.
+
+=========== ==================== ========== =============================================
+Channel     Between              Width (um) Carries
+=========== ==================== ========== =============================================
+g1          E4 and D0            59.56      Estimate bus set (E4), decision bus set (D0)
+g2          D0 and D1            38.86      FFT stream only (42 nets)
+g3          D1 and D2            31.96      Decision bus set (D1, D2)
+B/C channel E2, E0 and E3, E1    52.66      Estimate bus set (E0 to E3)
+B/C gap     E2, E3 and E0, E1    40.00      Port-0 control pins of E0 and E1
+=========== ==================== ========== =============================================
+
+The bank slices (``u_estimate_memory.g_bank[b].u_slice`` and
+``u_decision_memory.g_bank[b].u_slice``) are placed in the gap in front of
+their port-0 pins, and the read chain (``chain_out``) runs from the slice
+farthest from the spine toward it. Each bus set is narrowed by time: the
+estimate write data crosses in two 14-bit parts and the decision write data
+in three 10-bit parts, and the decision read chain carries one 6-bit point.
+The estimate read chain stays 28 bits wide.
+
+Channels narrower than 100 um carry soft placement blockages, except over
+the port-0 pins of each bank and 10 um beyond them, where the slices sit.
+The LEF leaves a 0.62 um ring of met1 and met2 inside each macro edge
+without obstruction, so met1 and met2 are obstructed over the whole macro
+to keep the router off that ring. Every SRAM pin is on met3 or met4.
+
+8.6 Tie strips
+--------------
+
+Port 1 of each macro is tied off, and its tied pins (csb1 and addr1[2:6] on
+the right edge, addr1[0:1] on the top edge, addr1[7:8] on the bottom edge)
+must be reached from outside the macro. A macro side within 14 um of the
+die edge or the notch therefore keeps a tie strip of at least 9 um, under a
+hard placement blockage, with one tie cell fixed beside each tied pin. The
+strips are cut to what the tied pins of an edge need: 9.2 um at the west
+and east edges, where six pins lie, 13.45 um at the north edge, 12.41 um at
+the south edge and 12.01 um above the notch, where two pins lie.
+
+The rows in the 9.2 um strips are 6.9 um long, and tapcell places no tap in
+them. Each tie cell there therefore gets a tap of its own on the same row,
+one padding site away. The floorplan trial of the strips (run 007) gives the
+figures of the following table, counted in the floorplan database. Every
+tied pin has its tie cell inside its own strip, and check_placement finds
+the fixed cells of the floorplan legal. Routing of the tie nets has not
+been checked.
+
+=================== ============ =========== ========== ======
+Strips              Width (um)   Tied pins   Tie cells  Taps
+=================== ============ =========== ========== ======
+West of each A bank 9.20         6 each      6 each     6 each
+East of E0 and E1   9.20         6 each      6 each     6 each
+North of E4         13.45        2           2          150
+North of E2 and E0  13.45        2 each      2 each     147 each
+South of D2         12.41        2           2          125
+South of E3         12.01        2           2          82
+South of E1         12.01        2           2          122
+=================== ============ =========== ========== ======
+
+8.7 Channel table
+-----------------
+
+The channel table is made by ``flow/channel_table.py`` from a database and
+the flow's settings. It finds the channels from the macro boxes (every gap
+narrower than 100 um, and every tie strip) and cuts each one at its mouth
+into the spine and, where pieces of a channel meet across another gap, at
+the middle of that gap. For every cut it gives the following figures.
+
+- Nets: a signal net crosses a cut when it has a pin inside the channel on
+  one side of the cut and a pin anywhere on the other side. A cell pin is
+  taken at the cell centre, and a macro pin just outside the macro edge
+  that it lies on. Nets that pass through a channel without a pin in it
+  are not counted, and the guide count covers them.
+- Tracks: a track of a layer that runs along the channel is free when a
+  wire of the layer's width, with its spacing, passes the cut line clear of
+  the rails, power straps and via stacks, the routing obstructions and the
+  macros. The usable tracks are the free tracks less the layer adjustment
+  (met1 0.45, met2 0.35, met3 0.10, met4 0.10), rounded down.
+- Load: nets over usable tracks. A cut above 70% is listed.
+- Guide nets: with a guide file of the global route, the nets per layer
+  that have a guide box spanning the cut line inside the channel.
+
+The tracks depend only on the floorplan and were counted on the floorplan
+database. The nets of the following table come from run 007, on the
+globally placed database of the frozen netlist, which still has one bus set
+per bank, and the guide nets from a global route of that placement. The
+load of each cut is therefore that of the full-width buses, as in the
+failing cases of the design review.
+
+====================== ========== =============== ==== ======================= ====== ==== ================
+Channel                Width (um) Cut (um)        Nets Free/usable tracks      Usable Load Guide nets
+====================== ========== =============== ==== ======================= ====== ==== ================
+gap E2/E3 E0/E1        52.66      mouth x 952.84  155  met1 118/64, met3 76/68 132    117% met1 52, met3 70
+gap E2/E3 E0/E1        52.66      joint x 1655.94 106  met1 117/64, met3 58/52 116    91%  met1 48, met3 40
+gap D0/E4              59.56      mouth x 692.30  234  met1 132/72, met3 66/59 131    179% met1 84, met3 92
+gap D0/D1              38.86      mouth x 692.30  48   met1 87/47, met3 42/37  84     57%  met1 40, met3 43
+gap D1/D2              31.96      mouth x 692.30  52   met1 73/40, met3 36/32  72     72%  met1 35, met3 36
+gap E1/E3 E0/E2        40.00      joint y 1366.08 7    met2 87/56, met4 35/31  87     8%   met2 33, met4 1
+strip north E4         13.45      mouth x 692.30  1    met1 30/16, met3 14/12  28     4%   met1 14, met3 6
+strip north E2 E0      13.45      mouth x 952.84  1    met1 30/16, met3 19/17  33     3%   met1 14, met3 12
+strip north E2 E0      13.45      joint x 1655.94 1    met1 30/16, met3 15/13  29     3%   met1 8, met3 6
+strip south E3 E1      12.01      mouth x 1184.12 18   met1 28/15, met3 16/14  29     62%  met1 19, met3 22
+strip south E3 E1      12.01      joint x 1655.94 1    met1 26/14, met3 13/11  25     4%   met1 8, met3 5
+strip south D2         12.41      mouth x 692.30  1    met1 29/15, met3 15/13  28     4%   met1 4, met3 2
+strip east E1 E0       9.20       joint y 1366.08 0    met2 20/13, met4 7/6    19     0%   met2 0, met4 0
+strip west D2 D1 D0 E4 9.20       joint y 444.93  0    met2 20/13, met4 10/9   22     0%   met2 2, met4 1
+strip west D2 D1 D0 E4 9.20       joint y 896.88  0    met2 20/13, met4 10/9   22     0%   met2 7, met4 3
+strip west D2 D1 D0 E4 9.20       joint y 1362.63 0    met2 20/13, met4 10/9   22     0%   met2 1, met4 1
+====================== ========== =============== ==== ======================= ====== ==== ================
+
+The channels over 70% are the B/C channel, gap g1 and, by a small margin,
+gap g3. The demapper pins on the notch's north inner edge lie in the strip
+above the notch, so that strip carries 18 nets at its mouth (62%).
+
+Until the changed RTL is placed, the nets of the bank channels are
+estimated from the bus widths. An estimate bus set carries the address (9),
+one write data part (14), the bank number (3), the read and write strobes
+with the part select (3) and the read chain (28), 57 nets. A decision bus
+set carries the address (9), one write data part (10), the bank number (2),
+the strobes with the part select (4) and the read chain (6), 31 nets. About
+five more nets (clock, reset and scan) enter every bank channel. The
+following table gives the estimate. The placed count of the changed RTL is
+still to come, and it decides.
+
+================ ================================ ============= ============= ======
+Cut              Buses                            Nets (est.)   Usable tracks Load
+================ ================================ ============= ============= ======
+g1, x 692.30     Estimate and decision bus sets   93            131           71%
+g2, x 692.30     FFT stream                       48            84            57%
+g3, x 692.30     Decision bus set                 36            72            50%
+B/C, x 952.84    Estimate bus set                 62            132           47%
+B/C, x 1,655.94  Estimate bus set                 62            116           53%
+================ ================================ ============= ============= ======
+
+Gap g1 is at the 70% line in the estimate and is the cut to watch. The g2
+figure is the placed count, because the FFT stream does not change.
+
+8.8 Pins and power grid
+-----------------------
+
+Pins follow the neighbours. The FFT stream, ``clk`` and ``rst_n`` are on
+the west edge at gap g2, which carries no bank bus. The demapper stream is
+on the notch's west inner edge and the west end of its north inner edge,
+next to the elbow. The ring, scan and test ports are on the north edge at
+the top of the spine. Signals route on met1 to met4. The power grid uses
+met1 rails (0.48 um, one per 2.72 um row), met4 straps of 1.6 um every
+27.14 um and met5 straps, with a macro grid from the SRAMs' met4 vccd1 and
+vssd1 pins to met5.
+
+8.9 SRAM views
+--------------
+
+The flow reads a copy of the kit's SRAM LEF, derived at build time from the
+file in the PDK by the flow Makefile, and no LEF is kept in the repository.
+The kit's LEF gives the inputs no antenna gate area, so a net into an SRAM
+could break the antenna rule in the GDS while the router's antenna check
+passes. The copy adds ``ANTENNAGATEAREA 0.06 ;`` to every input pin, as the
+sky130hd notes of the sign-off command's closing help ask. The value is the
+gate area of a small cell and is not taken from the SRAM layout.
 
 9 Derivation of the main sizes
 ==============================

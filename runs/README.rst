@@ -22,11 +22,13 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 005   Placement density 0.50             b76171f   global route   -6.939      -314.4     +0.383    69,995 -                -
 006   First full pass, global route      478bd04   global route   -1.904      -39.6      -0.422    25,773 -                55,546, 431,966 um2 (3)
 006   First full pass, sign-off run      478bd04   GDS            -3.162      -66.4      -0.632    25,773 20,838 (4)      57,365, 461,354 um2
+007   Channel table, frozen netlist (5)  cfe66c0   global route   -           -          -         10,665 -                -
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
 (3) Placed cells without taps.
 (4) Sign-off DRC markers; the router's checker finds 19,174.
+(5) Global route of the global placement, without clock tree or repair.
 
 2 Records
 =========
@@ -34,7 +36,8 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 Each run has a record in this folder, named after its number: the first
 synthesis and the tap count (001), the first placements (002) and the two
 floorplan arrangements (003), the placement density (005) and the first
-full pass to GDS and sign-off (006). Run 004 is the flow as CI runs it,
+full pass to GDS and sign-off (006), and the channel table and tie strips
+at the outline of RTL freeze (007). Run 004 is the flow as CI runs it,
 from a clean checkout at eight threads; its figures come from the flow's
 own placement report and the floorplan target script, and need no record
 of their own.
