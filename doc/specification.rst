@@ -699,28 +699,36 @@ The channel table is made by ``flow/channel_table.py`` from a database and
 the flow's settings. It finds the channels from the macro boxes (every gap
 narrower than 100 um, and every tie strip) and cuts each one at its mouth
 into the spine and, where pieces of a channel meet across another gap, at
-the middle of that gap. For every cut it gives the following figures.
+the middle of that gap. A gap that ends within 14 um of the outline is
+taken on through the tie strip to the outline, so that the ports at its
+end count as inside it.
 
-- Nets: a signal net crosses a cut when it has a pin inside the channel on
-  one side of the cut and a pin anywhere on the other side. A cell pin is
-  taken at the cell centre, and a macro pin just outside the macro edge
-  that it lies on. Nets that pass through a channel without a pin in it
-  are not counted, and the guide count covers them.
-- Tracks: a track of a layer that runs along the channel is free when a
-  wire of the layer's width, with its spacing, passes the cut line clear of
-  the rails, power straps and via stacks, the routing obstructions and the
-  macros. The usable tracks are the free tracks less the layer adjustment
-  (met1 0.45, met2 0.35, met3 0.10, met4 0.10), rounded down.
-- Load: nets over usable tracks. A cut above 70% is listed.
-- Guide nets: with a guide file of the global route, the nets per layer
-  that have a guide box spanning the cut line inside the channel.
+A signal net crosses a cut when it has a pin inside the channel on one side
+of the cut and a pin anywhere on the other side. A cell pin is taken at the
+cell centre, and a macro pin just outside the macro edge that it lies on.
+Inside means within one of the channel's own pieces, not where it crosses
+another gap. A net that passes through a channel without a pin in it is not
+counted, but the guide count includes it.
+
+A track of a layer that runs along the channel is free when a wire of the
+layer's width, with its spacing, passes the cut line clear of the rails,
+the power straps and via stacks, the routing obstructions and the macros.
+The usable tracks are the free tracks less the layer adjustment (met1 0.45,
+met2 0.35, met3 0.10, met4 0.10), rounded down. The load is the number of
+nets over the usable tracks, and a cut above 70% is listed below the table.
+With a guide file of the global route, the table also gives the nets per
+layer that have a guide box spanning the cut line inside the channel. The
+router's tiles are 6.9 um square, so a tile that straddles a channel edge
+counts as inside.
 
 The tracks depend only on the floorplan and were counted on the floorplan
 database. The nets of the following table come from run 007, on the
 globally placed database of the frozen netlist, which still has one bus set
 per bank, and the guide nets from a global route of that placement. The
-load of each cut is therefore that of the full-width buses, as in the
-failing cases of the design review.
+load of each cut is therefore that of the full-width buses, as in findings
+P1 and P2 of the Design Review (section 4). In the table, gap D0/E4 is g1,
+D0/D1 is g2, D1/D2 is g3, gap E2/E3 E0/E1 is the B/C channel and gap
+E1/E3 E0/E2 is the B/C gap.
 
 ====================== ========== =============== ==== ======================= ====== ==== ================
 Channel                Width (um) Cut (um)        Nets Free/usable tracks      Usable Load Guide nets
