@@ -521,6 +521,7 @@ def build_table(arguments):
     if guides is not None:
         header.append("Guide nets")
     tables = [rst_table(header, rows)]
+    failures = [f"{unplaced} cells are not placed, so no net was counted"] if unplaced else []
 
     if arguments.strips:
         strips = strip_rows(block, settings, boxes, bank_of, insts)
@@ -528,12 +529,12 @@ def build_table(arguments):
                                 strips))
         missed = [row[0] for row in strips if row[2] != row[3]]
         if missed:
-            loaded.append(f"tied pins without a tie cell in their strip: {', '.join(missed)}")
+            failures.append(f"tied pins without a tie cell in their strip: {', '.join(missed)}")
         passed, text = placement_check(design, unplaced)
         loaded.append(f"check_placement: {'clean' if passed else 'failed'} {text[-300:]}".rstrip())
         if not passed:
-            unplaced = unplaced or -1
-    return "\n\n".join(tables), loaded, unplaced
+            failures.append("check_placement reports illegal cells")
+    return "\n\n".join(tables), loaded, failures
 
 
 def main():
@@ -547,7 +548,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        table, loaded, unplaced = build_table(arguments)
+        table, loaded, failures = build_table(arguments)
     except Exception as error:
         print(f"FAIL  the table could not be made: {type(error).__name__}: {error}")
         return 1
@@ -557,13 +558,10 @@ def main():
     if arguments.out:
         with open(arguments.out, "w") as handle:
             handle.write(text + "\n")
-    if unplaced < 0:
-        print("FAIL  check_placement reports illegal cells")
+    if failures:
+        print(f"FAIL  {'; '.join(failures)}")
         return 1
-    if unplaced:
-        print(f"FAIL  {unplaced} cells are not placed, so no net was counted")
-        return 1
-    print(f"{len(loaded)} cuts over {100 * LOAD_LIMIT:.0f}% of their tracks")
+    print(f"{len([line for line in loaded if line.startswith('over')])} cuts over {100 * LOAD_LIMIT:.0f}% of their tracks")
     return 0
 
 
