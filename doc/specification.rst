@@ -674,11 +674,11 @@ the south edge and 12.01 um above the notch, where two pins lie.
 
 The rows in the 9.2 um strips are 6.9 um long, and tapcell places no tap in
 them. Each tie cell there therefore gets a tap of its own on the same row,
-one padding site away. The floorplan trial of the strips (run 007) gives the
-figures of the following table, counted in the floorplan database. Every
-tied pin has its tie cell inside its own strip, and check_placement finds
-the fixed cells of the floorplan legal. Routing of the tie nets has not
-been checked.
+one padding site away. The floorplan trial of the strips (run 007) gives
+the figures of the following table, counted in the floorplan database of
+05b29eb. Every tied pin has its tie cell inside its own strip, and
+check_placement finds the fixed cells of the floorplan legal. Routing of
+the tie nets has not been checked.
 
 =================== ============ =========== ========== ======
 Strips              Width (um)   Tied pins   Tie cells  Taps
@@ -688,8 +688,8 @@ East of E0 and E1   9.20         6 each      6 each     6 each
 North of E4         13.45        2           2          150
 North of E2 and E0  13.45        2 each      2 each     147 each
 South of D2         12.41        2           2          125
-South of E3         12.01        2           2          82
-South of E1         12.01        2           2          122
+South of E3         12.01        2           2          66
+South of E1         12.01        2           2          98
 =================== ============ =========== ========== ======
 
 8.7 Channel table
@@ -789,6 +789,10 @@ the top of the spine. Signals route on met1 to met4. The power grid uses
 met1 rails (0.48 um, one per 2.72 um row), met4 straps of 1.6 um every
 27.14 um and met5 straps, with a macro grid from the SRAMs' met4 vccd1 and
 vssd1 pins to met5.
+
+The row whose bottom edge lies on the notch's top edge is cut back to the
+notch's west end. pdngen drops the rail on that edge under the notch
+obstruction, so cells in that row east of the elbow would have no VDD rail.
 
 8.9 SRAM views
 --------------

@@ -87,25 +87,40 @@ mouth (71%), 36 at g3 (50%) and 62 at the B/C mouth and joint (47% and
 ============
 
 The trial counted, in the floorplan database, the tied pins of each strip,
-the tie cells placed inside it and the taps. Before 5ceb2ba the six rows
-of every 9.2 um strip that hold a tie cell had no tap, because tapcell puts
-none in their 6.9 um row pieces. Each such tie cell now gets a tap beside
-it, one padding site away. The table compares the two floorplans.
+the tie cells placed inside it and the taps. At cfe66c0 the six rows of
+every 9.2 um strip that hold a tie cell had no tap, because tapcell puts
+none in their 6.9 um row pieces. From 5ceb2ba each such tie cell gets a tap
+beside it, one padding site away.
 
-========================= =========== ============== ============== ============
-Strip                     Tied pins   Tie cells in   Taps before    Taps after
-========================= =========== ============== ============== ============
+The detailed placement stage of the flow at cfe66c0 then stopped on the
+power grid check::
+
+    [WARNING PSM-0038] Unconnected shape on net VDD at (1186.800um, 910.960um) - (1187.260um, 911.440um), layer: met1.
+    [WARNING PSM-0039] Unconnected instance TAP_TAPCELL_ROW_335_1275/VPWR at location (1187.030um, 911.506um).
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The row above the notch (ROW_335) has its bottom edge on the notch's top
+edge. pdngen drops the VDD rail there, where it would overlap the notch
+obstruction, so its 86 taps east of the elbow had no VDD. From 05b29eb the
+floorplan cuts that row back to the notch's west end. On the floorplan
+database, check_power_grid then finds no unconnected tap, and only the 11
+tie cells that the placer has not yet moved off the origin. The table
+compares the two floorplans.
+
+========================= =========== ============== ============== ==============
+Strip                     Tied pins   Tie cells in   Taps, cfe66c0  Taps, 05b29eb
+========================= =========== ============== ============== ==============
 West of D0, D1, D2, E4    6 each      6 each         0              6 each
 East of E0, E1            6 each      6 each         0              6 each
-North of E4, E2, E0       2 each      2 each         150, 147, 147  unchanged
-South of D2               2           2              125            unchanged
-South of E3, E1           2 each      2 each         82, 122        unchanged
-========================= =========== ============== ============== ============
+North of E4, E2, E0       2 each      2 each         150, 147, 147  150, 147, 147
+South of D2               2           2              125            125
+South of E3, E1           2 each      2 each         82, 122        66, 98
+========================= =========== ============== ============== ==============
 
 check_placement, run on the fixed cells of the floorplan database after the
-unplaced cells are taken out in memory, is clean before and after. On the
-globally placed database it fails, as expected, because global placement
-is not legal.
+unplaced cells are taken out in memory, is clean on both. On the globally
+placed database it fails, as expected, because global placement is not
+legal.
 
 The script was also run once with a settings file from which
 ``slots_sliced`` had been removed, and stopped with::
