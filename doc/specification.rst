@@ -701,7 +701,8 @@ narrower than 100 um, and every tie strip) and cuts each one at its mouth
 into the spine and, where pieces of a channel meet across another gap, at
 the middle of that gap. A gap that ends within 14 um of the outline is
 taken on through the tie strip to the outline, so that the ports at its
-end count as inside it.
+end count as inside it. ``make -C flow channels`` runs the script on the
+placed design, with the guides of the global route once they exist.
 
 A signal net crosses a cut when it has a pin inside the channel on one side
 of the cut and a pin anywhere on the other side. A cell pin is taken at the

@@ -34,7 +34,7 @@ export NUM_CORES
 export FLOW_HOME
 export PDK_ROOT
 
-.PHONY: all views synth floorplan place cts route final images check clean FORCE
+.PHONY: all views synth floorplan place cts route final images check channels clean FORCE
 all: final
 
 # ==============================================================================
@@ -194,6 +194,14 @@ $(RESULTS)/6_final.gds: $(RUN)/6_final.gds
 
 check: $(RUN)/3_place.odb
 	$(PYTHON_EXE) $(FLOW)/check_floorplan.py --odb $< --arrangement $(ARRANGEMENT)
+
+# Channel table on the placed design, with the router's guides once routed
+CHANNEL_GUIDES := $(wildcard $(RUN)/route.guide)
+
+channels: $(RUN)/3_place.odb
+	@mkdir -p $(dir $(RUN))reports/$(ARRANGEMENT)
+	$(OPENROAD) -no_init -python -exit -threads 4 $(FLOW)/channel_table.py --odb $< --strips \
+	    $(if $(CHANNEL_GUIDES),--guides $(CHANNEL_GUIDES)) --out $(dir $(RUN))reports/$(ARRANGEMENT)/channels.rst
 
 images: $(RUN)/3_place.odb $(RESULTS)/6_final.gds
 	$(PYTHON_EXE) $(SCRIPTS)/layout_image.py $(RUN)/3_place.def $(BUILD)/$(ARRANGEMENT)_placed.png

@@ -44,11 +44,6 @@ class Channel:
     def width(self):
         return self.band[1] - self.band[0]
 
-    def box(self, low, high):
-        if self.axis == "h":
-            return (low, self.band[0], high, self.band[1])
-        return (self.band[0], low, self.band[1], high)
-
 
 def to_outline(outline, axis, band, along, reach):
     """A gap that ends within reach of the outline runs on through the tie strip to it."""
