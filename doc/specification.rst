@@ -723,38 +723,39 @@ router's tiles are 6.9 um square, so a tile that straddles a channel edge
 counts as inside.
 
 The tracks depend only on the floorplan and were counted on the floorplan
-database. The nets of the following table come from run 007, on the
-globally placed database of the frozen netlist, which still has one bus set
-per bank, and the guide nets from a global route of that placement. The
-load of each cut is therefore that of the full-width buses, as in findings
-P1 and P2 of the Design Review (section 4). In the table, gap D0/E4 is g1,
-D0/D1 is g2, D1/D2 is g3, gap E2/E3 E0/E1 is the B/C channel and gap
-E1/E3 E0/E2 is the B/C gap.
+database. The nets of the following table come from run 007, on the placed
+database of the frozen netlist at 05b29eb, which still has one bus set per
+bank, and the guide nets from a global route of that placement. The load
+of each cut is therefore that of the full-width buses, as in findings P1
+and P2 of the Design Review (section 4). The count includes the scan
+chains, stitched after global placement, and the buffers of timing repair.
+In the table, gap D0/E4 is g1, D0/D1 is g2, D1/D2 is g3, gap E2/E3 E0/E1 is
+the B/C channel and gap E1/E3 E0/E2 is the B/C gap.
 
-====================== ========== =============== ==== ======================= ====== ==== ================
+====================== ========== =============== ==== ======================= ====== ==== =================
 Channel                Width (um) Cut (um)        Nets Free/usable tracks      Usable Load Guide nets
-====================== ========== =============== ==== ======================= ====== ==== ================
-gap E2/E3 E0/E1        52.66      mouth x 952.84  155  met1 118/64, met3 76/68 132    117% met1 52, met3 70
-gap E2/E3 E0/E1        52.66      joint x 1655.94 106  met1 117/64, met3 58/52 116    91%  met1 48, met3 40
-gap D0/E4              59.56      mouth x 692.30  234  met1 132/72, met3 66/59 131    179% met1 84, met3 92
-gap D0/D1              38.86      mouth x 692.30  48   met1 87/47, met3 42/37  84     57%  met1 40, met3 43
-gap D1/D2              31.96      mouth x 692.30  52   met1 73/40, met3 36/32  72     72%  met1 35, met3 36
-gap E1/E3 E0/E2        40.00      joint y 1366.08 7    met2 87/56, met4 35/31  87     8%   met2 33, met4 1
-strip north E4         13.45      mouth x 692.30  1    met1 30/16, met3 14/12  28     4%   met1 14, met3 6
-strip north E2 E0      13.45      mouth x 952.84  1    met1 30/16, met3 19/17  33     3%   met1 14, met3 12
-strip north E2 E0      13.45      joint x 1655.94 1    met1 30/16, met3 15/13  29     3%   met1 8, met3 6
-strip south E3 E1      12.01      mouth x 1184.12 18   met1 28/15, met3 16/14  29     62%  met1 19, met3 22
-strip south E3 E1      12.01      joint x 1655.94 1    met1 26/14, met3 13/11  25     4%   met1 8, met3 5
-strip south D2         12.41      mouth x 692.30  1    met1 29/15, met3 15/13  28     4%   met1 4, met3 2
-strip east E1 E0       9.20       joint y 1366.08 0    met2 20/13, met4 7/6    19     0%   met2 0, met4 0
-strip west D2 D1 D0 E4 9.20       joint y 444.93  0    met2 20/13, met4 10/9   22     0%   met2 2, met4 1
-strip west D2 D1 D0 E4 9.20       joint y 896.88  0    met2 20/13, met4 10/9   22     0%   met2 7, met4 3
+====================== ========== =============== ==== ======================= ====== ==== =================
+gap E2/E3 E0/E1        52.66      mouth x 952.84  265  met1 118/64, met3 76/68 132    201% met1 83, met3 78
+gap E2/E3 E0/E1        52.66      joint x 1655.94 178  met1 117/64, met3 58/52 116    153% met1 76, met3 59
+gap D0/E4              59.56      mouth x 692.30  253  met1 132/72, met3 66/59 131    193% met1 113, met3 86
+gap D0/D1              38.86      mouth x 692.30  45   met1 87/47, met3 42/37  84     54%  met1 38, met3 44
+gap D1/D2              31.96      mouth x 692.30  56   met1 73/40, met3 36/32  72     78%  met1 47, met3 43
+gap E1/E3 E0/E2        40.00      joint y 1366.08 4    met2 87/56, met4 35/31  87     5%   met2 59, met4 14
+strip north E4         13.45      mouth x 692.30  1    met1 30/16, met3 14/12  28     4%   met1 14, met3 5
+strip north E2 E0      13.45      mouth x 952.84  1    met1 30/16, met3 19/17  33     3%   met1 10, met3 5
+strip north E2 E0      13.45      joint x 1655.94 1    met1 30/16, met3 15/13  29     3%   met1 6, met3 6
+strip south E3 E1      12.01      mouth x 1184.12 18   met1 28/15, met3 16/14  29     62%  met1 17, met3 23
+strip south E3 E1      12.01      joint x 1655.94 1    met1 26/14, met3 13/11  25     4%   met1 5, met3 9
+strip south D2         12.41      mouth x 692.30  1    met1 29/15, met3 15/13  28     4%   met1 5, met3 1
+strip east E1 E0       9.20       joint y 1366.08 0    met2 20/13, met4 7/6    19     0%   met2 1, met4 0
+strip west D2 D1 D0 E4 9.20       joint y 444.93  0    met2 20/13, met4 10/9   22     0%   met2 4, met4 1
+strip west D2 D1 D0 E4 9.20       joint y 896.88  0    met2 20/13, met4 10/9   22     0%   met2 25, met4 3
 strip west D2 D1 D0 E4 9.20       joint y 1362.63 0    met2 20/13, met4 10/9   22     0%   met2 1, met4 1
-====================== ========== =============== ==== ======================= ====== ==== ================
+====================== ========== =============== ==== ======================= ====== ==== =================
 
-The channels over 70% are the B/C channel, gap g1 and, by a small margin,
-gap g3. The demapper pins on the notch's north inner edge lie in the strip
-above the notch, so that strip carries 18 nets at its mouth (62%).
+The channels over 70% are the B/C channel, gap g1 and gap g3. The demapper
+pins on the notch's north inner edge lie in the strip above the notch, so
+that strip carries 18 nets at its mouth (62%).
 
 Until the changed RTL is placed, the nets of the bank channels are
 estimated from the bus widths. An estimate bus set carries the address (9),
@@ -770,14 +771,17 @@ still to come, and it decides.
 Cut              Buses                            Nets (est.)   Usable tracks Load
 ================ ================================ ============= ============= ======
 g1, x 692.30     Estimate and decision bus sets   93            131           71%
-g2, x 692.30     FFT stream                       48            84            57%
+g2, x 692.30     FFT stream                       45            84            54%
 g3, x 692.30     Decision bus set                 36            72            50%
 B/C, x 952.84    Estimate bus set                 62            132           47%
 B/C, x 1,655.94  Estimate bus set                 62            116           53%
 ================ ================================ ============= ============= ======
 
 Gap g1 is at the 70% line in the estimate and is the cut to watch. The g2
-figure is the placed count, because the FFT stream does not change.
+figure is the placed count, because the FFT stream does not change. The
+estimate is a lower bound. On the frozen netlist the count at the B/C mouth
+rose from 155 nets after global placement to 265 after scan stitching and
+timing repair, which inserted 3,612 buffers.
 
 8.8 Pins and power grid
 -----------------------

@@ -22,13 +22,14 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 005   Placement density 0.50             b76171f   global route   -6.939      -314.4     +0.383    69,995 -                -
 006   First full pass, global route      478bd04   global route   -1.904      -39.6      -0.422    25,773 -                55,546, 431,966 um2 (3)
 006   First full pass, sign-off run      478bd04   GDS            -3.162      -66.4      -0.632    25,773 20,838 (4)      57,365, 461,354 um2
-007   Channel table, frozen netlist (5)  cfe66c0   global route   -           -          -         10,665 -                -
+007   Channel table, global place (5)    cfe66c0   global route   -           -          -         10,665 -                -
+007   Channel table, placed (5)          05b29eb   global route   -0.252      -0.252     +0.413    22,293 -                -
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
 (3) Placed cells without taps.
 (4) Sign-off DRC markers; the router's checker finds 19,174.
-(5) Global route of the global placement, without clock tree or repair.
+(5) Global route without clock tree or repair; timing from the placement.
 
 2 Records
 =========
