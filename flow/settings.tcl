@@ -27,6 +27,8 @@ set capture_margin     10.0
 set top_edge_pitch     6.9
 set top_edge_offset    {0.8 1.5}
 set macro_halo         2.0
+set row_height         2.72
+set slice_rows_free    4
 
 # Bank instances, by bank name
 set banks {

@@ -201,6 +201,30 @@ foreach first [dict keys $macros] {
             }
             incr channels
         }
+        # The slices need about a tenth of their zone. Hard blockages on all
+        # but every slice_rows_free-th row keep the spine's own logic out,
+        # which otherwise filled the zones at the channel mouths and doubled
+        # the nets that cross them.
+        foreach zone $zones {
+            lassign $zone zone_low zone_high
+            if {$axis eq "y"} {
+                set zx0 [expr {max($zone_low, $cx0)}]
+                set zx1 [expr {min($zone_high, $cx1)}]
+                set zy0 $cy0
+                set zy1 $cy1
+            } else {
+                set zx0 $cx0
+                set zx1 $cx1
+                set zy0 [expr {max($zone_low, $cy0)}]
+                set zy1 [expr {min($zone_high, $cy1)}]
+            }
+            set row 0
+            for {set y [expr {ceil($zy0 / $row_height) * $row_height}]} {$y + $row_height <= $zy1 + 1e-6} {set y [expr {$y + $row_height}]} {
+                if {[incr row] % $slice_rows_free != 0} {
+                    add_blockage $block [list $zx0 $y $zx1 [expr {$y + $row_height}]] 0
+                }
+            }
+        }
         puts [format "channel %s / %s: %.2f um, %d capture zones" $first $second $gap [llength $zones]]
     }
 }

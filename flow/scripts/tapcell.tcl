@@ -277,14 +277,34 @@ foreach inst [$block getInsts] {
 # ECO region
 # ==============================================================================
 
+# The blockage of a row leaves out its taps, because the legalizer counts a
+# fixed cell under a hard blockage as off its row.
 lassign [lmap value $eco_region {ord::microns_to_dbu $value}] eco_x0 eco_y0 eco_x1 eco_y1
+set taps_by_row [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_master} continue
+    set box [$inst getBBox]
+    if {[$box xMax] <= $eco_x0 || [$box xMin] >= $eco_x1} continue
+    dict lappend taps_by_row [$box yMin] [list [$box xMin] [$box xMax]]
+}
 set eco_blocked 0
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] < $eco_y0 || [$box yMax] > $eco_y1 || [$box xMin] > $eco_x0 || [$box xMax] < $eco_x1} continue
     set index [expr {([$box yMin] - $eco_y0) / [$box dy]}]
     if {$index % $eco_rows_free == 0} continue
-    odb::dbBlockage_create $block $eco_x0 [$box yMin] $eco_x1 [$box yMax]
+    set left $eco_x0
+    set taps [expr {[dict exists $taps_by_row [$box yMin]] ? [dict get $taps_by_row [$box yMin]] : {}}]
+    foreach tap [lsort -integer -index 0 $taps] {
+        lassign $tap tap_x0 tap_x1
+        if {$tap_x0 > $left} {
+            odb::dbBlockage_create $block $left [$box yMin] $tap_x0 [$box yMax]
+        }
+        set left [expr {max($left, $tap_x1)}]
+    }
+    if {$left < $eco_x1} {
+        odb::dbBlockage_create $block $left [$box yMin] $eco_x1 [$box yMax]
+    }
     incr eco_blocked
 }
 if {$eco_blocked == 0} {
