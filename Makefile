@@ -4,7 +4,7 @@
 # ==============================================================================
 
 CONFIG      := signoff/boxelder.toml
-JOBS        ?= 4
+JOBS        ?= 12
 ARRANGEMENT ?= sliced
 PLACED      := build/flow/$(ARRANGEMENT)/3_place.odb
 

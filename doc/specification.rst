@@ -33,16 +33,19 @@ Module                      Function
 ``stream_input``            Input buffer, burst control, output buffer
 ``pilot_extractor``         Carrier class, reference PRBS, pilot estimate
 ``time_filter``             Recursive filter per pilot position
-``estimate_memory``         Five estimate banks, schedule, capture registers
+``estimate_memory``         Estimate schedule and group bus, read chain end
+``estimate_slice``          One estimate bank, capture register, write buffer
 ``frequency_interpolator``  Polyphase FIR over the pilot position grid
 ``interference_canceller``  Rebuild of the previous symbol's tail, subtract
-``decision_memory``         Three decision banks, write buffers, unpacking
+``decision_memory``         Decision schedule and group bus, code register
+``decision_slice``          One decision bank, capture register, write buffer
 ``equalizer``               Conjugate multiply, output and CSI scaling
 ``slicer``                  Hard decision and packing of five points a word
 ``register_file``           Configuration, shadow sets, status
 ``ring_node``               Ring protocol in the ring clock domain
 ``sram_512x32``             Macro wrapper
 ``clock_gate``              Clock gate wrapper
+``chain_buffer``            Kit buffers that end a read chain stage
 ``synchronizer``            Two-stage level synchronizer
 ``reset_synchronizer``      Reset release in each domain
 =========================== ==================================================
@@ -614,8 +617,8 @@ Clock        Port        func period  shift period Relation
 The modes are ``func`` (scan_en = 0, test_mode = 0) and ``shift``
 (scan_en = 1, test_mode = 1). Clock gates are sky130_fd_sc_hd__sdlclkp cells
 behind the ``clock_gate`` wrapper, on the pipeline advance enable, the window
-shift, the register file and the bank capture registers. Their test enable
-is tied to test_mode.
+shift, the register file, the bank capture registers and the slices' write
+buffers. Their test enable is tied to test_mode.
 
 6.2 Resets
 ----------
@@ -659,11 +662,13 @@ ended) and the ring frame error flag cross through their own synchronizers.
 6.4 Clock trees and scan
 ------------------------
 
-Each clock has one tree. The SRAM clock pins are sinks of the ``clk`` tree
-beside the clock gates of their capture registers, so the builder balances
-them with the registers that read them. A sky130_fd_sc_hd__clkbuf_16 sits at
-each clock pin and drives the wire to the root, because the port's own
-driver cannot.
+Each clock has one tree, built with gated branches balanced by level
+against the free ones. The SRAM clock pins are taken off the clock before
+the tree is built and joined afterwards to the leaf net that clocks their
+capture register's gate, so each macro is clocked with the register that
+reads it. A sky130_fd_sc_hd__clkbuf_16 sits at each clock pin and drives
+the wire to the root, because the port's own driver cannot. ``scan_en`` and
+``test_mode`` are buffered as trees under a fanout limit of 24.
 
 Every flip-flop is a scan flop. After global placement the flops are
 stitched in order of position into eight chains on ``clk`` and one on
@@ -671,8 +676,9 @@ stitched in order of position into eight chains on ``clk`` and one on
 The last flop of a chain is never the first stage of a synchronizer, and
 it is taken from the flops behind a clock gate, which the tree brings in
 near the mean arrival, because it is timed against the budget of its
-``scan_out`` port. ``scan_en`` and ``test_mode`` are buffered as ordinary
-nets, and hold is repaired on the shift paths as well.
+``scan_out`` port. ``scan_en`` and ``test_mode`` are buffered as trees
+under a fanout limit of 24, and hold is repaired on the shift paths as
+well.
 
 The following table gives the chains.
 

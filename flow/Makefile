@@ -15,7 +15,7 @@ FLOW_HOME   ?= /opt/orfs/flow
 PDK_ROOT    ?= /opt/pdk
 PYTHON_EXE  ?= python3
 OPENROAD    ?= openroad
-NUM_CORES   ?= 8
+NUM_CORES   ?= 12
 
 ARRANGEMENT ?= sliced
 RUN         := $(BUILD)/$(ARRANGEMENT)
