@@ -46,19 +46,49 @@ clock_tree_synthesis \
 
 # Each SRAM's capture register sits behind a clock gate; the gate's clock
 # input is the leaf that the SRAM joins.
+# The capture register's gate sits above the tree's own buffers. The SRAM
+# must see every edge, so it joins the gate's input, never its output.
+proc gate_input {net} {
+    for {set depth 0} {$depth < 20} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set gate_clock [$cell findITerm CLK]
+        if {$gate_clock ne "NULL"} {
+            return [$gate_clock getNet]
+        }
+        if {![regexp {__(clkbuf|buf|clkinv|inv)} [[$cell getMaster] getName]]} break
+        set net [[$cell findITerm A] getNet]
+    }
+    error "no clock gate above [$net getName]"
+}
+
+# Repair may have put wire buffers between a read data pin and its flop.
+proc capture_leaf {inst} {
+    set nets [list [[$inst findITerm dout0\[0\]] getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach load [$net getITerms] {
+                set cell [$load getInst]
+                if {$cell eq $inst || ![$load isInputSignal]} continue
+                set clock_pin [$cell findITerm CLK]
+                if {$clock_pin ne "NULL"} {
+                    return [gate_input [$clock_pin getNet]]
+                }
+                if {[regexp {__(buf|clkbuf)_} [[$cell getMaster] getName]]} {
+                    lappend next [[$cell findITerm X] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return ""
+}
+
 foreach iterm $sram_clock_pins {
     set inst [$iterm getInst]
-    set leaf ""
-    set dout [$inst findITerm dout0\[0\]]
-    foreach load [[$dout getNet] getITerms] {
-        set flop [$load getInst]
-        if {$flop eq $inst || ![$load isInputSignal]} continue
-        set clock_pin [$flop findITerm CLK]
-        if {$clock_pin eq "NULL"} continue
-        set gate_clock [[[[$clock_pin getNet] getFirstOutput] getInst] findITerm CLK]
-        set leaf [expr {$gate_clock eq "NULL" ? [$clock_pin getNet] : [$gate_clock getNet]}]
-        if {$leaf ne ""} break
-    }
+    set leaf [capture_leaf $inst]
     if {$leaf eq ""} {
         error "no capture gate found for [$inst getName]"
     }

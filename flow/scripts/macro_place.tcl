@@ -62,6 +62,18 @@ foreach {bank x y orientation} $slots {
         lassign [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}] bx0 by0 bx1 by1
         odb::dbObstruction_create $block $layer $bx0 $by0 $bx1 $by1
     }
+
+    # The grid drops rails and taps within the halo, so no cell may sit in
+    # a row that reaches into it. The rows above and below are blocked over
+    # the macro's width, and the halo beside it over its height.
+    set hx0 [expr {$x0 - $macro_halo}]
+    set hx1 [expr {$x1 + $macro_halo}]
+    set below [expr {floor(($y0 - $macro_halo) / $row_height) * $row_height}]
+    set above [expr {ceil(($y1 + $macro_halo) / $row_height) * $row_height}]
+    add_blockage $block [list $hx0 $below $hx1 $y0] 0
+    add_blockage $block [list $hx0 $y1 $hx1 $above] 0
+    add_blockage $block [list $hx0 $y0 $x0 $y1] 0
+    add_blockage $block [list $x1 $y0 $hx1 $y1] 0
 }
 
 # ==============================================================================

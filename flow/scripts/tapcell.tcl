@@ -10,8 +10,21 @@ source $::env(BOXELDER_ROOT)/flow/scripts/load.tcl
 # Taps
 # ==============================================================================
 
+# tapcell leaves rows under soft blockages without taps, but the legalizer
+# still puts port and repair buffers there. The channels' soft blockages are
+# lifted for it and put back.
+set soft_boxes {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend soft_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+}
 tapcell -distance $tap_distance -tapcell_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach box $soft_boxes {
+    [odb::dbBlockage_create $block {*}$box] setSoft
+}
 
 # ==============================================================================
 # Tie cells
@@ -106,28 +119,33 @@ foreach inst [$block getInsts] {
             error "the tie cell of [$inst getName]/[[$iterm getMTerm] getName] has other loads"
         }
 
-        # Spot just outside the pin, on the side that the pin is on
+        # Spot just outside the pin, on the side that the pin is on. Above or
+        # below the macro, the tie takes the first whole row clear of the
+        # halo, because the grid drops the rails inside the halo.
         set pin [$iterm getBBox]
         set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
         set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set halo [ord::microns_to_dbu $macro_halo]
+        set shifts {0 1 -1 2 -2}
         if {[$pin xMin] <= [$macro_box xMin]} {
             set x [expr {[$macro_box xMin] - $clearance - $tie_width}]
-            set y $py
+            set row_y [expr {$y_origin + int(floor(double($py - $y_origin) / $row_height)) * $row_height}]
         } elseif {[$pin xMax] >= [$macro_box xMax]} {
             set x [expr {[$macro_box xMax] + $clearance}]
-            set y $py
+            set row_y [expr {$y_origin + int(floor(double($py - $y_origin) / $row_height)) * $row_height}]
         } elseif {[$pin yMin] <= [$macro_box yMin]} {
             set x [expr {$px - $tie_width / 2}]
-            set y [expr {[$macro_box yMin] - $clearance - $row_height}]
+            set row_y [expr {$y_origin + int(floor(double([$macro_box yMin] - $halo - $row_height - $y_origin) / $row_height)) * $row_height}]
+            set shifts {0 -1 -2}
         } else {
             set x [expr {$px - $tie_width / 2}]
-            set y [expr {[$macro_box yMax] + $clearance}]
+            set row_y [expr {$y_origin + int(ceil(double([$macro_box yMax] + $halo - $y_origin) / $row_height)) * $row_height}]
+            set shifts {0 1 2}
         }
         set x [expr {$x_origin + round(double($x - $x_origin) / $site_width) * $site_width}]
-        set row_y [expr {$y_origin + int(floor(double($y - $y_origin) / $row_height)) * $row_height}]
 
         set spot ""
-        foreach shift {0 1 -1 2 -2} {
+        foreach shift $shifts {
             set spot [free_spot [expr {$row_y + $shift * $row_height}] $x]
             if {$spot ne ""} {
                 set row_y [expr {$row_y + $shift * $row_height}]
