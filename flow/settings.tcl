@@ -130,7 +130,10 @@ set tie_master         sky130_fd_sc_hd__conb_1
 
 set signal_layers      {met1 met4}
 set clock_layers       {met3 met4}
-set layer_adjustment   {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+# Global-route probes of the sliced arrangement (run 009) overflowed by
+# 27,583 with these and by 38,969 with {0.45 0.35 0.10 0.10}, on the same
+# placement.
+set layer_adjustment   {met1 0.30 met2 0.20 met3 0.05 met4 0.05}
 
 # ==============================================================================
 # Clock tree and timing repair

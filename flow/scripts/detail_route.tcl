@@ -11,7 +11,15 @@ if {![grt::have_routes]} {
     error "the database holds no global route"
 }
 
+# A route with global overflow cannot end clean, and each repair iteration
+# then takes about 20 minutes (run 006), so it stops after the third.
+set iterations 64
+if {[file exists $reports/congestion.rpt] && [file size $reports/congestion.rpt] > 0} {
+    set iterations 3
+    puts "global route overflowed: detailed route stops after iteration $iterations"
+}
 detailed_route \
+    -droute_end_iter      $iterations \
     -output_drc           $reports/route_drc.rpt \
     -drc_report_iter_step 5 \
     -verbose 1

@@ -30,6 +30,7 @@ foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+file delete -force $reports/congestion.rpt
 pin_access
 global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $reports/congestion.rpt
@@ -38,27 +39,31 @@ estimate_parasitics -global_routing
 timing_report $reports route_before_repair
 
 # ==============================================================================
-# Repair on routed parasitics
+# Repair on routed parasitics and antennas
 # ==============================================================================
 
 # Every move reroutes its nets incrementally. scan_en is released for hold
-# repair as after the tree, so that the shift paths are repaired too.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
-set_case_analysis 0 [get_ports scan_en]
-legalize $block $tie_master
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+# repair as after the tree, so that the shift paths are repaired too. In an
+# overflowed route each move reroutes through the overflow, and one pass did
+# not end in 20 minutes (run 006), so the repairs and diodes wait for a
+# route without overflow.
+set congested [expr {[file exists $reports/congestion.rpt] && [file size $reports/congestion.rpt] > 0}]
+if {!$congested} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+    set_case_analysis 0 [get_ports scan_en]
+    legalize $block $tie_master
+    global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
-# ==============================================================================
-# Antennas
-# ==============================================================================
-
-# The SRAM inputs carry the gate area of the flow's LEF copy, so nets into
-# them are judged too.
-repair_antennas -iterations 5 -ratio_margin 30
+    # The SRAM inputs carry the gate area of the flow's LEF copy, so nets
+    # into them are judged too.
+    repair_antennas -iterations 5 -ratio_margin 30
+} else {
+    puts "global route overflowed: routed repair and antenna repair skipped"
+}
 check_antennas -report_file $reports/antennas_global.rpt
 
 estimate_parasitics -global_routing
