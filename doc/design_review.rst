@@ -140,6 +140,24 @@ lists the findings on the floorplan and on the estimate group's schedule.
      - Severity
      - Fix or reason for none
      - Covered by
+   * - P1
+     - With 15 um tie strips above and below, the 77.8 um that columns B and C leave beside two macros holds a channel of at most 47.9 um, which is 38.2 to 46.5 um on the 6.9 um top-edge grid. That gives 79 to 93 usable tracks for a bus set of 75 to 80 nets, 81% to 101% before pin access
+     - high
+     - Tie strips of 9.2 to 13.45 um, shown by the strip trial; a B/C channel of 52.66 um, the widest step that the grid allows at this outline, which carries only the estimate group's bus set; estimate write data narrowed to two 14-bit parts
+     - Channel table of the specification (section 8.7) and the global route usage against it, run 008
+   * - P2
+     - Column A holds one estimate bank, the three decision banks and the FFT stream in 155.7 um. With full-width buses the pairs that share gaps need about 221 um at 70% of their tracks, and the plan's minimum gaps alone need 165 um
+     - high
+     - Decision bus set narrowed over three clocks (write data in three 10-bit parts, a read chain of one 6-bit point) and estimate write data in two parts; the FFT stream alone in gap g2; gaps of 59.56, 38.86 and 31.96 um chosen from the channel table
+     - Channel table and the global route of the kept arrangement, run 008
+   * - P3
+     - With one address bus, a write-back issued 3 or 6 clocks after its read falls on the read of another bank at every scattered position, every 12 clocks. At a back-to-back boundary the write of position 2272 falls on the next symbol's read of position 1
+     - high
+     - The word crosses as two 14-bit parts into a one-word buffer in the owning slice and is written in the first clock without an estimate read, 5 clocks after its read inside a burst and at most 6 at a boundary, always before the next read of that bank. The parts and the write follow the clock, so a stall holds back only the reads. The stage-2 chain select has its own bank field, because one clock of gap between bursts puts the read of position 0 in the clock that selects position 2272
+     - Bench runs ``gaps`` (every boundary gap 0 to 40 clocks), ``boundary`` (back-to-back bursts and gaps of 0 to 5 clocks in all four symbol phases) and ``stalls``, every carrier compared
+
+5 Surviving mutant
+==================
 
 The mutant check leaves one survivor, ``hold_open`` in ``ring_node`` stuck
 at 1. It is equivalent in functional mode at every ring clock period above
@@ -163,22 +181,3 @@ the assertion. The mutant would show only with a ring clock period below
 the clk period. The bench run ``ring_drift`` moves the ring period between
 79.2 and 80.8 ns at every cycle through ring resets and 120 register writes
 and reads, and the mutant still survives it.
-=======
-   * - P1
-     - With 15 um tie strips above and below, the 77.8 um that columns B and C leave beside two macros holds a channel of at most 47.9 um, which is 38.2 to 46.5 um on the 6.9 um top-edge grid. That gives 79 to 93 usable tracks for a bus set of 75 to 80 nets, 81% to 101% before pin access
-     - high
-     - Tie strips of 9.2 to 13.45 um, shown by the strip trial; a B/C channel of 52.66 um, the widest step that the grid allows at this outline, which carries only the estimate group's bus set; estimate write data narrowed to two 14-bit parts
-     - Channel table of the specification (section 8.7) and the global route usage against it, run 008
-   * - P2
-     - Column A holds one estimate bank, the three decision banks and the FFT stream in 155.7 um. With full-width buses the pairs that share gaps need about 221 um at 70% of their tracks, and the plan's minimum gaps alone need 165 um
-     - high
-     - Decision bus set narrowed over three clocks (write data in three 10-bit parts, a read chain of one 6-bit point) and estimate write data in two parts; the FFT stream alone in gap g2; gaps of 59.56, 38.86 and 31.96 um chosen from the channel table
-     - Channel table and the global route of the kept arrangement, run 008
-   * - P3
-     - With one address bus, a write-back issued 3 or 6 clocks after its read falls on the read of another bank at every scattered position, every 12 clocks. At a back-to-back boundary the write of position 2272 falls on the next symbol's read of position 1
-     - high
-     - The word crosses as two 14-bit parts into a one-word buffer in the owning slice and is written in the first clock without an estimate read, 5 clocks after its read inside a burst and at most 6 at a boundary, always before the next read of that bank. The parts and the write follow the clock, so a stall holds back only the reads. The stage-2 chain select has its own bank field, because one clock of gap between bursts puts the read of position 0 in the clock that selects position 2272
-     - Bench runs ``gaps`` (every boundary gap 0 to 40 clocks), ``boundary`` (back-to-back bursts and gaps of 0 to 5 clocks in all four symbol phases) and ``stalls``, every carrier compared
-
-5 Surviving mutant
-===========

@@ -21,16 +21,19 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 004   Flow of CI to placement            add8277   placement      +0.170      0.0        +0.396    -      -                55,322 (3)
 005   Placement density 0.50             b76171f   global route   -6.939      -314.4     +0.383    69,995 -                -
 006   First full pass, global route      478bd04   global route   -1.904      -39.6      -0.422    25,773 -                55,546, 431,966 um2 (3)
-006   First full pass, sign-off run      478bd04   GDS            -3.162      -66.4      -0.632    25,773 20,838 (4)      57,365, 461,354 um2
+006   First full pass, sign-off run      478bd04   GDS            -3.162      -66.4      -0.632    25,773 20,838 (4)       57,365, 461,354 um2
 007   Estimate bank slices, synthesis    48a3786   synthesis      -           -          -         -      -                53,229, 347,714 um2
 008   Channel table, global place (5)    cfe66c0   global route   -           -          -         10,665 -                -
 008   Channel table, placed (5)          05b29eb   global route   -0.252      -0.252     +0.413    22,293 -                -
+009   Sliced arrangement, probe 1 (5)    84be99c   global route   -0.000 (6)  -          -         38,969 -                55,284 synthesized
+009   Slice zones striped, probe c (5)   9ccbc77   global route   -0.552 (6)  -1.305     +0.394    14,450 -                -
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
 (3) Placed cells without taps.
 (4) Sign-off DRC markers; the router's checker finds 19,174.
 (5) Global route without clock tree or repair; timing from the placement.
+(6) Placement with ideal clocks.
 
 2 Records
 =========
@@ -39,8 +42,8 @@ Each run has a record in this folder, named after its number: the first
 synthesis and the tap count (001), the first placements (002) and the two
 floorplan arrangements (003), the placement density (005), the first
 full pass to GDS and sign-off (006), the synthesis of the estimate bank
-slices (007), and the channel table and tie strips at the outline of RTL
-freeze (008). Run 004 is the flow as CI runs it,
+slices (007), the channel table and tie strips at the outline of RTL
+freeze (008), and the global-route probes of the sliced arrangement (009). Run 004 is the flow as CI runs it,
 from a clean checkout at eight threads; its figures come from the flow's
 own placement report and the floorplan target script, and need no record
 of their own.
