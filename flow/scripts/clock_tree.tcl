@@ -7,6 +7,7 @@ set input_db    3_place.odb
 set both_corners 1
 source $::env(BOXELDER_ROOT)/flow/scripts/load.tcl
 source $::env(BOXELDER_ROOT)/flow/scripts/legalize.tcl
+source $::env(BOXELDER_ROOT)/flow/scripts/repair.tcl
 source $::env(BOXELDER_ROOT)/flow/scripts/timing_report.tcl
 read_sdc $root/constraints/func.sdc
 source $platform/setRC.tcl
@@ -130,18 +131,7 @@ timing_report $reports cts_before_repair
 # Setup and hold repair
 # ==============================================================================
 
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-
-# The functional constraints hold scan_en at 0, which hides the short paths
-# from each flop to the scan input of the next. It is released here so that
-# hold is repaired on the shift paths too; the shift mode's own constraints
-# judge them at sign-off.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
-set_case_analysis 0 [get_ports scan_en]
-
-legalize $block $tie_master
+repair_all
 estimate_parasitics -placement
 check_placement -verbose
 report_clock_skew -digits 3

@@ -7,6 +7,7 @@ set input_db     4_cts.odb
 set both_corners 1
 source $::env(BOXELDER_ROOT)/flow/scripts/load.tcl
 source $::env(BOXELDER_ROOT)/flow/scripts/legalize.tcl
+source $::env(BOXELDER_ROOT)/flow/scripts/repair.tcl
 source $::env(BOXELDER_ROOT)/flow/scripts/timing_report.tcl
 set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
@@ -42,20 +43,13 @@ timing_report $reports route_before_repair
 # Repair on routed parasitics and antennas
 # ==============================================================================
 
-# Every move reroutes its nets incrementally. scan_en is released for hold
-# repair as after the tree, so that the shift paths are repaired too. In an
-# overflowed route each move reroutes through the overflow, and one pass did
+# Every move reroutes its nets incrementally. In an overflowed route each move reroutes through the overflow, and one pass did
 # not end in 20 minutes (run 006), so the repairs and diodes wait for a
 # route without overflow.
 set congested [expr {[file exists $reports/congestion.rpt] && [file size $reports/congestion.rpt] > 0}]
 if {!$congested} {
     global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-    unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
-    set_case_analysis 0 [get_ports scan_en]
-    legalize $block $tie_master
+    repair_all
     global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
     # The SRAM inputs carry the gate area of the flow's LEF copy, so nets
