@@ -65,9 +65,17 @@ foreach {bank x y orientation} $slots {
 
     # The grid drops rails and taps within the halo, so no cell may sit in
     # a row that reaches into it. The rows above and below are blocked over
-    # the macro's width, and the halo beside it over its height.
+    # the macro's width, on to the outline beside a tie strip, and the halo
+    # beside the macro over its height.
     set hx0 [expr {$x0 - $macro_halo}]
     set hx1 [expr {$x1 + $macro_halo}]
+    set outline_x [lmap {x y} $die_outline {set x}]
+    if {$x0 - [tcl::mathfunc::min {*}$outline_x] <= $tie_strip_max + 1e-6} {
+        set hx0 [tcl::mathfunc::min {*}$outline_x]
+    }
+    if {[tcl::mathfunc::max {*}$outline_x] - $x1 <= $tie_strip_max + 1e-6} {
+        set hx1 [tcl::mathfunc::max {*}$outline_x]
+    }
     set below [expr {floor(($y0 - $macro_halo) / $row_height) * $row_height}]
     set above [expr {ceil(($y1 + $macro_halo) / $row_height) * $row_height}]
     add_blockage $block [list $hx0 $below $hx1 $y0] 0
