@@ -12,10 +12,10 @@ if {![grt::have_routes]} {
 }
 
 # A route with global overflow cannot end clean, and each repair iteration
-# then takes about 20 minutes (run 006), so it stops after the third.
+# then takes about 20 minutes (run 006), so it stops after the first.
 set iterations 64
 if {[file exists $reports/congestion.rpt] && [file size $reports/congestion.rpt] > 0} {
-    set iterations 3
+    set iterations 1
     puts "global route overflowed: detailed route stops after iteration $iterations"
 }
 detailed_route \
