@@ -118,8 +118,6 @@ clean:
 
 # ==============================================================================
 # Hand-off views
-# =======================================================================
-
 # ==============================================================================
 
 # One folder a revision under build/views. ECO_RESULTS names the folder of
@@ -140,7 +138,8 @@ views:
 pin-order:
 	openroad -threads 1 -no_init -no_splash -python -exit flow/scripts/pin_order.py \
 	    --odb $(BASE_RESULTS)/6_final.odb --output doc/pin_order.rst
-=======
+
+# ==============================================================================
 # ECO revision
 # ==============================================================================
 
@@ -149,14 +148,14 @@ pin-order:
 ECO_CONFIG := signoff/boxelder_eco.toml
 ECO_COPY   := build/eco
 
-.PHONY: eco eco-bench eco-mutants
+.PHONY: eco eco-bench eco-mutants eco-layout eco-frozen
 
 eco:
 	rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb
 	mkdir -p $(ECO_COPY)
 	cp -r rtl tb $(ECO_COPY)/
 	patch -p1 --dry-run --quiet -d $(ECO_COPY) < eco/eco.patch
-	patch -p1 --quiet -d $(ECO_COPY) < eco/eco.patch
+	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_COPY) < eco/eco.patch
 	python3 eco/design_eco.py --copy $(ECO_COPY) --out $(ECO_COPY)/design_eco.json
 
 eco-bench: eco
@@ -164,6 +163,14 @@ eco-bench: eco
 
 eco-mutants: eco
 	signoff run $(ECO_CONFIG) --only mutants --out build/signoff/eco_mutants -j $(JOBS)
+
+# The ECO revision's layout from the base revision's final database. ECO_START
+# may name another database, such as a placed one.
+eco-layout: eco
+	$(MAKE) -C flow eco $(if $(ECO_START),ECO_START=$(abspath $(ECO_START)))
+
+eco-frozen: eco-layout
+	signoff run $(ECO_CONFIG) --only frozen,equiv --out build/signoff/eco_frozen -j $(JOBS)
 
 # The ECO mutants take about ten minutes, so CI runs the ECO bench alone.
 CI_STEPS      += eco-bench

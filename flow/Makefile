@@ -166,22 +166,27 @@ final:     $(RESULTS)/6_final.gds $(POWER_SOURCES)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 GDS_INPUTS   := $(wildcard $(PLATFORM_DIR)/gds/*.gds) $(VIEWS)/$(SRAM).gds
 
-$(RUN)/6_final.gds: $(RUN)/6_final.odb
+# $(1) folder of the DEF, $(2) GDS, $(3) log
+define stream_gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(PLATFORM_DIR)/sky130hd.lyt \
-	    --output $(RUN)/klayout.lyt \
+	    --output $(1)/klayout.lyt \
 	    --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)/$(SRAM).lef \
-	    --reference-dir $(RUN) \
+	    --reference-dir $(1) \
 	    --map-files $(wildcard $(PLATFORM_DIR)/*map)
 	klayout -zz -rd design_name=boxelder \
-	    -rd in_def=$(RUN)/6_final.def \
+	    -rd in_def=$(1)/6_final.def \
 	    -rd in_files="$(GDS_INPUTS)" \
 	    -rd seal_file="" \
-	    -rd out_file=$@ \
-	    -rd tech_file=$(RUN)/klayout.lyt \
+	    -rd out_file=$(2) \
+	    -rd tech_file=$(1)/klayout.lyt \
 	    -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(RUN)/logs/gds.log 2>&1 \
-	    || { tail -20 $(RUN)/logs/gds.log; exit 1; }
+	    -r $(FLOW_HOME)/util/def2stream.py > $(3) 2>&1 \
+	    || { tail -20 $(3); exit 1; }
+endef
+
+$(RUN)/6_final.gds: $(RUN)/6_final.odb
+	$(call stream_gds,$(RUN),$@,$(RUN)/logs/gds.log)
 
 $(RESULTS)/6_final.gds: $(RUN)/6_final.gds
 	@mkdir -p $(RESULTS)
@@ -211,3 +216,55 @@ images: $(RUN)/3_place.odb $(RESULTS)/6_final.gds
 
 clean:
 	rm -rf $(BUILD)
+
+# ==============================================================================
+# ECO revision
+# ==============================================================================
+
+# The patched copy under build/eco is synthesized in a work folder of its
+# own, with the base revision's settings. The ECO stage then edits a copy of
+# the base revision's final database and never places or routes it again.
+ECO_COPY       := $(ROOT)/build/eco
+ECO_BUILD      := $(BUILD)/eco
+ECO_RESULTS    := $(ECO_BUILD)/results
+ECO_VERILOG    := $(sort $(wildcard $(ECO_COPY)/rtl/*.sv))
+ECO_ORFS_WORK  := $(ECO_BUILD)/orfs
+ECO_ORFS_MAKE  := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW)/config.mk \
+                  WORK_HOME=$(ECO_ORFS_WORK) NUM_CORES=$(NUM_CORES) BOXELDER_VERILOG="$(ECO_VERILOG)"
+ECO_NETLIST    := $(ECO_BUILD)/synth/boxelder.v
+ECO_START      ?= $(RESULTS)/6_final.odb
+ECO_THREADS    ?= 3
+
+.PHONY: eco-synth eco
+
+eco-synth: $(ECO_NETLIST)
+
+$(STAMPS)/eco_synth: FORCE
+	@test -n "$(ECO_VERILOG)" || { echo "no patched RTL in $(ECO_COPY): run make eco first"; exit 1; }
+	$(call stamp,$(ECO_VERILOG) $(FLOW)/config.mk $(VIEWS)/$(SRAM).lib,$(notdir $(ECO_VERILOG)))
+
+$(ECO_NETLIST): $(STAMPS)/eco_synth $(VIEW_FILES)
+	@mkdir -p $(dir $@) $(ECO_BUILD)/logs
+	$(ECO_ORFS_MAKE) clean_synth
+	$(ECO_ORFS_MAKE) $(ECO_ORFS_WORK)/results/sky130hd/boxelder/base/1_2_yosys.v > $(ECO_BUILD)/logs/synth.log 2>&1
+	cp $(ECO_ORFS_WORK)/results/sky130hd/boxelder/base/1_2_yosys.v $@
+	cp $(ECO_ORFS_WORK)/reports/sky130hd/boxelder/base/synth_stat.txt $(ECO_BUILD)/synth/synth_stat.txt
+
+# Stage on the base revision's final database, with no re-placement or
+# re-route of the rest. ECO_START may name a placed database, which the
+# stage then patches, places and stitches without routing.
+ECO_RUN            := $(ECO_BUILD)/$(ARRANGEMENT)
+ECO_ROUTE_ITER     ?= 5
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_START) $(ECO_NETLIST) $(SYNTH_NETLIST) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_patch.py $(COMMON)
+	@mkdir -p $(ECO_RUN)/logs $(ECO_RESULTS)
+	cd $(ECO_RUN) && BOXELDER_RUN=$(ECO_RUN) BOXELDER_ECO_START=$(abspath $(ECO_START)) \
+	    BOXELDER_ECO_SYNTH=$(ECO_NETLIST) BOXELDER_ECO_RESULTS=$(ECO_RESULTS) \
+	    BOXELDER_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITER) \
+	    $(OPENROAD) -threads $(ECO_THREADS) -no_init -exit $(SCRIPTS)/eco.tcl > $(ECO_RUN)/logs/eco.log 2>&1 \
+	    || { tail -30 $(ECO_RUN)/logs/eco.log; exit 1; }
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(call stream_gds,$(ECO_RESULTS),$@,$(ECO_RUN)/logs/gds.log)
+
+eco: $(ECO_RESULTS)/6_final.gds

@@ -1,0 +1,439 @@
+# ==============================================================================
+# eco.tcl
+# Functional ECO on the base revision's final database
+# ==============================================================================
+
+source $::env(BOXELDER_ROOT)/flow/scripts/load.tcl
+read_db $::env(BOXELDER_ECO_START)
+set block [ord::get_db_block]
+read_sdc $root/constraints/func.sdc
+source $platform/setRC.tcl
+
+set results $::env(BOXELDER_ECO_RESULTS)
+file mkdir $results
+
+# A placed database has no wires, so the stage then stops after placement
+# and scan. Only a routed one is routed again.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+puts "start database: $::env(BOXELDER_ECO_START), [expr {$routed ? {routed} : {not routed}}]"
+
+# ==============================================================================
+# Patch from the two netlists
+# ==============================================================================
+
+set listing [open $run/instances.txt w]
+foreach inst [$block getInsts] {
+    puts $listing "[$inst getName] [[$inst getMaster] getName]"
+}
+close $listing
+
+exec python3 $root/flow/scripts/eco_patch.py \
+    --base     $::env(BOXELDER_SYNTH) \
+    --eco      $::env(BOXELDER_ECO_SYNTH) \
+    --instances $run/instances.txt \
+    --lef      $platform/lef/sky130_fd_sc_hd_merged.lef $views/$sram_master.lef \
+    --liberty  $liberty_dir/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    --out      $run/patch.tcl \
+    --report   $reports/eco_patch.txt >@ stdout
+source $run/patch.tcl
+
+# ==============================================================================
+# ECO region
+# ==============================================================================
+
+lassign [lmap value $eco_region {ord::microns_to_dbu $value}] eco_x0 eco_y0 eco_x1 eco_y1
+
+proc inside_region {box} {
+    global eco_x0 eco_y0 eco_x1 eco_y1
+    return [expr {[$box xMin] < $eco_x1 && [$box xMax] > $eco_x0 && [$box yMin] < $eco_y1 && [$box yMax] > $eco_y0}]
+}
+
+set blockages 0
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [inside_region [$blockage getBBox]]} {
+        odb::dbBlockage_destroy $blockage
+        incr blockages
+    }
+}
+
+# Fill is taken out of the region alone, so that no other fill cell is
+# renamed or moved.
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_masters && [inside_region [$inst getBBox]]} {
+        odb::dbInst_destroy $inst
+        incr fillers
+    }
+}
+puts "ECO region: $blockages blockages and $fillers fill cells removed"
+
+if {$routed} {
+    global_route -start_incremental
+}
+
+# ==============================================================================
+# New cells and registers
+# ==============================================================================
+
+set db       [ord::get_db]
+set scan_net [[$block findBTerm scan_en] getNet]
+
+proc net_of {reference} {
+    global block
+    lassign $reference kind name pin
+    switch $kind {
+        net {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $name]
+            }
+        }
+        port {
+            set net [[$block findBTerm $name] getNet]
+        }
+        pin {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "patch names $name, which the database does not hold"
+            }
+            set iterm [$inst findITerm $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+                $iterm connect $net
+            }
+        }
+    }
+    return $net
+}
+
+# Registers get their scan twin, as at scan replacement
+set new_insts {}
+set new_flops {}
+foreach {name master connections} $eco_registers {
+    regexp {^sky130_fd_sc_hd__(df[a-z]+)_([0-9]+)$} $master -> kind drive
+    set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__s${kind}_$drive] $name]
+    lappend new_insts $inst
+    lappend new_flops $inst
+}
+foreach {name master connections} $eco_cells {
+    lappend new_insts [odb::dbInst_create $block [$db findMaster $master] $name]
+}
+
+# Clock pins are left for the clock tree below
+set clock_references {}
+foreach {name master connections} [concat $eco_registers $eco_cells] {
+    set inst [$block findInst $name]
+    foreach {pin reference} $connections {
+        if {$pin eq "CLK" && $inst in $new_flops} {
+            lappend clock_references $reference
+            continue
+        }
+        [$inst findITerm $pin] connect [net_of $reference]
+    }
+}
+foreach inst $new_flops {
+    [$inst findITerm SCE] connect $scan_net
+}
+
+# ==============================================================================
+# Changed register inputs and dead logic
+# ==============================================================================
+
+set old_nets {}
+foreach {name pin reference} $eco_rewires {
+    set iterm [[$block findInst $name] findITerm $pin]
+    lappend old_nets [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect [net_of $reference]
+}
+
+# A gate is dead once its output has no load. Registers, macros, clock
+# cells and ports are never swept.
+set swept 0
+while {[llength $old_nets]} {
+    set net [$block findNet [lindex $old_nets end]]
+    set old_nets [lrange $old_nets 0 end-1]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads} continue
+    if {$driver ne ""} {
+        set master [[$driver getMaster] getName]
+        if {[$driver isFixed] || [[$driver getMaster] isBlock] || [regexp {__(s?df|s?dl|clk|conb)} $master]} continue
+        foreach iterm [$driver getITerms] {
+            set input [$iterm getNet]
+            if {$input ne "NULL" && [$input getSigType] ni {POWER GROUND} && $input ne $net} {
+                lappend old_nets [$input getName]
+            }
+            $iterm disconnect
+        }
+        odb::dbInst_destroy $driver
+        incr swept
+    }
+    odb::dbNet_destroy $net
+}
+puts "patch: [llength $new_flops] registers, [expr {[llength $new_insts] - [llength $new_flops]}] gates added, $swept gates swept"
+
+# ==============================================================================
+# Clock leaf of the register gate
+# ==============================================================================
+
+# The new flops name the gate's output. Below it the tree has leaves, and
+# the flops join the one that lies nearest to the ECO region.
+set gate_net [net_of [lindex $clock_references 0]]
+foreach reference $clock_references {
+    if {[net_of $reference] ne $gate_net} {
+        error "the new flops are clocked from more than one net"
+    }
+}
+foreach iterm [$gate_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+    }
+}
+set enable [[$gate findITerm GATE] getNet]
+puts "clock gate [$gate getName] ([[$gate getMaster] getName]), enable [$enable getName]"
+
+set centre_x [expr {($eco_x0 + $eco_x1) / 2}]
+set centre_y [expr {($eco_y0 + $eco_y1) / 2}]
+set leaf ""
+set leaf_distance 0
+set pending [list $gate_net]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[regexp {__(clkbuf|clkinv|buf|inv)_} $master]} {
+            foreach output [$load getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend pending [$output getNet]
+                }
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            incr sinks
+        }
+    }
+    if {!$sinks} continue
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$leaf eq "" || $distance < $leaf_distance} {
+        set leaf $net
+        set leaf_distance $distance
+    }
+}
+foreach inst $new_flops {
+    [$inst findITerm CLK] connect $leaf
+}
+puts "clock leaf [$leaf getName], driver [format %.1f [ord::dbu_to_microns $leaf_distance]] um from the ECO region's centre"
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+# Each new cell starts at the centre of its placed neighbours, held a
+# quarter of the region inside its edge, because the legalizer takes the
+# nearest free site and that can lie outside. Every other cell is locked,
+# so the legalizer moves new cells only.
+set inset [expr {($eco_x1 - $eco_x0) / 4}]
+foreach inst $new_insts {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 50} continue
+        foreach other [$net getITerms] {
+            set peer [$other getInst]
+            if {$peer in $new_insts} continue
+            lassign [$peer getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    set x $centre_x
+    set y $centre_y
+    if {$count} {
+        set x [expr {min(max($sum_x / $count, $eco_x0 + $inset), $eco_x1 - $inset)}]
+        set y [expr {min(max($sum_y / $count, $eco_y0 + $inset), $eco_y1 - $inset)}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_insts} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set outside 0
+foreach inst $new_insts {
+    set box [$inst getBBox]
+    if {[$box xMin] < $eco_x0 || [$box xMax] > $eco_x1 || [$box yMin] < $eco_y0 || [$box yMax] > $eco_y1} {
+        incr outside
+    }
+}
+puts "new cells outside the ECO region: $outside"
+
+# ==============================================================================
+# Scan chain
+# ==============================================================================
+
+# Chains are traced from their scan input through scan data pins and the
+# repair buffers, which can also drive functional loads.
+proc trace_chain {net} {
+    set chain {}
+    while {$net ne "NULL"} {
+        set next ""
+        set nets [list $net]
+        while {$next eq "" && [llength $nets]} {
+            set current [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$current getITerms] {
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SCD"} {
+                    set next [list $inst $iterm]
+                    break
+                }
+                if {$pin eq "A" && [regexp {__(buf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_} [[$inst getMaster] getName]]} {
+                    lappend nets [[$inst findITerm X] getNet]
+                }
+            }
+        }
+        if {$next eq ""} break
+        lappend chain $next
+        set net [[[lindex $next 0] findITerm Q] getNet]
+    }
+    return $chain
+}
+
+set best ""
+for {set index 0} {$index < $scan_chains_core} {incr index} {
+    set chain [trace_chain [[$block findBTerm "scan_in\[$index\]"] getNet]]
+    if {[llength $chain] + [llength $new_flops] > $scan_chain_max} continue
+    for {set position 0} {$position < [llength $chain] - 1} {incr position} {
+        lassign [[lindex $chain $position 0] getLocation] x y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $index $position [llength $chain] $chain]
+        }
+    }
+}
+if {$best eq ""} {
+    error "no core chain has room for [llength $new_flops] more flops"
+}
+lassign $best distance index position length chain
+
+# The new flops go in after the nearest chain flop
+set after [lindex $chain $position 0]
+set entry [lindex $chain $position+1 1]
+set previous [[$after findITerm Q] getNet]
+set old_scan_net [$entry getNet]
+$entry disconnect
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_flops] {
+    set scan_input [$inst findITerm SCD]
+    $scan_input connect $previous
+    set previous [net_of [list pin [$inst getName] Q]]
+}
+$entry connect $previous
+
+# Buffers left without a load on the old scan path
+while {$old_scan_net ne [[$after findITerm Q] getNet] && [llength [$old_scan_net getITerms]] == 1} {
+    set driver [[lindex [$old_scan_net getITerms] 0] getInst]
+    if {![regexp {__(buf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_} [[$driver getMaster] getName]]} break
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_scan_net
+    set old_scan_net $input
+}
+puts "scan: [llength $new_flops] flops into chain $index after [$after getName] (flop [expr {$position + 1}] of $length),\
+ [format %.1f [ord::dbu_to_microns $distance]] um from the region's centre"
+
+# ==============================================================================
+# Incremental route
+# ==============================================================================
+
+# Every net with a new pin loses its wires and is routed again
+set changed_nets {}
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $changed_nets} {
+            lappend changed_nets $net
+        }
+    }
+}
+foreach {name pin reference} $eco_rewires {
+    set net [[[$block findInst $name] findITerm $pin] getNet]
+    if {$net ni $changed_nets} {
+        lappend changed_nets $net
+    }
+}
+foreach net [list [$entry getNet] $old_scan_net] {
+    if {$net ni $changed_nets} {
+        lappend changed_nets $net
+    }
+}
+puts "nets to route: [llength $changed_nets]"
+
+global_connect
+if {$routed} {
+    foreach net $changed_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    detailed_route \
+        -droute_end_iter $::env(BOXELDER_ECO_ROUTE_ITERATIONS) \
+        -output_drc      $reports/eco_route_drc.rpt \
+        -verbose 1
+    filler_placement -prefix ECO_FILL_ $fill_masters
+    global_connect
+} else {
+    puts "placed start database: routing and fill skipped"
+}
+
+# ==============================================================================
+# Results
+# ==============================================================================
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_design_area
+
+write_db      $results/6_final.odb
+write_def     $results/6_final.def
+write_verilog $results/6_final.v
