@@ -20,7 +20,7 @@ PLUSARGS = [
     "+test=stalls +seed=2",
     "+test=flags",
     "+test=core_reset",
-    "+test=ring_reset",
+    "+test=ring_drift",
     "+test=settings",
     "+test=clear",
     "+test=notch",
