@@ -148,7 +148,7 @@ pin-order:
 ECO_CONFIG := signoff/boxelder_eco.toml
 ECO_COPY   := build/eco
 
-.PHONY: eco eco-bench eco-mutants eco-layout eco-frozen
+.PHONY: eco eco-bench eco-mutants eco-layout eco-frozen eco-full
 
 eco:
 	rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb
@@ -172,6 +172,9 @@ eco-layout: eco
 eco-frozen: eco-layout
 	signoff run $(ECO_CONFIG) --only frozen,equiv --out build/signoff/eco_frozen -j $(JOBS)
 
+eco-full: eco-layout
+	signoff run $(ECO_CONFIG) --out build/signoff/eco_full -j $(JOBS)
+
 # The ECO mutants take about ten minutes, so CI runs the ECO bench alone.
 CI_STEPS      += eco-bench
-SIGNOFF_STEPS += eco-bench eco-mutants
+SIGNOFF_STEPS += eco-bench eco-mutants eco-full
