@@ -854,7 +854,11 @@ The estimate read chain stays 28 bits wide.
 
 Channels narrower than 100 um carry soft placement blockages, except over
 the port-0 pins of each bank and 10 um beyond them, where the slices sit.
-The LEF leaves a 0.62 um ring of met1 and met2 inside each macro edge
+In those slice zones three rows in four are blocked, because the slices take
+about a tenth of a zone, and with the zones open the placer filled the
+channel mouths with the spine's own logic (run 009). The grid drops rails
+and taps within 2 um of a macro, so every row that reaches into that halo
+is blocked as well, on to the outline beside a tie strip. The LEF leaves a 0.62 um ring of met1 and met2 inside each macro edge
 without obstruction, so met1 and met2 are obstructed over the whole macro
 to keep the router off that ring. Every SRAM pin is on met3 or met4.
 

@@ -27,11 +27,13 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 008   Channel table, placed (5)          05b29eb   global route   -0.252      -0.252     +0.413    22,293 -                -
 009   Sliced arrangement, probe 1 (5)    84be99c   global route   -0.000 (6)  -          -         38,969 -                55,284 synthesized
 009   Slice zones striped, probe c (5)   9ccbc77   global route   -0.552 (6)  -1.305     +0.394    14,450 -                -
+010   Sliced arrangement, global route   a1acca2   global route   -4.943      -398.0     -0.829    16,398 -                58,146 placed
+010   Sliced arrangement, sign-off run   58ad202   GDS            -6.945      -619.6     -0.781    16,398 21,960 (4)       446,467 um2
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
 (3) Placed cells without taps.
-(4) Sign-off DRC markers; the router's checker finds 19,174.
+(4) Sign-off DRC markers; the router's checker finds 19,174 (006), 19,306 (010).
 (5) Global route without clock tree or repair; timing from the placement.
 (6) Placement with ideal clocks.
 
@@ -43,7 +45,8 @@ synthesis and the tap count (001), the first placements (002) and the two
 floorplan arrangements (003), the placement density (005), the first
 full pass to GDS and sign-off (006), the synthesis of the estimate bank
 slices (007), the channel table and tie strips at the outline of RTL
-freeze (008), and the global-route probes of the sliced arrangement (009). Run 004 is the flow as CI runs it,
+freeze (008), the global-route probes of the sliced arrangement (009), and
+the sliced arrangement's pass to GDS and sign-off (010). Run 004 is the flow as CI runs it,
 from a clean checkout at eight threads; its figures come from the flow's
 own placement report and the floorplan target script, and need no record
 of their own.
