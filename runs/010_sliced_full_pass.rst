@@ -155,5 +155,10 @@ macro only.
 
 The flow's own routed repair, antenna repair and the later detailed-route
 iterations did not run, because the global route overflowed. The ECO stage
-on this database stopped at its clock-leaf step (``flow/scripts/eco.tcl``,
-``invalid command name "NULL"``), which was not diagnosed.
+on this database first stopped at its clock-leaf step, where a tree
+buffer's output without a net was followed (``invalid command name
+"NULL"``). With that fixed, it hung the four new flops on the register
+gate's leaf and put them into chain 3 (flop 136 of 556, 5.5 um from the
+region's centre), and OpenROAD then crashed in the incremental global route
+(signal 11 in ``GlobalRouter::updateDirtyRoutes``), which was not
+diagnosed.

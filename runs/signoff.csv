@@ -14,4 +14,4 @@ boxelder,power_mw,134.503
 boxelder,setup_slack_ns,-6.94474
 boxelder,synth_cells,55276
 boxelder,timed_endpoints,19236
-boxelder,wire_length_um,2.7092e+06
+boxelder,wire_length_um,2.80194e+06

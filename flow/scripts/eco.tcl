@@ -226,7 +226,7 @@ while {[llength $pending]} {
         set master [[$load getMaster] getName]
         if {[regexp {__(clkbuf|clkinv|buf|inv)_} $master]} {
             foreach output [$load getITerms] {
-                if {[$output isOutputSignal]} {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend pending [$output getNet]
                 }
             }

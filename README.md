@@ -36,7 +36,7 @@ signed off.
 | Power | (estimate) | 134.5 mW, SRAMs 81.3 mW | run 010, 58ad202 |
 | DRC, LVS | clean | 21,960 DRC markers; LVS 1,832 shorts, VDD in 122 pieces | run 010, 58ad202 |
 | Clocks | port skew 0.5 ns, clock slew 150 ps | port skew 1.784 ns at ss; clock slew 2,236 ps | run 010, 58ad202 |
-| ECO | at most 150 cells added or moved | 85 added, 0 moved on the placed database (frozen and equiv pass); the stage stops on the routed database | eco-frozen, f96d401 |
+| ECO | at most 150 cells added or moved | 85 added, 0 moved on the placed database (frozen and equiv pass); on the routed database the incremental route crashes | eco-frozen, f96d401 |
 
 ## RTL freeze and the change after it
 
@@ -101,10 +101,12 @@ Open, each with its figure in `signoff/pending` (run 010):
 - The placed worst path runs from `fft_valid` across gap g2 into the
   stream input's carrier count (-2.2 ns before repair, -1.3 ns after the
   tree).
-- The ECO stage stops on the routed database at its clock-leaf step
-  (`invalid command name "NULL"`), not diagnosed; on the placed database it
-  adds 85 cells, moves none, and passes frozen and equiv. The ECO
-  revision's layout, views and sign-off are not built.
+- The ECO stage on run 010's routed database now hangs the four new flops
+  on the register gate's leaf and stitches them into chain 3, then OpenROAD
+  crashes in the incremental global route (signal 11 in
+  `GlobalRouter::updateDirtyRoutes`). On the placed database the stage adds
+  85 cells, moves none, and passes frozen and equiv. The ECO revision's
+  layout, views and sign-off are not built.
 - After an output stall that fills the input buffer, one carrier comes out
   a clock later than the stall explains, because `fft_ready` is registered
   (eco/README.rst, section 3). This contradicts the interface
