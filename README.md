@@ -117,8 +117,9 @@ Open, each with its figure in `signoff/pending` (run 010):
 - One control mutant survives (`hold_open` in the ring node stuck at 1). It
   could only show with a ring clock faster than `clk`, so no test within the
   specification can see it (Design Review, section 5).
-- CI places the block at twelve threads; its run time at that count has not
-  been measured.
+- CI takes about 43 minutes against the 20 it aims at: a clean clone of
+  53f34dd here passed all ten steps in 2,603 s at twelve threads, of which
+  global placement took 1,050 s.
 - Release 1.0 is not made.
 
 The block is flat, so flat timing across a hierarchy does not apply.
