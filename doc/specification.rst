@@ -858,7 +858,15 @@ In those slice zones three rows in four are blocked, because the slices take
 about a tenth of a zone, and with the zones open the placer filled the
 channel mouths with the spine's own logic (run 009). The grid drops rails
 and taps within 2 um of a macro, so every row that reaches into that halo
-is blocked as well, on to the outline beside a tie strip. The LEF leaves a 0.62 um ring of met1 and met2 inside each macro edge
+is blocked as well, on to the outline beside a tie strip.
+
+Between y = 1,250 and 1,460 um, the stretch of spine between the mouths of
+gap g1 and the B/C channel, two rows in three are blocked. There the buses
+that turn in from both channels cross the spine's north-south traffic, and
+with the spine packed like the rest, about 1,200 of its 1,371 vertical
+overflowing edges lay in that stretch (run 011).
+
+The LEF leaves a 0.62 um ring of met1 and met2 inside each macro edge
 without obstruction, so met1 and met2 are obstructed over the whole macro
 to keep the router off that ring. Every SRAM pin is on met3 or met4.
 
@@ -1057,6 +1065,14 @@ The canceller (about 14,700 cells) and the equalizer (about 7,400) are
 about 1.5 times their plan estimates, because each carrier takes twelve
 real 12 x 17 products in the canceller and four 16 x 15 products and two
 squares in the equalizer every clock.
+
+From run 012 the flow maps the full adders of the multipliers' carry-save
+trees to the kit's full-adder cells (``flow/synth.tcl``). The function is
+the same; the netlist has 37,550 cells and 330,729 um2 of standard cells
+at TAPS = 6, against 55,284 cells and 354,181 um2 before, and about a
+quarter fewer nets. The extraction would also turn the time filter's and
+the slicer's sums into ripple chains of full adders, so those two units
+are left out of it.
 
 10 ECO revision
 ===============

@@ -82,17 +82,22 @@ $(VIEWS)/$(SRAM).gds: $(SRAM_KIT)/gds/$(SRAM).gds
 # Synthesis, in OpenROAD-flow-scripts
 # ==============================================================================
 
+# ABC's result depends on the number of threads that synthesis is given
+# (37,513 cells at two, 37,550 at five in run 012), so synthesis runs at a
+# fixed count, whatever NUM_CORES is.
+SYNTH_CORES  := 5
+
 ORFS_WORK    := $(BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/boxelder/base
 ORFS_MAKE    := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW)/config.mk \
-                WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
+                WORK_HOME=$(ORFS_WORK) NUM_CORES=$(SYNTH_CORES)
 
 SYNTH_NETLIST := $(BUILD)/synth/boxelder.v
 
 synth: $(SYNTH_NETLIST)
 
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(VERILOG) $(FLOW)/config.mk $(VIEWS)/$(SRAM).lib,$(notdir $(VERILOG)))
+	$(call stamp,$(VERILOG) $(FLOW)/config.mk $(FLOW)/synth.tcl $(VIEWS)/$(SRAM).lib,$(notdir $(VERILOG)) cores=$(SYNTH_CORES))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth $(VIEW_FILES)
 	@mkdir -p $(dir $@) $(BUILD)/logs
@@ -136,12 +141,13 @@ $(eval $(call stage_rules,2_4_tapcell,tapcell,$(RUN)/2_3_macro_place.odb))
 $(eval $(call stage_rules,2_5_pins,pins,$(RUN)/2_4_tapcell.odb))
 $(eval $(call stage_rules,2_6_pdn,pdn,$(RUN)/2_5_pins.odb))
 $(eval $(call stage_rules,3_1_global_place,global_place,$(RUN)/2_6_pdn.odb,$(TIMED)))
-$(eval $(call stage_rules,3_2_scan_stitch,scan_stitch,$(RUN)/3_1_global_place.odb,$(TIMED)))
+$(eval $(call stage_rules,3_1_fence,fence,$(RUN)/3_1_global_place.odb,$(TIMED)))
+$(eval $(call stage_rules,3_2_scan_stitch,scan_stitch,$(RUN)/3_1_fence.odb,$(TIMED)))
 $(eval $(call stage_rules,3_3_resize,resize,$(RUN)/3_2_scan_stitch.odb,$(TIMED) $(SCRIPTS)/legalize.tcl))
 $(eval $(call stage_rules,3_place,detail_place,$(RUN)/3_3_resize.odb,$(TIMED) $(SCRIPTS)/legalize.tcl))
 $(eval $(call stage_rules,4_cts,clock_tree,$(RUN)/3_place.odb,$(TIMED) $(SCRIPTS)/legalize.tcl $(SCRIPTS)/repair.tcl))
-$(eval $(call stage_rules,5_1_global_route,global_route,$(RUN)/4_cts.odb,$(TIMED) $(SCRIPTS)/legalize.tcl $(SCRIPTS)/repair.tcl))
-$(eval $(call stage_rules,5_2_route,detail_route,$(RUN)/5_1_global_route.odb))
+$(eval $(call stage_rules,5_1_global_route,global_route,$(RUN)/4_cts.odb,$(TIMED) $(SCRIPTS)/legalize.tcl $(SCRIPTS)/repair.tcl $(SCRIPTS)/overflow.tcl $(FLOW)/route_limits.tcl))
+$(eval $(call stage_rules,5_2_route,detail_route,$(RUN)/5_1_global_route.odb,$(SCRIPTS)/overflow.tcl $(FLOW)/route_limits.tcl))
 $(eval $(call stage_rules,6_final,final,$(RUN)/5_2_route.odb,$(TIMED)))
 
 # Feed points for static IR drop, committed and read by sign-off
@@ -230,7 +236,7 @@ ECO_RESULTS    := $(ECO_BUILD)/results
 ECO_VERILOG    := $(sort $(wildcard $(ECO_COPY)/rtl/*.sv))
 ECO_ORFS_WORK  := $(ECO_BUILD)/orfs
 ECO_ORFS_MAKE  := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW)/config.mk \
-                  WORK_HOME=$(ECO_ORFS_WORK) NUM_CORES=$(NUM_CORES) BOXELDER_VERILOG="$(ECO_VERILOG)"
+                  WORK_HOME=$(ECO_ORFS_WORK) NUM_CORES=$(SYNTH_CORES) BOXELDER_VERILOG="$(ECO_VERILOG)"
 ECO_NETLIST    := $(ECO_BUILD)/synth/boxelder.v
 ECO_START      ?= $(RESULTS)/6_final.odb
 ECO_THREADS    ?= 3
@@ -241,7 +247,7 @@ eco-synth: $(ECO_NETLIST)
 
 $(STAMPS)/eco_synth: FORCE
 	@test -n "$(ECO_VERILOG)" || { echo "no patched RTL in $(ECO_COPY): run make eco first"; exit 1; }
-	$(call stamp,$(ECO_VERILOG) $(FLOW)/config.mk $(VIEWS)/$(SRAM).lib,$(notdir $(ECO_VERILOG)))
+	$(call stamp,$(ECO_VERILOG) $(FLOW)/config.mk $(FLOW)/synth.tcl $(VIEWS)/$(SRAM).lib,$(notdir $(ECO_VERILOG)) cores=$(SYNTH_CORES))
 
 $(ECO_NETLIST): $(STAMPS)/eco_synth $(VIEW_FILES)
 	@mkdir -p $(dir $@) $(ECO_BUILD)/logs

@@ -33,10 +33,16 @@ export SYNTH_HIERARCHICAL     = 0
 # inside synth and then with the area script, whose mapping is driven by
 # delay, so the prefix adders keep their depth. The speed script gives 22%
 # fewer cells but folds those adders into ripple chains of maj3 cells that
-# miss the slow corner by 1.6 ns before any wire (run 001). The stock adder
-# map stays off, because it ripples every adder too.
+# miss the slow corner by 1.6 ns before any wire (run 001).
+# The stock adder map takes the full adders of the multipliers' carry-save
+# trees into the kit's full-adder cells: about 37,500 cells against 55,284,
+# and a quarter fewer nets, which routing at the freeze outline needs (run
+# 011). It also turns every adder into a ripple chain of full adders, so
+# flow/synth.tcl keeps the units whose adders lie on critical paths out of
+# the extraction.
 export ABC_AREA               = 1
-export ADDER_MAP_FILE        :=
+export ADDER_MAP_FILE         = $(PLATFORM_DIR)/cells_adders_hd.v
+export SYNTH_SCRIPT           = $(BOXELDER_ROOT)/flow/synth.tcl
 export SYNTH_ARGS             =
 export ABC_CLOCK_PERIOD_IN_PS = 13333
 

@@ -110,6 +110,14 @@ set scan_band          100.0
 
 set place_density      0.70
 
+# Fences for global placement alone (fence.tcl), by unit: box {x0 y0 x1
+# y1}. None is set. Run 011 fenced the interpolator, which run 010 had
+# spread over the 900 um of the north spine, into a box at the top of the
+# south-west strip at 59% density: its own wiring then overflowed the box
+# (global-route overflow 113,567 against 16,398).
+set placement_fences   {}
+set fence_net_limit    30
+
 # At 0.05 the placer diverged (GPL-0305) once the routability passes saw
 # only met1 to met4. Cells left in blocked areas are rescued by legalize.tcl.
 set place_overflow     0.10
@@ -119,6 +127,16 @@ set place_overflow     0.10
 # every three rows in it are blocked.
 set eco_region         {700.0 500.0 750.0 550.0}
 set eco_rows_free      3
+
+# Bands of the spine where only one row in rows_free takes cells: {x0 y0 x1
+# y1} rows_free. The spine between the mouths of gap g1 and the B/C
+# channel carries the north-south traffic and the buses that turn in from
+# both channels; in run 011's probe of the full-adder netlist 1,200 of the
+# spine's 1,371 vertical overflow lay in y 1,250 to 1,450, and 325 nets
+# detoured over the macros.
+set thinned_bands {
+    {692.3 1250.0 952.84 1460.0} 3
+}
 set max_fanout         24
 set utilization_max    52.0
 set dont_use           {*probe_p_8 *probec_p_8 *lpflow_* *edfxtp_* *edfxbp_*}

@@ -11,12 +11,16 @@ if {![grt::have_routes]} {
     error "the database holds no global route"
 }
 
-# A route with global overflow cannot end clean, and each repair iteration
-# then takes about 20 minutes (run 006), so it stops after the first.
+# A route with heavy global overflow cannot end clean, and each repair
+# iteration then takes about 20 minutes (run 006), so it stops after the
+# first. The global-route stage's report is read again here.
+source $::env(BOXELDER_ROOT)/flow/scripts/overflow.tcl
+source $::env(BOXELDER_ROOT)/flow/route_limits.tcl
+set overflow [route_overflow $reports/congestion.rpt]
 set iterations 64
-if {[file exists $reports/congestion.rpt] && [file size $reports/congestion.rpt] > 0} {
+if {$overflow > $route_overflow_max} {
     set iterations 1
-    puts "global route overflowed: detailed route stops after iteration $iterations"
+    puts "global route overflow $overflow over $route_overflow_max: detailed route stops after iteration $iterations"
 }
 detailed_route \
     -droute_end_iter      $iterations \

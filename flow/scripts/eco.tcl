@@ -73,9 +73,6 @@ foreach inst [$block getInsts] {
 }
 puts "ECO region: $blockages blockages and $fillers fill cells removed"
 
-if {$routed} {
-    global_route -start_incremental
-}
 
 # ==============================================================================
 # New cells and registers
@@ -408,13 +405,27 @@ puts "nets to route: [llength $changed_nets]"
 
 global_connect
 if {$routed} {
+    # The incremental route starts only after every edit. Started before
+    # them, as in run 010's ECO, it crashed in its update of the changed
+    # nets (GlobalRouter::updateDirtyRoutes), with nets among them that
+    # the dead-logic sweep and the scan edit had destroyed. Each changed
+    # net is marked for the router by taking one pin off and back on.
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    foreach {layer adjustment} $layer_adjustment {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
     foreach net $changed_nets {
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
     global_route -end_incremental
-    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     detailed_route \
         -droute_end_iter $::env(BOXELDER_ECO_ROUTE_ITERATIONS) \
         -output_drc      $reports/eco_route_drc.rpt \

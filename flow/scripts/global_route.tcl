@@ -35,6 +35,10 @@ file delete -force $reports/congestion.rpt
 pin_access
 global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $reports/congestion.rpt
+# The router writes the report only when some edge overflows
+if {![file exists $reports/congestion.rpt]} {
+    close [open $reports/congestion.rpt w]
+}
 write_guides $run/route_first.guide
 estimate_parasitics -global_routing
 timing_report $reports route_before_repair
@@ -43,11 +47,16 @@ timing_report $reports route_before_repair
 # Repair on routed parasitics and antennas
 # ==============================================================================
 
-# Every move reroutes its nets incrementally. In an overflowed route each move reroutes through the overflow, and one pass did
-# not end in 20 minutes (run 006), so the repairs and diodes wait for a
-# route without overflow.
-set congested [expr {[file exists $reports/congestion.rpt] && [file size $reports/congestion.rpt] > 0}]
-if {!$congested} {
+# Every move reroutes its nets incrementally. In a heavily overflowed
+# route each move reroutes through the overflow, and one pass did not end
+# in 20 minutes (run 006, overflow 25,773), so the repairs and diodes wait
+# for a route whose overflow the detailed router can take up
+# (route_overflow_max).
+source $::env(BOXELDER_ROOT)/flow/scripts/overflow.tcl
+source $::env(BOXELDER_ROOT)/flow/route_limits.tcl
+set overflow [route_overflow $reports/congestion.rpt]
+puts "global route overflow: $overflow (at most $route_overflow_max for repair)"
+if {$overflow <= $route_overflow_max} {
     global_route -start_incremental
     repair_all
     global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
@@ -56,7 +65,7 @@ if {!$congested} {
     # into them are judged too.
     repair_antennas -iterations 5 -ratio_margin 30
 } else {
-    puts "global route overflowed: routed repair and antenna repair skipped"
+    puts "global route overflow over $route_overflow_max: routed repair and antenna repair skipped"
 }
 check_antennas -report_file $reports/antennas_global.rpt
 

@@ -3,7 +3,7 @@
 # Scan chains by clock domain and placement
 # ==============================================================================
 
-set input_db 3_1_global_place.odb
+set input_db 3_1_fence.odb
 source $::env(BOXELDER_ROOT)/flow/scripts/load.tcl
 read_sdc $root/constraints/func.sdc
 source $platform/setRC.tcl
@@ -78,7 +78,10 @@ puts "synchronizer first stages: [llength $first_stages]"
 # Most flops sit behind a clock gate, so the tree brings them in near the
 # mean arrival, while flops on the bare clock come in early. A chain's last
 # flop is timed against scan_out's budget, so it is taken from the gated ones
-# to keep the port registers together.
+# to keep the port registers together, but never from a bank slice: their
+# gates sit at the far ends of the channels, and in run 010 a chain that
+# ended on a slice's capture register arrived 1.78 ns after the port
+# registers' mean at ss_100C_1v60.
 set gated {}
 foreach inst [concat [dict get $flops clk] [dict get $flops ring_clk]] {
     set driver [driver_of [[$inst findITerm CLK] getNet]]
@@ -110,7 +113,7 @@ proc stitch {block chain port_index} {
     set last [expr {[llength $chain] - 1}]
     for {set index $last} {$index >= 0} {incr index -1} {
         set name [[lindex $chain $index] getName]
-        if {$name in $gated && $name ni $first_stages} {
+        if {$name in $gated && $name ni $first_stages && ![string match u_*_memory.g_bank* $name]} {
             set chain [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
             break
         }

@@ -292,38 +292,55 @@ foreach inst [$block getInsts] {
 }
 
 # ==============================================================================
-# ECO region
+# ECO region and thinned bands
 # ==============================================================================
 
-# The blockage of a row leaves out its taps, because the legalizer counts a
-# fixed cell under a hard blockage as off its row.
-lassign [lmap value $eco_region {ord::microns_to_dbu $value}] eco_x0 eco_y0 eco_x1 eco_y1
-set taps_by_row [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $tap_master} continue
-    set box [$inst getBBox]
-    if {[$box xMax] <= $eco_x0 || [$box xMin] >= $eco_x1} continue
-    dict lappend taps_by_row [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set eco_blocked 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] < $eco_y0 || [$box yMax] > $eco_y1 || [$box xMin] > $eco_x0 || [$box xMax] < $eco_x1} continue
-    set index [expr {([$box yMin] - $eco_y0) / [$box dy]}]
-    if {$index % $eco_rows_free == 0} continue
-    set left $eco_x0
-    set taps [expr {[dict exists $taps_by_row [$box yMin]] ? [dict get $taps_by_row [$box yMin]] : {}}]
-    foreach tap [lsort -integer -index 0 $taps] {
-        lassign $tap tap_x0 tap_x1
-        if {$tap_x0 > $left} {
-            odb::dbBlockage_create $block $left [$box yMin] $tap_x0 [$box yMax]
+# Blocks all but every rows_free-th row of the box {x0 y0 x1 y1} in dbu,
+# where a row meets it, and returns the number of rows blocked. The blockage of a row leaves out its
+# taps, because the legalizer counts a fixed cell under a hard blockage as
+# off its row.
+proc thin_rows {x0 y0 x1 y1 rows_free} {
+    global block tap_master
+    set taps_by_row [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $tap_master} continue
+        set box [$inst getBBox]
+        if {[$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+        dict lappend taps_by_row [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set blocked 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $y0 || [$box yMax] > $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+        set index [expr {([$box yMin] - $y0) / [$box dy]}]
+        if {$index % $rows_free == 0} continue
+        set right [expr {min($x1, [$box xMax])}]
+        set left [expr {max($x0, [$box xMin])}]
+        set taps [expr {[dict exists $taps_by_row [$box yMin]] ? [dict get $taps_by_row [$box yMin]] : {}}]
+        foreach tap [lsort -integer -index 0 $taps] {
+            lassign $tap tap_x0 tap_x1
+            if {$tap_x0 > $left} {
+                odb::dbBlockage_create $block $left [$box yMin] $tap_x0 [$box yMax]
+            }
+            set left [expr {max($left, $tap_x1)}]
         }
-        set left [expr {max($left, $tap_x1)}]
+        if {$left < $right} {
+            odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]
+        }
+        incr blocked
     }
-    if {$left < $eco_x1} {
-        odb::dbBlockage_create $block $left [$box yMin] $eco_x1 [$box yMax]
+    return $blocked
+}
+
+lassign [lmap value $eco_region {ord::microns_to_dbu $value}] eco_x0 eco_y0 eco_x1 eco_y1
+set eco_blocked [thin_rows $eco_x0 $eco_y0 $eco_x1 $eco_y1 $eco_rows_free]
+foreach {band rows_free} $thinned_bands {
+    lassign [lmap value $band {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    set blocked [thin_rows $x0 $y0 $x1 $y1 $rows_free]
+    if {$blocked == 0} {
+        error "thinned band $band holds no row"
     }
-    incr eco_blocked
+    puts "thinned band $band: $blocked rows blocked, one in $rows_free free"
 }
 if {$eco_blocked == 0} {
     error "the ECO region holds no row"

@@ -1,0 +1,191 @@
+# ==============================================================================
+# fence.tcl
+# Units fenced into boxes of their own, and the rest placed again
+# ==============================================================================
+#
+# Synthesis is flat, so only registers keep their unit's name. Every other
+# cell takes the unit that most of its neighbours carry, over nets of at
+# most fence_net_limit pins, in rounds until no label changes.
+#
+# Each fenced unit's cells keep their order from the first global
+# placement: cut by height into the fence's rows, with equal cell width in
+# each, and spread evenly along each row in the order of x. They stay
+# fixed through a second global placement of the rest, and are free again
+# for repair, detailed placement and the clock tree, whose legalizer takes
+# them onto the sites between the taps.
+#
+# What did not serve, on run 010's first placement:
+# - OpenROAD's regions: the global placer sized a region's density from the
+#   whole die's fixed area and set it a negative target (GPL-0302).
+# - Continuing from the first placement (-skip_initial_place), or a second
+#   placement around fenced cells that overlapped: the wire length grew
+#   tenfold near an overflow of 0.6, and overflow stayed above 0.75.
+# - Legalizing the fenced cells before the second placement: the legalizer
+#   also moves cells without a location, and was stopped after six minutes
+#   on the overlaps.
+# - -incremental, which in this version places only cells without a
+#   location, and skipped.
+
+set input_db 3_1_global_place.odb
+source $::env(BOXELDER_ROOT)/flow/scripts/load.tcl
+read_sdc $root/constraints/func.sdc
+source $platform/setRC.tcl
+
+set_dont_use $dont_use
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# Unit of an instance name, or "" for a cell that synthesis named
+proc fence_unit {name} {
+    if {[regexp {^(u_[a-z_]+)[./]} $name -> unit]} {
+        return $unit
+    }
+    return ""
+}
+
+proc fence_labels {} {
+    global block fence_net_limit
+
+    set label [dict create]
+    set free {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        set unit [fence_unit [$inst getName]]
+        if {$unit ne ""} {
+            dict set label $inst $unit
+        } else {
+            lappend free $inst
+        }
+    }
+    set neighbours [dict create]
+    foreach inst $free {
+        set others {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+            set pins [$net getITerms]
+            if {[llength $pins] > $fence_net_limit} continue
+            foreach pin $pins {
+                set other [$pin getInst]
+                if {$other ne $inst} { lappend others $other }
+            }
+        }
+        dict set neighbours $inst $others
+    }
+
+    # Majority of labelled neighbours, ties to the first unit by name
+    for {set round 1} {$round <= 50} {incr round} {
+        set changed 0
+        foreach inst $free {
+            set votes [dict create]
+            foreach other [dict get $neighbours $inst] {
+                if {[dict exists $label $other]} {
+                    dict incr votes [dict get $label $other]
+                }
+            }
+            if {[dict size $votes] == 0} continue
+            set best ""
+            set most 0
+            foreach unit [lsort [dict keys $votes]] {
+                if {[dict get $votes $unit] > $most} {
+                    set best $unit
+                    set most [dict get $votes $unit]
+                }
+            }
+            if {![dict exists $label $inst] || [dict get $label $inst] ne $best} {
+                dict set label $inst $best
+                incr changed
+            }
+        }
+        if {$changed == 0} break
+    }
+    if {$changed != 0} {
+        error "fence labels still changing after $round rounds"
+    }
+    puts "fence labels: [dict size $label] cells labelled in $round rounds"
+    return $label
+}
+
+if {[llength $placement_fences] > 0} {
+    set label [fence_labels]
+    set fenced {}
+    foreach {unit box} $placement_fences {
+        set cells {}
+        set area 0.0
+        dict for {inst name} $label {
+            if {$name ne $unit} continue
+            lappend cells $inst
+            set master [$inst getMaster]
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+        }
+        if {[llength $cells] == 0} {
+            error "fence for $unit holds no cells"
+        }
+        # Rows of the fence, on the row grid
+        lassign [lmap value $box {ord::microns_to_dbu $value}] fx0 fy0 fx1 fy1
+        lassign $box bx0 by0 bx1 by1
+        set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+        set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+        set fy0 [expr {(($fy0 + $row_height - 1) / $row_height) * $row_height}]
+        set fx0 [expr {(($fx0 + $site_width - 1) / $site_width) * $site_width}]
+        set rows [expr {($fy1 - $fy0) / $row_height}]
+        set width [expr {$fx1 - $fx0}]
+
+        # Cells by height, cut into rows of equal cell width, each row in
+        # the order of x and spread evenly over the fence's width
+        set by_y [lsort -integer -index 1 [lmap inst $cells {list $inst [lindex [$inst getLocation] 1]}]]
+        set total 0
+        foreach entry $by_y {
+            incr total [[[lindex $entry 0] getMaster] getWidth]
+        }
+        set sum 0
+        set row_cells [dict create]
+        foreach entry $by_y {
+            set inst [lindex $entry 0]
+            set w [[$inst getMaster] getWidth]
+            set row [expr {min($rows - 1, int(double($sum + $w / 2) / $total * $rows))}]
+            dict lappend row_cells $row $inst
+            incr sum $w
+        }
+        dict for {row members} $row_cells {
+            set members [lsort -integer -index 1 [lmap inst $members {list $inst [lindex [$inst getLocation] 0]}]]
+            set used 0
+            foreach entry $members {
+                incr used [[[lindex $entry 0] getMaster] getWidth]
+            }
+            set gap [expr {double($width - $used) / ([llength $members] + 1)}]
+            set x [expr {double($fx0) + $gap}]
+            foreach entry $members {
+                set inst [lindex $entry 0]
+                set sx [expr {$fx0 + (int($x - $fx0) / $site_width) * $site_width}]
+                $inst setLocation $sx [expr {$fy0 + $row * $row_height}]
+                set x [expr {$x + [[$inst getMaster] getWidth] + $gap}]
+            }
+        }
+        foreach inst $cells {
+            lappend fenced $inst
+        }
+        puts [format "fence %s: %d cells, %.0f um2 in %.0f um2 (%.1f%%), %d rows" \
+            $unit [llength $cells] $area [expr {($bx1 - $bx0) * ($by1 - $by0)}] \
+            [expr {100.0 * $area / (($bx1 - $bx0) * ($by1 - $by0))}] $rows]
+    }
+
+    foreach inst $fenced {
+        $inst setPlacementStatus FIRM
+    }
+    puts "fenced cells fixed: [llength $fenced]"
+
+    # The rest, from the start. Not timing driven: with the fenced cells
+    # moved, the virtual repair read a worst slack of -32 ns, and the net
+    # weights that followed made the wire length grow tenfold.
+    global_placement -routability_driven -density $place_density \
+        -overflow $place_overflow -keep_resize_below_overflow 0
+    foreach inst $fenced {
+        $inst setPlacementStatus PLACED
+    }
+} else {
+    puts "no fences"
+}
+
+report_design_area
+write_db $run/3_1_fence.odb
