@@ -20,11 +20,13 @@ Two revisions are delivered, the base revision and an ECO revision with a
 null threshold in the slicer (section 8). Both have the same ports and
 outline.
 
-Every figure in these notes names the run that produced it. The only layout
-so far is run 006, the first full pass on the trial outline of
-2,400 x 1,850 um, which does not route cleanly and is not signed off (its sign-off
-verdict was ``SIGNOFF FAIL``). Its figures serve to check the views and
-these notes, and are replaced by those of the release run.
+Every figure in these notes names the run that produced it. The latest
+layout is run 012, at the outline of RTL freeze, and the views and the
+demapper pin order come from it. It does not route cleanly and is not
+signed off (its sign-off verdict was ``SIGNOFF FAIL``). Figures marked run
+006 come from the first full pass on the trial outline of 2,400 x 1,850 um
+and serve to check the views and these notes; all of them are replaced by
+those of the release run.
 
 2 Views
 =======
@@ -291,10 +293,11 @@ Views built with ``make views``   to be filled               to be filled
 10 What was run
 ===============
 
-``make views`` was run on the final database of run 006 (sha256
-5ad6c5c6..., flow of 478bd04, RTL of b83abdc), with four sessions of one
-thread at a time, in 1 minute 44 seconds. The following table gives what
-was checked on its output.
+``make views`` was last run on the final database of run 012 (sha256
+0be5510d..., flow and RTL of 5013488). The checks of the following table
+were made on the views of run 006 (sha256 5ad6c5c6..., flow of 478bd04,
+RTL of b83abdc), built with four sessions of one thread at a time in 1
+minute 44 seconds, and were not repeated on run 012's.
 
 ======================================================= =======================================
 Check                                                   Result
@@ -314,6 +317,6 @@ The following was not run. No chip-level flow has used the views, so the
 abstract, the timing models and the SDC have not been tried at a top, and
 the models have not been compared with flat timing there. The GDS is a
 copy and was not checked again, and the netlist with supply pins was not
-compared with the layout (sign-off's LVS of run 006 failed with 1,664
+compared with the layout (sign-off's LVS of run 012 failed with 967
 shorts). The timing models cover the functional mode only. The ECO
-revision has no database yet, so its views were not built.
+revision has no routed database yet, so its views were not built.

@@ -864,7 +864,9 @@ Between y = 1,250 and 1,460 um, the stretch of spine between the mouths of
 gap g1 and the B/C channel, two rows in three are blocked. There the buses
 that turn in from both channels cross the spine's north-south traffic, and
 with the spine packed like the rest, about 1,200 of its 1,371 vertical
-overflowing edges lay in that stretch (run 011).
+overflowing edges lay in that stretch (run 011). The band did not lower the
+overflow: run 012, with it, overflowed by 23,963 against 18,713 for run
+011's probe without it, and its wire length grew by 22%.
 
 The LEF leaves a 0.62 um ring of met1 and met2 inside each macro edge
 without obstruction, so met1 and met2 are obstructed over the whole macro

@@ -29,13 +29,18 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 009   Slice zones striped, probe c (5)   9ccbc77   global route   -0.552 (6)  -1.305     +0.394    14,450 -                -
 010   Sliced arrangement, global route   a1acca2   global route   -4.943      -398.0     -0.829    16,398 -                58,146 placed
 010   Sliced arrangement, sign-off run   58ad202   GDS            -6.945      -619.6     -0.781    16,398 21,960 (4)       446,467 um2
+011   Interpolator fenced, probe f (5)   5013488   global route   -19.13 (7)  -2,728.7   -         113567 -                -
+011   Full-adder map, probe a (5)        5013488   global route   -5.332 (6)  -122.0     +0.351    18,713 -                36,820 synthesized
+012   Full-adder netlist, global route   5013488   global route   -4.177      -387.4     -2.437    23,963 -                37,550 synthesized
+012   Full-adder netlist, sign-off run   5013488   GDS            -5.527      -680.0     -3.064    23,963 26,552 (4)       436,764 um2
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
 (3) Placed cells without taps.
-(4) Sign-off DRC markers; the router's checker finds 19,174 (006), 19,306 (010).
+(4) Sign-off DRC markers; the router's checker finds 19,174 (006), 19,306 (010), 19,223 (012).
 (5) Global route without clock tree or repair; timing from the placement.
 (6) Placement with ideal clocks.
+(7) Global-route parasitics without a clock tree.
 
 2 Records
 =========
@@ -45,8 +50,10 @@ synthesis and the tap count (001), the first placements (002) and the two
 floorplan arrangements (003), the placement density (005), the first
 full pass to GDS and sign-off (006), the synthesis of the estimate bank
 slices (007), the channel table and tie strips at the outline of RTL
-freeze (008), the global-route probes of the sliced arrangement (009), and
-the sliced arrangement's pass to GDS and sign-off (010). Run 004 is the flow as CI runs it,
+freeze (008), the global-route probes of the sliced arrangement (009),
+the sliced arrangement's pass to GDS and sign-off (010), the probes of an
+interpolator fence and of the full-adder map (011), and the full-adder
+netlist's pass to GDS and sign-off (012). Run 004 is the flow as CI runs it,
 from a clean checkout at eight threads; its figures come from the flow's
 own placement report and the floorplan target script, and need no record
 of their own.

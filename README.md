@@ -10,35 +10,35 @@ echo beyond the guard interval leaves from the previous symbol, and returns
 each carrier times the conjugate channel estimate with a CSI value. The
 configuration arrives on an 8-bit register ring on its own clock.
 
-![Routed layout, run 010, metal layers](runs/images/routed_010.png)
+![Routed layout, run 012, metal layers](runs/images/routed_012.png)
 
 ## Targets and results
 
 Each figure names the run and the commit it comes from. The table lists the
 targets of the block specification against what has been measured so far.
-Run 010 is the sliced arrangement at the outline of RTL freeze, taken to
-GDS, with one full sign-off run on extracted parasitics. The design is not
-signed off.
+Run 012 is the netlist with the kit's full adders, at the outline of RTL
+freeze, taken to GDS, with one full sign-off run on extracted parasitics
+(verdict `SIGNOFF FAIL`). The design is not signed off.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 6,817 clocks per symbol | 6,817 (`bench_symbol_cycles`) | run 010, 58ad202 |
-| Latency | at most 32 clocks, constant | 25 (`bench_latency_cycles`, TAPS = 6) | run 010, 58ad202 |
-| Bench runs | every run passes | 12 of 12 pass, on RTL and on the routed netlist (gatesim, 24) | run 010, 58ad202 |
-| Coverage | 90% lines and branches | 99.6% lines, 98.4% branches | run 010, 58ad202 |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 010, 58ad202 |
-| Cells | about 37,000 placed | 55,276 synthesized, 58,146 placed with taps (57% over the estimate) | run 010, 58ad202 |
-| Core clock | 75 MHz at ss_100C_1v60, hold at ff_n40C_1v95 | setup WNS -6.945 ns at ss_100C_1v60 (210 of 9,379 endpoints, TNS -619.6 ns); hold WNS -0.343 ns at ff_n40C_1v95, -0.781 ns at ss | run 010, 58ad202 |
-| Utilization | 45% at the start | 43.8% (446,467 um2 of cells at sign-off) | run 010, a1acca2 |
-| Die area | at most 4,330,000 um2 | 4,315,881 um2 (2,368.24 x 1,822.4 um, 1.3:1) | run 010, 58ad202 |
-| Routing | met1 to met4, no violation | global-route overflow 16,398; 70,509 router markers after the first repair iteration; 451 antenna nets | run 010, 58ad202 |
-| Static IR drop | 3% per rail | 0.24% (4.4 mV), fed at the met5 strap ends | run 010, 58ad202 |
-| Power | (estimate) | 134.5 mW, SRAMs 81.3 mW | run 010, 58ad202 |
-| DRC, LVS | clean | 21,960 DRC markers; LVS 1,832 shorts, VDD in 122 pieces | run 010, 58ad202 |
-| Clocks | port skew 0.5 ns, clock slew 150 ps | port skew 1.784 ns at ss; clock slew 2,236 ps | run 010, 58ad202 |
-| ECO | at most 150 cells added or moved | 85 added, 0 moved on the placed database (frozen and equiv pass); on the routed database the incremental route crashes | eco-frozen, f96d401 |
+| Throughput | 6,817 clocks per symbol | 6,817 (`bench_symbol_cycles`) | run 012, 5013488 |
+| Latency | at most 32 clocks, constant | 25 (`bench_latency_cycles`, TAPS = 6) | run 012, 5013488 |
+| Bench runs | every run passes | 12 of 12 pass, on RTL and on the routed netlist (gatesim, 24) | run 012, 5013488 |
+| Coverage | 90% lines and branches | 99.6% lines, 98.4% branches | run 012, 5013488 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 012, 5013488 |
+| Cells | about 37,000 placed | 37,550 synthesized (330,729 um2), 41,454 placed (sign-off's count) | run 012, 5013488 |
+| Core clock | 75 MHz at ss_100C_1v60, hold at ff_n40C_1v95 | setup WNS -5.527 ns at ss_100C_1v60 (532 of 9,379 endpoints); hold WNS -1.098 ns at ff_n40C_1v95, -3.064 ns at ss | run 012, 5013488 |
+| Utilization | 45% at the start | 41.8% on the placed database (own check, fails: 45% within 2 points) | run 012, 5013488 |
+| Die area | at most 4,330,000 um2 | 4,315,881 um2 (2,368.24 x 1,822.4 um, 1.3:1) | run 012, 5013488 |
+| Routing | met1 to met4, no violation | global-route overflow 23,963; 72,902 router markers after the first repair iteration; 396 antenna nets | run 012, 5013488 |
+| Static IR drop | 3% per rail | 0.25% (4.5 mV), fed at the met5 strap ends | run 012, 5013488 |
+| Power | (estimate) | 141.4 mW, SRAMs 81.3 mW | run 012, 5013488 |
+| DRC, LVS | clean | 26,552 DRC markers; LVS 967 shorts, VDD in 122 pieces | run 012, 5013488 |
+| Clocks | port skew 0.5 ns, clock slew 150 ps | port skew 1.874 ns at ss; clock slew 2,226 ps | run 012, 5013488 |
+| ECO | at most 150 cells added or moved | 4 registers and 91 gates added (29 swept) on the placed database, equivalence passes; on the routed database detailed routing stops with DRT-0222 | run 012, 5013488 |
 
-## RTL freeze and the change after it
+## RTL freeze and the changes after it
 
 The RTL was frozen at b83abdc. The placed standard-cell area at the freeze
 was 431,966 um2, which gives the outline of the specification's section 8:
@@ -52,20 +52,27 @@ share one bus set, the read data returns on an OR chain from the farthest
 bank, and the write data of both groups and the decision read chain are
 narrowed by time (specification, sections 5.2 to 5.4). Function, latency
 and bench results are unchanged: bench, mutants, coverage, the four-state
-check, gate-level simulation and equivalence passed again (run 010). The
-change added about 2% of standard-cell area at synthesis (55,284 cells
-against 53,685).
+check, gate-level simulation and equivalence passed again (run 010).
+
+From run 012 synthesis maps the full adders of the multipliers'
+carry-save trees to the kit's full-adder cells (`flow/synth.tcl`,
+specification section 9): 37,550 cells against 55,284, 7% less cell area
+and about a quarter fewer nets. The time filter and the slicer are kept
+out of the extraction, which would turn their sums into ripple chains.
+The RTL is unchanged; sign-off's equivalence, gate-level simulation and
+bench pass on the new netlist. With less area in the same outline, the
+placed utilization is 41.8%, under the 45% the outline was sized for.
 
 ## Status
 
 Closed: the specification, interface and review table (`doc/`), the
 reference model, the RTL with bank slices, the testbench (with the
 `boundary` and `ring_drift` runs), the floorplan at the outline of RTL
-freeze, the flow to GDS, the hand-off views (`make views`), the integration
-notes and demapper pin order, and the ECO revision's patch, bench and
-sign-off configuration.
+freeze, the flow to GDS, the hand-off views of the base revision (`make
+views`, run 012), the integration notes and demapper pin order (from run
+012), and the ECO revision's patch, bench and sign-off configuration.
 
-Not closed: routing. Three attempts have missed a global route without
+Not closed: routing. No attempt has reached a global route without
 overflow at this outline:
 
 | Attempt | Run | Global-route overflow |
@@ -73,53 +80,57 @@ overflow at this outline:
 | First arrangement, trial outline | 006 | 25,773 |
 | Sliced arrangement, slice zones open | 009 (probe 1, probe a) | 38,969, and 27,583 with lower layer adjustments |
 | Slice zones striped, full pass with the clock tree | 009 (probe c), 010 | 14,450 without the tree, 16,398 with it |
+| Interpolator fenced below the junction | 011 (probe f) | 113,567 |
+| Full-adder netlist | 011 (probe a) | 18,713, with 13% less routing demand |
+| Full-adder netlist, junction thinned, full pass | 012 | 23,963 |
 
-The overflow sits in the 260 um of spine between the notch and the mouths
-of gap g1 and the B/C channel, where the datapath's north-south traffic,
-two estimate bus sets, the decision bus set and the interpolator meet. The
-router detours over the macros and the notch, and routing, DRC, LVS,
-antennas, slew and the setup misses follow from it (run 010). The next
-step is to take logic out of that stretch of spine: the channels still run
-at about a quarter of their area, and the interpolator could sit south of
-the junction with only the window at the mouths.
+Most of the overflow counts edges over the macros, where the capacity is
+zero: a few hundred nets (261 in run 010, 325 in probe a) that find no
+room in the north spine detour round it. The spine's own vertical overflow
+lies between the mouths of gap g1 and the B/C channel (y = 1,250 to
+1,450 um), and stayed at about 1,400 edges through every change: less
+demand (probe a), a fence (probe f) and a thinned band (run 012), the last
+of which made it worse and is in 5013488's flow. The next steps: take the
+band out again, and give the junction more than the spine's 260 um, for
+instance with the B/C gap narrowed toward the 31 um channel minimum and the
+spine widened by the difference, or with the interpolator's coefficient
+buses (about 1,000 nets from the register file) kept out of the spine.
 
-Open, each with its figure in `signoff/pending` (run 010):
+Open, each with its figure in `signoff/pending` (run 012):
 
 - Routing, DRC, LVS and antennas, as above. LVS also finds VDD in 122
-  pieces, the smallest at a cell in gap g1's slice zone; not diagnosed.
-- Timing: setup -6.945 ns inside the interpolator; hold -0.781 ns at ss
-  and -0.343 ns at ff on slice registers into the next scan input; 10,978
-  slew misses. The flow repairs on routed parasitics and inserts diodes
-  only once global route has no overflow.
-- Clocks: insertion delay 4.5 ns and skew 2.2 ns at ss (2.7 ns in run 006);
-  the bank slices' capture registers arrive last behind their gates. Port
-  skew 1.784 ns at ss and clock slew 2,236 ps. The own check finds the
-  port register of `scan_out[0]` 0.707 ns early.
-- Placement: two cells without a tap in run 010. The flow blocks that row
-  since 4b8b05a, whose placement passes `signoff --early`; the full run has
-  not been repeated.
-- The placed worst path runs from `fft_valid` across gap g2 into the
-  stream input's carrier count (-2.2 ns before repair, -1.3 ns after the
-  tree).
-- The ECO stage on run 010's routed database now hangs the four new flops
-  on the register gate's leaf and stitches them into chain 3, then OpenROAD
-  crashes in the incremental global route (signal 11 in
-  `GlobalRouter::updateDirtyRoutes`). On the placed database the stage adds
-  85 cells, moves none, and passes frozen and equiv. The ECO revision's
-  layout, views and sign-off are not built.
+  pieces; the smallest is at a cell at the west end of an ECO-region row,
+  a row stub between the macro halo and the row's blockage that gets no
+  tap. Not fixed, and only the smallest piece was read.
+- Timing: setup -5.527 ns inside the interpolator; hold -3.064 ns at ss
+  and -1.098 ns at ff, slicer to decision slice registers; removal and
+  output hold on the ring clock; 7,817 slew misses. The flow repairs on
+  routed parasitics and inserts diodes only when the global route has at
+  most 300 overflow (`flow/route_limits.tcl`).
+- Clocks: mean arrival 7.6 ns and skew 5.2 ns at ss over all registers
+  (own check; 4.5 and 2.2 ns in run 010), the tree's nets being routed
+  round the overflow too; port skew 1.874 ns and clock slew 2,226 ps. The own
+  clock-skew check fails (scan_out[7]'s register 1.412 ns early at ss).
+- Utilization 41.8% against 45% within 2 points (own check), from the
+  smaller netlist in the freeze outline.
+- The ECO stage on run 012's routed database passes the incremental
+  global route (it crashed on run 010's until the route was started after
+  the edits) and stops in detailed routing with DRT-0222: five hold buffer
+  output pins visited by no guide. On the placed database it adds 4
+  registers and 91 gates, sweeps 29, and the ECO netlist passes sign-off's
+  equivalence; the frozen check does not apply there, since its start is
+  the base revision's final database. The ECO revision's routed layout,
+  views and full sign-off are not built.
 - After an output stall that fills the input buffer, one carrier comes out
   a clock later than the stall explains, because `fft_ready` is registered
   (eco/README.rst, section 3). This contradicts the interface
   specification's section 3.2, and no bench run checks latency after such
   a stall.
-- The design is 55,276 cells at synthesis against the plan's 37,000 placed
-  cells; the canceller and equalizer are the excess.
 - One control mutant survives (`hold_open` in the ring node stuck at 1). It
   could only show with a ring clock faster than `clk`, so no test within the
   specification can see it (Design Review, section 5).
-- CI takes about 43 minutes against the 20 it aims at: a clean clone of
-  53f34dd here passed all ten steps in 2,603 s at twelve threads, of which
-  global placement took 1,050 s.
+- CI took 2,450 s on 2fb0820 against the 20 minutes it aims at; global
+  placement is about 800 to 1,050 s of it.
 - Release 1.0 is not made.
 
 The block is flat, so flat timing across a hierarchy does not apply.
@@ -147,8 +158,8 @@ the flow's own, at that thread count.
 `make signoff` rebuilds every stage from the committed files to GDS, runs
 the full `signoff run` and then the project's own checks, and then the ECO
 revision's bench, mutants, layout and full sign-off. The base revision
-alone took about two and a half hours at twelve threads (run 010) and runs
-outside CI.
+alone took about two and a half hours (runs 010 and 012) and runs outside
+CI.
 
 | Command | What it does |
 |---|---|
