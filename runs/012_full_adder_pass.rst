@@ -122,24 +122,35 @@ slice-netlist  PASS   every chain bit driven and loaded
 6 ECO stage
 ===========
 
-On the routed database the stage patched the netlist (4 registers, 91
-gates added, 12 swept; 3 new cells outside the ECO region), stitched the
+On the routed database the stage first patched the netlist (4 registers,
+91 gates added, 12 swept; 3 new cells outside the ECO region), stitched the
 new flops into chain 3 and passed the incremental global route, which
-crashed in run 010. Detailed routing then stopped with DRT-0222: the
-output pins of five hold buffers (``hold17030`` and four more) are visited
-by no guide. Not diagnosed. On the placed database (``ECO_START``) the
-stage added 4 registers and 91 gates and swept 29; sign-off's equivalence
-passed on the ECO netlist, and its frozen check failed by construction,
-because it compares against the base revision's final database, whose
-clock tree a placed start does not hold.
+crashed in run 010. Detailed routing then stopped with DRT-0222: the output
+pins of five hold buffers (``hold17030`` and four more), which had driven
+the rewired slicer registers, were left on nets without a load, because
+the dead-logic sweep kept every cell whose master names a delay cell. With
+delay cells swept, a repair ``clkbuf_4`` (``wire12455``) stopped it the
+same way, because the sweep also kept every clkbuf. The sweep now keeps
+only registers, latches, clock gates, tie cells and cells on a clock net.
+The third run, at twelve threads with one detailed-route iteration
+(``ECO_ROUTE_ITER=1``), ended: 95 cells added, 36 removed, none moved or
+resized, 116 nets rerouted; 79,726 router markers on the whole block
+(81,570 after iteration 0), WNS -1.480 ns by the stage's own estimate.
+``make eco-frozen`` (sign-off's frozen and equiv on the ECO revision)
+passed both. On the placed database (``ECO_START``) the stage had added 4
+registers and 91 gates and swept 29, with equivalence passing; frozen does
+not apply to a placed start, whose clock tree differs from the final
+database's.
 
 7 Views and pin order
 =====================
 
 ``make views`` built the base revision's views from this run's final
-database (sha256 0be5510d...); the ECO revision has no routed database, so
-it has none. ``make pin-order`` regenerated the demapper pin order from the
-same database; the previous one came from run 006 on the trial outline.
+database (sha256 0be5510d...), before the ECO stage had a routed result,
+so the ECO revision has no views. ``make pin-order`` regenerated the
+demapper pin order from the same database; the previous one came from run
+006 on the trial outline. The ECO revision's views and full sign-off were
+not run.
 
 8 Not checked
 =============

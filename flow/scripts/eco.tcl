@@ -151,8 +151,12 @@ foreach {name pin reference} $eco_rewires {
     $iterm connect [net_of $reference]
 }
 
-# A gate is dead once its output has no load. Registers, macros, clock
-# cells and ports are never swept.
+# A gate is dead once its output has no load. Registers, latches, clock
+# gates, macros, tie cells, cells on a clock net and ports are never swept.
+# Delay cells and buffers of any master are, so that none is left driving a
+# net without a load: run 012's ECO left five hold buffers in front of the
+# rewired slicer registers, then a clkbuf_4 of repair, and detailed routing
+# stopped with DRT-0222.
 set swept 0
 while {[llength $old_nets]} {
     set net [$block findNet [lindex $old_nets end]]
@@ -170,7 +174,15 @@ while {[llength $old_nets]} {
     if {$loads} continue
     if {$driver ne ""} {
         set master [[$driver getMaster] getName]
-        if {[$driver isFixed] || [[$driver getMaster] isBlock] || [regexp {__(s?df|s?dl|clk|conb)} $master]} continue
+        if {[$driver isFixed] || [[$driver getMaster] isBlock] || [regexp {__(s?df|dlx|dlr|s?dlclkp|conb)} $master]} continue
+        set on_clock 0
+        foreach iterm [$driver getITerms] {
+            set pin_net [$iterm getNet]
+            if {$pin_net ne "NULL" && [$pin_net getSigType] eq "CLOCK"} {
+                set on_clock 1
+            }
+        }
+        if {$on_clock} continue
         foreach iterm [$driver getITerms] {
             set input [$iterm getNet]
             if {$input ne "NULL" && [$input getSigType] ni {POWER GROUND} && $input ne $net} {

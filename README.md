@@ -36,7 +36,7 @@ freeze, taken to GDS, with one full sign-off run on extracted parasitics
 | Power | (estimate) | 141.4 mW, SRAMs 81.3 mW | run 012, 5013488 |
 | DRC, LVS | clean | 26,552 DRC markers; LVS 967 shorts, VDD in 122 pieces | run 012, 5013488 |
 | Clocks | port skew 0.5 ns, clock slew 150 ps | port skew 1.874 ns at ss; clock slew 2,226 ps | run 012, 5013488 |
-| ECO | at most 150 cells added or moved | 4 registers and 91 gates added (29 swept) on the placed database, equivalence passes; on the routed database detailed routing stops with DRT-0222 | run 012, 5013488 |
+| ECO | at most 150 cells added or moved | 95 added, 0 moved, 36 removed on run 012's routed database; frozen and equivalence pass (`make eco-frozen`); one detailed-route iteration, 79,726 router markers on the whole block | run 012, ECO stage of this commit's flow |
 
 ## RTL freeze and the changes after it
 
@@ -113,14 +113,15 @@ Open, each with its figure in `signoff/pending` (run 012):
   clock-skew check fails (scan_out[7]'s register 1.412 ns early at ss).
 - Utilization 41.8% against 45% within 2 points (own check), from the
   smaller netlist in the freeze outline.
-- The ECO stage on run 012's routed database passes the incremental
-  global route (it crashed on run 010's until the route was started after
-  the edits) and stops in detailed routing with DRT-0222: five hold buffer
-  output pins visited by no guide. On the placed database it adds 4
-  registers and 91 gates, sweeps 29, and the ECO netlist passes sign-off's
-  equivalence; the frozen check does not apply there, since its start is
-  the base revision's final database. The ECO revision's routed layout,
-  views and full sign-off are not built.
+- The ECO stage on run 012's routed database now runs to the end: 95
+  cells added (4 registers, 91 gates), 36 removed, none moved or resized,
+  116 nets rerouted, and sign-off's frozen and equivalence checks pass.
+  Two faults were fixed on the way: the incremental global route crashed
+  when started before the edits (run 010), and the dead-logic sweep left
+  five hold buffers and a repair clkbuf driving nets without a load
+  (DRT-0222). Its detailed route ran one iteration (`ECO_ROUTE_ITER=1`)
+  on a block that is not clean, and the stage's own WNS estimate is
+  -1.480 ns. The ECO revision's full sign-off and views were not run.
 - After an output stall that fills the input buffer, one carrier comes out
   a clock later than the stall explains, because `fft_ready` is registered
   (eco/README.rst, section 3). This contradicts the interface
