@@ -319,5 +319,6 @@ the models have not been compared with flat timing there. The GDS is a
 copy and was not checked again, and the netlist with supply pins was not
 compared with the layout (sign-off's LVS of run 012 failed with 967
 shorts). The timing models cover the functional mode only. The ECO
-revision's routed database (run 012's ECO stage) came after the views were
-built, so its views were not built.
+revision's views were built from the database of run 012's ECO stage (``make
+views ECO_RESULTS=build/flow/eco/results``), and none of the checks above was
+run on them.

@@ -146,11 +146,10 @@ database's.
 =====================
 
 ``make views`` built the base revision's views from this run's final
-database (sha256 0be5510d...), before the ECO stage had a routed result,
-so the ECO revision has no views. ``make pin-order`` regenerated the
-demapper pin order from the same database; the previous one came from run
-006 on the trial outline. The ECO revision's views and full sign-off were
-not run.
+database (sha256 0be5510d...), and with ``ECO_RESULTS`` set, the ECO
+revision's from the ECO stage's database. ``make pin-order`` regenerated the
+demapper pin order from the base database; the previous one came from run
+006 on the trial outline. The ECO revision's full sign-off was not run.
 
 8 Not checked
 =============

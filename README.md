@@ -68,8 +68,8 @@ placed utilization is 41.8%, under the 45% the outline was sized for.
 Closed: the specification, interface and review table (`doc/`), the
 reference model, the RTL with bank slices, the testbench (with the
 `boundary` and `ring_drift` runs), the floorplan at the outline of RTL
-freeze, the flow to GDS, the hand-off views of the base revision (`make
-views`, run 012), the integration notes and demapper pin order (from run
+freeze, the flow to GDS, the hand-off views of both revisions (`make
+views`, run 012 and its ECO stage), the integration notes and demapper pin order (from run
 012), and the ECO revision's patch, bench and sign-off configuration.
 
 Not closed: routing. No attempt has reached a global route without
@@ -121,7 +121,8 @@ Open, each with its figure in `signoff/pending` (run 012):
   five hold buffers and a repair clkbuf driving nets without a load
   (DRT-0222). Its detailed route ran one iteration (`ECO_ROUTE_ITER=1`)
   on a block that is not clean, and the stage's own WNS estimate is
-  -1.480 ns. The ECO revision's full sign-off and views were not run.
+  -1.480 ns. Its views were built (`make views
+  ECO_RESULTS=build/flow/eco/results`); its full sign-off was not run.
 - After an output stall that fills the input buffer, one carrier comes out
   a clock later than the stall explains, because `fft_ready` is registered
   (eco/README.rst, section 3). This contradicts the interface
