@@ -148,7 +148,7 @@ lists the findings on the floorplan and on the estimate group's schedule.
    * - P2
      - Column A holds one estimate bank, the three decision banks and the FFT stream in 155.7 um. With full-width buses the pairs that share gaps need about 221 um at 70% of their tracks, and the plan's minimum gaps alone need 165 um
      - high
-     - Decision bus set narrowed over three clocks (write data in three 10-bit parts, a read chain of one 6-bit point) and estimate write data in two parts; the FFT stream alone in gap g2; gaps of 59.56, 38.86 and 31.96 um chosen from the channel table
+     - Decision bus set narrowed over three clocks (write data in three 10-bit parts, a read chain of one 6-bit point) and estimate write data in two parts; the FFT stream in the column A gap with the least bank traffic (gap g3 from run 018); gaps of 59.56, 38.86 and 31.96 um chosen from the channel table
      - Channel table and the global route of the kept arrangement, run 008
    * - P3
      - With one address bus, a write-back issued 3 or 6 clocks after its read falls on the read of another bank at every scattered position, every 12 clocks. At a back-to-back boundary the write of position 2272 falls on the next symbol's read of position 1

@@ -855,8 +855,8 @@ what each channel carries.
 Channel     Between              Width (um) Carries
 =========== ==================== ========== =============================================
 g1          E4 and D0            31.96      Estimate bus set (E4)
-g2          D0 and D1            59.56      Decision bus set (D0, D1), FFT stream (42 nets)
-g3          D1 and D2            38.86      Decision bus set (D2)
+g2          D0 and D1            59.56      Decision bus set (D0, D1)
+g3          D1 and D2            38.86      Decision bus set (D2), FFT stream, clk and rst_n (44 nets)
 B/C channel E2, E0 and E3, E1    52.66      Estimate bus set (E0 to E3)
 B/C gap     E2, E3 and E0, E1    40.00      Port-0 control pins of E0 and E1
 =========== ==================== ========== =============================================
@@ -891,11 +891,27 @@ alone overflowed by 10,226 as placed, by 17,309 with all eight slices under
 their pins, and by 8,344 with the D1 and D2 slices left in the spine. The
 two decision slices did not fit together into the 31.96 um gap g3 of that
 arrangement. Column A was therefore rearranged so that gap g2, between D0
-and D1, is the 59.56 um gap and holds both of their slices beside the FFT
-stream, gap g1 holds the E4 slice alone and gap g3 the D2 slice. The
-decision buses then stay beside the south-west strip, where the decision
-logic sits, and leave the north spine to the estimate group and the
-interpolator.
+and D1, is the 59.56 um gap and holds both of their slices, gap g1 holds
+the E4 slice alone and gap g3 the D2 slice. The decision buses then stay
+beside the south-west strip, where the decision logic sits, and leave the
+north spine to the estimate group and the interpolator.
+
+The FFT stream, ``clk`` and ``rst_n`` enter at gap g3, the column A gap
+with the least bank traffic. Up to run 017 they entered at gap g2, whose
+mouth then carried 120 nets on 154 usable tracks. Its horizontal overflow
+pushed 175 edges of detours over D1 and 36 into the gap itself. With the
+44 port nets moved to gap g3 (run 018), D1 kept 52 and gap g2 none, and
+the total overflow fell from 932 to 912, because the spine's junction now
+holds most of what is left.
+
+In that junction, the spine between y = 1,290 and 1,370 um below the
+mouths of gap g1 and the B/C channel, most tiles lacked one or two
+vertical tracks, and the spine's own short nets detoured over D0 and E3.
+The global router therefore holds back a tenth of met2 instead of a fifth,
+and clock nets take met1 to met4 like signals instead of met3 and met4,
+where they had shared gap g2's met3 tracks with the bank buses. On run
+018's clock-tree database a global route alone overflowed by 912 with the
+former settings and by 408 with these, with 37 edges left in the junction.
 
 A net whose loads sit in the slices of two gaps, such as a decision bus
 net with loads in gaps g2 and g3, gets a buffer at each gap's mouth for
@@ -979,7 +995,7 @@ A track of a layer that runs along the channel is free when a wire of the
 layer's width, with its spacing, passes the cut line clear of the rails,
 the power straps and via stacks, the routing obstructions and the macros.
 The usable tracks are the free tracks less the flow's layer adjustment for
-the global router (met1 0.30, met2 0.20, met3 0.05, met4 0.05), rounded
+the global router (met1 0.30, met2 0.10, met3 0.05, met4 0.05), rounded
 down. The load is the number of nets over the usable tracks, and a cut
 above 70% is listed below the table. With a guide file of the global route,
 the table also gives the nets per layer that have a guide box spanning the
@@ -988,7 +1004,8 @@ tile that straddles a channel edge counts as inside.
 
 The following table comes from run 015's placed database, after the bank
 slices were moved under their pins, scan stitching and timing repair, with
-the guides of its global route. In it, gap D0/E4 is g1, D0/D1 is g2, D1/D2
+the guides of its global route. That flow held back a fifth of met2, so
+the met2 columns count fewer usable tracks than the flow now has. In it, gap D0/E4 is g1, D0/D1 is g2, D1/D2
 is g3, gap E2/E3 E0/E1 is the B/C channel and gap E1/E3 E0/E2 is the B/C
 gap.
 
@@ -1025,14 +1042,14 @@ the notch, so that strip carries 18 nets at its mouth (53%).
 -----------------------
 
 Pins follow the neighbours. The FFT stream, ``clk`` and ``rst_n`` are on
-the west edge at gap g2, beside the D0 and D1 slices. The demapper stream is
-on the notch's west inner edge and the west end of its north inner edge,
+the west edge at gap g3, beside the D2 slice. The demapper stream is on
+the notch's west inner edge and the west end of its north inner edge,
 next to the elbow. The ring, scan and test ports are on the north edge at
-the top of the spine. Signals route on met1 to met4. The power grid uses
-met1 rails (0.48 um, one per 2.72 um row), met4 straps of 1.6 um every
-54.28 um for each net, so that a VDD or VSS strap stands every 27.14 um,
-and met5 straps, with a macro grid from the SRAMs' met4 vccd1 and vssd1
-pins to met5.
+the top of the spine. Signal and clock nets route on met1 to met4. The
+power grid uses met1 rails (0.48 um, one per 2.72 um row), met4 straps of
+1.6 um every 54.28 um for each net, so that a VDD or VSS strap stands
+every 27.14 um, and met5 straps, with a macro grid from the SRAMs' met4
+vccd1 and vssd1 pins to met5.
 
 Up to run 014 a met4 strap stood every 13.57 um. In the 260.5 um wide
 north spine those 19 straps and the via stacks that join them to the rails

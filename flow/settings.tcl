@@ -47,8 +47,8 @@ set banks {
 # Banks face their port-0 pins into the gap that carries their group's
 # buses, and column A's port-0 corners face the spine, which runs between
 # columns A and B down into the south-west strip. Gap g1 holds the E4
-# slice alone, gap g2 the D0 and D1 slices beside the FFT stream, and gap
-# g3 the D2 slice, so the decision buses stay beside the south-west strip.
+# slice alone, gap g2 the D0 and D1 slices, and gap g3 the D2 slice beside
+# the FFT stream, so the decision buses stay beside the south-west strip.
 set slots_sliced {
     E4    9.200 1392.410 MY
     D0    9.200  943.910 MY
@@ -67,7 +67,7 @@ set slots_sliced {
 # Pin groups: edge segment {x0 y0 x1 y1}, layer, pitch, ports in order.
 # The north group is centred over the spine of each arrangement.
 set pins_west {
-    {0 929.8 0 898.4} met3 0.68
+    {0 464.1 0 432.7} met3 0.68
     {fft_ready fft_valid fft_start clk rst_n fft_index[*] fft_re[*] fft_im[*]}
 }
 set pins_notch_west {
@@ -149,12 +149,16 @@ set tie_master         sky130_fd_sc_hd__conb_1
 # Routing
 # ==============================================================================
 
+# Clock nets take the same layers as signals. Kept to met3 and met4, they
+# shared gap g2's 62 usable met3 tracks with the bank buses and crossed the
+# macros beside it, and they were in 302 of run 017's 868 overflowing edges.
 set signal_layers      {met1 met4}
-set clock_layers       {met3 met4}
-# Global-route probes of the sliced arrangement (run 009) overflowed by
-# 27,583 with these and by 38,969 with {0.45 0.35 0.10 0.10}, on the same
-# placement.
-set layer_adjustment   {met1 0.30 met2 0.20 met3 0.05 met4 0.05}
+set clock_layers       {met1 met4}
+# The met2 reserve is a tenth. At a fifth, the spine just below the channel
+# mouths lacked one or two vertical tracks in most tiles, and nets detoured
+# over D0 and E3: run 018's clock-tree database overflowed by 912 at a
+# fifth and by 436 at a tenth, and by 408 with the clock layers above.
+set layer_adjustment   {met1 0.30 met2 0.10 met3 0.05 met4 0.05}
 
 # ==============================================================================
 # Clock tree and timing repair
