@@ -45,6 +45,9 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 015   Half the straps, sign-off run      9e4210d   GDS            -4.375      -241.4     -0.271    1,099  4,927 (4)        413,524 um2
 016   Port-1 clocks at nearest gate      09889e9   global route   -5.307      -309.5     -0.457    1,338  -                37,542 synthesized
 017   Mouth buffers, global route        0465b58   global route   -5.131      -292.7     -0.302    932    -                37,542 synthesized
+018   FFT stream at g3, route (8)        fe9c03e   global route   -5.032      -296.1     -0.212    912    -                37,542 synthesized
+018   met2 reserve 0.10, probe (9)       fe9c03e   global route   -           -          -         436    -                -
+018   Both, probe (9)                    fe9c03e   global route   -           -          -         408    -                -
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
@@ -53,6 +56,8 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 (5) Global route without clock tree or repair; timing from the placement.
 (6) Placement with ideal clocks.
 (7) Global-route parasitics without a clock tree.
+(8) The flow of fe9c03e, but with the met2 reserve at 0.20 and clock nets on met3 and met4.
+(9) Global route alone on the run's clock-tree database; both is the met2 reserve and clock nets on met1 to met4.
 
 2 Records
 =========
@@ -70,7 +75,8 @@ their loads with its pass to GDS, sign-off and global-route probes (013),
 the bank slices placed under their pins with column A rearranged
 (014), half the met4 straps with its pass to GDS and sign-off (015), and
 the SRAMs' port-1 clock pins joined at the nearest clock gate (016), and
-buffers at the gaps' mouths for nets that span two gaps (017).
+buffers at the gaps' mouths for nets that span two gaps (017), and the
+FFT stream moved to gap g3 with the probes of the router's reserve (018).
 Run 004 is the flow as CI runs it,
 from a clean checkout at eight threads; its figures come from the flow's
 own placement report and the floorplan target script, and need no record
