@@ -5,10 +5,15 @@
 # ==============================================================================
 
 # Largest global-route overflow (sum over congested edges) at which routed
-# repair, antenna repair and a full detailed route go ahead. The limit
-# keeps those steps off a route like run 006's (25,773), where one repair
-# pass did not end in 20 minutes. Of run 018's 408 with the layer settings
-# of run 019, about 250 lie in the tiles that straddle the port-0 edges of
-# E1, E3 and D2, which keep one to three vertical tracks while the channel
-# above them is open.
+# repair and antenna repair go ahead. Each repair move reroutes its nets
+# incrementally, through the overflow. In run 006 (25,773) one repair pass
+# did not end in 20 minutes, and at run 019's 398 repair_design was still
+# in its first pass after 30 minutes, in the global router's maze route.
+set route_repair_overflow_max 300
+
+# Largest global-route overflow at which the detailed route runs all its
+# iterations. Of run 018's 408 with the layer settings of run 019, about
+# 250 lie in the tiles that straddle the port-0 edges of E1, E3 and D2,
+# which keep one to three vertical tracks while the channel above them is
+# open.
 set route_overflow_max 500

@@ -52,16 +52,14 @@ timing_report $reports route_before_repair
 # Repair on routed parasitics and antennas
 # ==============================================================================
 
-# Every move reroutes its nets incrementally. In a heavily overflowed
-# route each move reroutes through the overflow, and one pass did not end
-# in 20 minutes (run 006, overflow 25,773), so the repairs and diodes wait
-# for a route whose overflow the detailed router can take up
-# (route_overflow_max).
+# Every move reroutes its nets incrementally, through the overflow, so the
+# repairs and diodes wait for a route with little overflow
+# (route_repair_overflow_max).
 source $::env(BOXELDER_ROOT)/flow/scripts/overflow.tcl
 source $::env(BOXELDER_ROOT)/flow/route_limits.tcl
 set overflow [route_overflow $reports/congestion.rpt]
-puts "global route overflow: $overflow (at most $route_overflow_max for repair)"
-if {$overflow <= $route_overflow_max} {
+puts "global route overflow: $overflow (at most $route_repair_overflow_max for repair)"
+if {$overflow <= $route_repair_overflow_max} {
     global_route -start_incremental
     repair_all
     global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
@@ -70,7 +68,7 @@ if {$overflow <= $route_overflow_max} {
     # into them are judged too.
     repair_antennas -iterations 5 -ratio_margin 30
 } else {
-    puts "global route overflow over $route_overflow_max: routed repair and antenna repair skipped"
+    puts "global route overflow over $route_repair_overflow_max: routed repair and antenna repair skipped"
 }
 check_antennas -report_file $reports/antennas_global.rpt
 
