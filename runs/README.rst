@@ -48,6 +48,7 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 018   FFT stream at g3, route (8)        fe9c03e   global route   -5.032      -296.1     -0.212    912    -                37,542 synthesized
 018   met2 reserve 0.10, probe (9)       fe9c03e   global route   -           -          -         436    -                -
 018   Both, probe (9)                    fe9c03e   global route   -           -          -         408    -                -
+019   met2 reserve, clocks, route        02c85ed   global route   -4.896      -306.2     -0.252    398    -                37,542 synthesized
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
@@ -76,7 +77,8 @@ the bank slices placed under their pins with column A rearranged
 (014), half the met4 straps with its pass to GDS and sign-off (015), and
 the SRAMs' port-1 clock pins joined at the nearest clock gate (016), and
 buffers at the gaps' mouths for nets that span two gaps (017), and the
-FFT stream moved to gap g3 with the probes of the router's reserve (018).
+FFT stream moved to gap g3 with the probes of the router's reserve (018),
+and a tenth of met2 held back with clock nets on met1 to met4 (019).
 Run 004 is the flow as CI runs it,
 from a clean checkout at eight threads; its figures come from the flow's
 own placement report and the floorplan target script, and need no record

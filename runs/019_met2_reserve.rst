@@ -1,0 +1,73 @@
+==================================================================
+Run 019: A tenth of met2 held back, clock nets on met1 to met4
+==================================================================
+
+1 Purpose
+=========
+
+Run 018's probes showed that the spine's junction lacked one or two
+vertical tracks per tile with a fifth of met2 held back, and that clock
+nets kept to met3 and met4 shared the gaps' few met3 tracks with the bank
+buses. The global router now holds back a tenth of met2, and clock nets
+take met1 to met4 (``flow/settings.tcl``). The detailed route runs all its
+iterations at up to 500 overflow, and routed repair still waits for 300
+(``flow/route_limits.tcl``). Flow of 02c85ed from the floorplan, eight
+threads to the clock tree and fourteen from global route.
+
+The first start of this run had a repair limit of 500. At 398 overflow
+repair_design was still in its first pass after 30 minutes, all of it in
+the global router's maze route of each changed net, on one thread, so the
+run was stopped and the limits were split.
+
+2 Results
+=========
+
+Placement and clock tree are those of run 018, since the layer settings
+act only from global route.
+
+=================== ============ ============ ============ =========== ==============================
+Stage               WNS (ns)     TNS (ns)     Hold (ns)    Overflow    Other
+=================== ============ ============ ============ =========== ==============================
+Placement           -0.116       -0.660       +0.470 (1)   -           as run 018
+Clock tree, after   -0.636       -0.636       +0.046       -           as run 018
+Global route        -4.896       -306.2       -0.252       398         2,787 mm of wire (run 018: 2,843); 243 antenna nets
+=================== ============ ============ ============ =========== ==============================
+
+(1) Ideal clocks.
+
+The global router's summary::
+
+    met1            169806         88930           52.37%             2 /  1 / 109
+    met2            216236        115588           53.45%             0 /  5 / 252
+    met3            171394         52922           30.88%             2 /  1 / 18
+    met4            107390         30620           28.51%             0 /  1 / 19
+    Total           664826        288060           43.33%             4 /  8 / 398
+
+The following table gives the overflow by region, summed from the
+congestion report, as in run 018.
+
+============================ ======== ========
+Region                       Run 018  Run 019
+============================ ======== ========
+Over D0                      185      20
+Over D1                      52       22
+Spine junction               161      37
+Over E3                      133      65
+Over E1                      103      119
+Over D2 and gap g3           76       83
+Notch                        72       36
+============================ ======== ========
+
+The detours over D0 and E3 are gone. Most of what is left lies in the
+tiles that straddle the port-0 edges of E1, E3 and D2, which face up,
+1.15 um above the router's tile grid. A global route with the grid origin
+moved up by 1.15 um, so that those edges fall on tile boundaries, gave
+exactly the same figures on run 018's database (408 edges, the same
+demand), so the flow keeps the origin at the die's corner.
+
+3 Detailed route
+================
+
+The detailed route ran all its iterations on this global route. Its
+figures and the sign-off run follow in this record once they exist; none
+of run 019's routed figures are in the README's targets table yet.

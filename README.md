@@ -106,6 +106,8 @@ overflow at this outline:
 | Half the met4 straps, 100 router passes, full pass | 015 | 1,099 |
 | Port-1 SRAM clock pins at the nearest clock gate | 016 | 1,338 |
 | Buffers at the gaps' mouths for nets that span two gaps | 017 | 932 |
+| FFT stream, clk and rst_n at gap g3 | 018 | 912 |
+| A tenth of met2 held back, clock nets on met1 to met4 | 019 | 398 |
 
 Until run 013 the placer left most of each bank slice in the spine,
 because three rows in four of each capture zone were blocked, so every
@@ -127,11 +129,19 @@ eleven decision bus nets with loads in gaps g2 and g3 crossed D1, and the
 total rose to 1,338. Run 017 gave each gap's loads of such a net a
 buffer at the gap's mouth, so its tree runs through the spine: no net
 crossed D1 and the total fell to 932, the lowest yet. The flow keeps both
-changes; run 015's figures are from the flow before them (9e4210d), and
-runs 016 and 017 stopped after global route. The flow repairs on routed parasitics, inserts diodes and runs a
-full detailed route only at 300 overflow or less (`flow/route_limits.tcl`),
-so the figures below follow from one repair iteration on an overflowing
-route.
+changes. Run 018 moved the FFT stream, `clk` and `rst_n` from gap g2 to
+gap g3, the column A gap with the least bank traffic: gap g2 no longer
+overflowed and D1's detours fell from 163 to 52 edges, but the spine's
+junction below the channel mouths lacked one or two vertical tracks in
+most tiles, and its short nets detoured over D0 and E3 (912). With a
+tenth of met2 held back by the global router instead of a fifth, and
+clock nets on met1 to met4 instead of met3 and met4, run 019 overflowed
+by 398, most of it in the tiles that straddle the upward-facing port-0
+edges of E1, E3 and D2. The flow repairs on routed parasitics and inserts
+diodes only at 300 overflow or less, and runs a full detailed route at
+500 or less (`flow/route_limits.tcl`). Run 015's figures below are from
+the flow of 9e4210d, whose detailed route stopped after one iteration on
+an overflowing route; runs 016 to 018 stopped after global route.
 
 Open, each with its figure in `signoff/pending` (run 015):
 
