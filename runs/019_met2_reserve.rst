@@ -68,6 +68,40 @@ demand), so the flow keeps the origin at the die's corner.
 3 Detailed route
 ================
 
-The detailed route ran all its iterations on this global route. Its
-figures and the sign-off run follow in this record once they exist; none
-of run 019's routed figures are in the README's targets table yet.
+The detailed route runs up to 64 iterations on this global route, at
+fourteen threads. The following table gives its violation count after
+each iteration, with the iteration's elapsed time.
+
+========= =========== ========
+Iteration Violations  Time
+========= =========== ========
+0         36,974      7 min
+1         23,766      8 min
+2         22,774      7 min
+3         8,254       8 min
+4         3,761       7 min
+5         2,115       7 min
+6         1,474       7 min
+7         1,319       7 min
+8         1,132       10 min
+9         925         14 min
+========= =========== ========
+
+Run 017 stopped after iteration 1 with 21,211. From iteration 8 on, the
+count falls by 15% to 20% an iteration, while the iterations grow longer
+and use two or three of the fourteen threads, because what is left lies in
+a few places. In the router's report after iteration 5 (2,115), 1,967
+violations lie in the north spine and 1,342 of them within 110 um of the
+mouth of gap g1 (x = 692 to 800 um, y = 1,280 to 1,470 um), nearly all
+shorts and spacing on met1 (832) and met2 (464). There the interpolator's
+cells fill 70% to 81% of each 50 um square, and the estimate bus set from
+E4 turns into the spine between them. The global route overflowed by
+only 37 edges in the whole spine, so the global router sees the tracks
+but not the pin access of that density.
+
+4 Not checked
+=============
+
+The run had not finished its detailed route when this record was written,
+so no sign-off was run on it, and none of its routed figures are in the
+README's targets table, which stays with run 015.
