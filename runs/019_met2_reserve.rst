@@ -93,9 +93,10 @@ and use two or three of the fourteen threads, because what is left lies in
 a few places. In the router's report after iteration 5 (2,115), 1,967
 violations lie in the north spine and 1,342 of them within 110 um of the
 mouth of gap g1 (x = 692 to 800 um, y = 1,280 to 1,470 um), nearly all
-shorts and spacing on met1 (832) and met2 (464). There the interpolator's
-cells fill 70% to 81% of each 50 um square, and the estimate bus set from
-E4 turns into the spine between them. The global route overflowed by
+shorts and spacing on met1 (832) and met2 (464). There the cells fill
+46% to 83% of each 50 um square above and below the gap's mouth (27% and
+56% in the mouth itself), and the estimate bus set from E4 turns into the
+spine between them. The global route overflowed by
 only 37 edges in the whole spine, so the global router sees the tracks
 but not the pin access of that density.
 
