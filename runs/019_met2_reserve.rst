@@ -85,12 +85,18 @@ Iteration Violations  Time
 7         1,319       7 min
 8         1,132       10 min
 9         925         14 min
+10        535         16 min
+11        431         11 min
+12        392         21 min
 ========= =========== ========
 
 Run 017 stopped after iteration 1 with 21,211. From iteration 8 on, the
-count falls by 15% to 20% an iteration, while the iterations grow longer
+count falls by 10% to 40% an iteration, while the iterations grow longer
 and use two or three of the fourteen threads, because what is left lies in
-a few places. In the router's report after iteration 5 (2,115), 1,967
+a few places. The run was stopped during iteration 13, 2 hours 20 minutes
+into the stage, because the remaining 51 iterations could not end within
+the time left, so it has no routed database. From iteration 10 on, a
+global-route probe of a lower placement density shared the machine. In the router's report after iteration 5 (2,115), 1,967
 violations lie in the north spine and 1,342 of them within 110 um of the
 mouth of gap g1 (x = 692 to 800 um, y = 1,280 to 1,470 um), nearly all
 shorts and spacing on met1 (832) and met2 (464). There the cells fill
@@ -98,11 +104,19 @@ shorts and spacing on met1 (832) and met2 (464). There the cells fill
 56% in the mouth itself), and the estimate bus set from E4 turns into the
 spine between them. The global route overflowed by
 only 37 edges in the whole spine, so the global router sees the tracks
-but not the pin access of that density.
+but not the pin access of that density. After iteration 10, 507 of the 535
+violations lie in the north spine, 301 of them in the same place and 162
+in a second one at x = 800 to 850 um, y = 1,450 to 1,500 um.
 
 4 Not checked
 =============
 
-The run had not finished its detailed route when this record was written,
-so no sign-off was run on it, and none of its routed figures are in the
-README's targets table, which stays with run 015.
+The detailed route did not finish, so there is no routed database, no
+GDS and no sign-off run of run 019, and none of its routed figures are in
+the README's targets table, which stays with run 015. Routed repair and
+antenna repair did not run (398 overflow against the repair limit of
+300): the global route left 243 nets over the antenna ratio and a setup
+WNS of -4.896 ns on global-route parasitics. The worst path runs from the
+pilot extractor through the E4 slice's read chain into the interpolator's
+window, and on it a nor2_1 drives 174 fF into the chain with a 4.9 ns
+slew: a load that the placement-stage repair did not see.
