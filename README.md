@@ -140,13 +140,14 @@ by 398, most of it in the tiles that straddle the upward-facing port-0
 edges of E1, E3 and D2. The flow repairs on routed parasitics and inserts
 diodes only at 300 overflow or less, and runs a full detailed route at
 500 or less (`flow/route_limits.tcl`). Run 019's detailed route went from
-36,974 violations after its first pass to 925 after nine iterations; what
-is left lies at the mouth of gap g1 in the spine, on met1 and met2, where
-the cells fill up to 83% of the area (`runs/019_met2_reserve.rst`). Run
-015's figures below are from the flow of 9e4210d, whose detailed route
-stopped after one iteration on an overflowing route; runs 016 to 018
-stopped after global route, and run 019 had not finished its detailed
-route when this was written.
+36,974 violations after its first pass to 392 after twelve iterations,
+and was stopped there, because its 51 remaining iterations could not end
+within the time of the run. What is left lies at the mouth of gap g1 in
+the spine, on met1 and met2, where the cells fill up to 83% of the area
+(`runs/019_met2_reserve.rst`). Run 015's figures below are from the flow
+of 9e4210d, whose detailed route stopped after one iteration on an
+overflowing route; runs 016 to 018 stopped after global route, and run
+019 has no routed database.
 
 Open, each with its figure in `signoff/pending` (run 015):
 
