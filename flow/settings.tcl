@@ -113,7 +113,11 @@ set scan_band          100.0
 # Placement
 # ==============================================================================
 
-set place_density      0.70
+# The spine and the south-west strip must hold cells over about 58% of
+# their area. At 0.70 the spine's densest squares reached 83%, and run
+# 019's detailed route left its last violations there; at 0.62 the first
+# five iterations ended at 1,051 violations against 2,115 (run 020).
+set place_density      0.62
 
 # Fences for global placement alone (fence.tcl), by unit: box {x0 y0 x1
 # y1}. None is set. Run 011 fenced the interpolator, which run 010 had

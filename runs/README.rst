@@ -49,6 +49,8 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 018   met2 reserve 0.10, probe (9)       fe9c03e   global route   -           -          -         436    -                -
 018   Both, probe (9)                    fe9c03e   global route   -           -          -         408    -                -
 019   met2 reserve, clocks, route        02c85ed   global route   -4.896      -306.2     -0.252    398    -                37,542 synthesized
+019   Detailed route, 12 iterations      02c85ed   detail route   -           -          -         398    392 (10)         -
+020   Density 0.62, probe (11)           f71553b   detail route   -4.603      -221.1     -0.844    346    1,051 (10)       -
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
@@ -59,6 +61,8 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 (7) Global-route parasitics without a clock tree.
 (8) The flow of fe9c03e, but with the met2 reserve at 0.20 and clock nets on met3 and met4.
 (9) Global route alone on the run's clock-tree database; both is the met2 reserve and clock nets on met1 to met4.
+(10) The detailed router's own violation count, after iteration 12 (019, stopped) and iteration 5 (020).
+(11) The flow of f71553b with place_density 0.62, to five detailed-route iterations; timing on global-route parasitics.
 
 2 Records
 =========
@@ -78,7 +82,8 @@ the bank slices placed under their pins with column A rearranged
 the SRAMs' port-1 clock pins joined at the nearest clock gate (016), and
 buffers at the gaps' mouths for nets that span two gaps (017), and the
 FFT stream moved to gap g3 with the probes of the router's reserve (018),
-and a tenth of met2 held back with clock nets on met1 to met4 (019).
+a tenth of met2 held back with clock nets on met1 to met4 (019), and the
+placement density of 0.62 (020).
 Run 004 is the flow as CI runs it,
 from a clean checkout at eight threads; its figures come from the flow's
 own placement report and the floorplan target script, and need no record

@@ -108,6 +108,7 @@ overflow at this outline:
 | Buffers at the gaps' mouths for nets that span two gaps | 017 | 932 |
 | FFT stream, clk and rst_n at gap g3 | 018 | 912 |
 | A tenth of met2 held back, clock nets on met1 to met4 | 019 | 398 |
+| Placement density 0.62 (probe) | 020 | 346 |
 
 Until run 013 the placer left most of each bank slice in the spine,
 because three rows in four of each capture zone were blocked, so every
@@ -144,7 +145,10 @@ diodes only at 300 overflow or less, and runs a full detailed route at
 and was stopped there, because its 51 remaining iterations could not end
 within the time of the run. What is left lies at the mouth of gap g1 in
 the spine, on met1 and met2, where the cells fill up to 83% of the area
-(`runs/019_met2_reserve.rst`). Run 015's figures below are from the flow
+(`runs/019_met2_reserve.rst`). A probe with the placer's target density
+at 0.62 instead of 0.70 (run 020) overflowed by 346 and halved the
+detailed route's violations after five iterations (1,051 against 2,115),
+and the flow now uses it. Run 015's figures below are from the flow
 of 9e4210d, whose detailed route stopped after one iteration on an
 overflowing route; runs 016 to 018 stopped after global route, and run
 019 has no routed database.
