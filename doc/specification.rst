@@ -898,11 +898,11 @@ north spine to the estimate group and the interpolator.
 
 The FFT stream, ``clk`` and ``rst_n`` enter at gap g3, the column A gap
 with the least bank traffic. Up to run 017 they entered at gap g2, whose
-mouth then carried 120 nets on 154 usable tracks. Its horizontal overflow
-pushed 175 edges of detours over D1 and 36 into the gap itself. With the
-44 port nets moved to gap g3 (run 018), D1 kept 52 and gap g2 none, and
-the total overflow fell from 932 to 912, because the spine's junction now
-holds most of what is left.
+mouth carried 120 nets on 154 usable tracks in run 015. In run 017 its
+horizontal overflow pushed 163 edges of detours over D1 and 36 into the
+gap itself. With the 44 port nets moved to gap g3 (run 018), D1 kept 52
+and gap g2 none, while the total overflow fell only from 932 to 912, and
+the spine's junction now held most of what was left.
 
 In that junction, the spine between y = 1,290 and 1,370 um below the
 mouths of gap g1 and the B/C channel, most tiles lacked one or two
@@ -912,6 +912,14 @@ and clock nets take met1 to met4 like signals instead of met3 and met4,
 where they had shared gap g2's met3 tracks with the bank buses. On run
 018's clock-tree database a global route alone overflowed by 912 with the
 former settings and by 408 with these, with 37 edges left in the junction.
+
+The detailed route of run 019 still ended most of its iterations with the
+spine's short nets in conflict at the mouth of gap g1, where the cells
+filled up to 83% of a 50 um square at the placer's target density of
+0.70. The target is 0.62, close above the 58% of the spine and the
+south-west strip that the cells need: in run 020 the first five
+iterations of the detailed route ended with 1,051 violations against
+2,115.
 
 A net whose loads sit in the slices of two gaps, such as a decision bus
 net with loads in gaps g2 and g3, gets a buffer at each gap's mouth for
