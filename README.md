@@ -183,8 +183,9 @@ Open, each with its figure in `signoff/pending` (run 015):
   could only show with a ring clock faster than `clk`, so no test within the
   specification can see it (Design Review, section 5).
 - CI took 2,415 s on dcc56b1 against the 20 minutes it aims at, and a
-  clean clone of cbab030 with an empty HOME passed all ten steps in
-  2,340 s on this machine; global placement is about 800 to 1,050 s of it.
+  clean clone of 8995050, with the placement density of 0.62, and an
+  empty HOME passed all ten steps in 2,167 s on this machine; global
+  placement is about 800 to 1,050 s of it.
 - Release 1.0 is not made.
 
 The block is flat, so flat timing across a hierarchy does not apply.
