@@ -1095,6 +1095,40 @@ passes. The copy adds ``ANTENNAGATEAREA 0.06 ;`` to every input pin, as the
 sky130hd notes of the sign-off command's closing help ask. The value is the
 gate area of a small cell and is not taken from the SRAM layout.
 
+8.10 Routing stages
+-------------------
+
+Signal and clock nets route on met1 to met4 (section 8.8); the macros
+obstruct met1 to met4, so every net runs in the channels of section 8.5.
+
+1. Global route of all nets (``flow/scripts/global_route.tcl``). To keep
+   its overflow low the router sends some nets far round the macros, clock
+   nets among them: in run 021 the interpolator's advance-clock root took a
+   3.9 mm guide for 0.9 mm of pins' half perimeter, and that net and one of
+   the ring clock set the hold, removal, clock-slew and port-skew misses.
+2. The clock nets are then routed alone, and each clock net whose guide is
+   more than 100 um shorter that way takes that guide
+   (``flow/scripts/merge_guides.py``). Routed alone, no clock net of run
+   021's tree was more than 424 um longer than its pins' half perimeter,
+   against 12 nets over 500 um in the route of all nets. The detailed
+   router then makes room for the clock nets where they cross
+   congested tiles.
+3. Detailed route, bounded at 19 iterations (``flow/route_limits.tcl``).
+4. Routed repair (``flow/scripts/route_repair.tcl``). Each corner's
+   parasitics are extracted with the kit's rules and via resistances, in a
+   session of their own, and read back; repair_design, setup repair and
+   hold repair (with ``scan_en`` released, as in the clock-tree stage) run
+   on them. New and resized cells are legalized with every other cell
+   locked. Each net that is new, whose pins changed, or whose cells moved or
+   changed master loses its wires, a global route of the routed database
+   routes those nets alone, and a detailed route finishes them. The repair
+   of the global-route stage, which waits for an overflow of at most 300,
+   has not run since run 019.
+5. Antenna repair and one more detailed route (``route_antennas.tcl``), one
+   pass.
+6. Final: the hard blockages of one row or less are removed, then fill,
+   supply connection and GDS.
+
 9 Derivation of the main sizes
 ==============================
 

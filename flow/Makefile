@@ -146,10 +146,11 @@ $(eval $(call stage_rules,3_2_scan_stitch,scan_stitch,$(RUN)/3_1_fence.odb,$(TIM
 $(eval $(call stage_rules,3_3_resize,resize,$(RUN)/3_2_scan_stitch.odb,$(TIMED) $(SCRIPTS)/legalize.tcl))
 $(eval $(call stage_rules,3_place,detail_place,$(RUN)/3_3_resize.odb,$(TIMED) $(SCRIPTS)/legalize.tcl))
 $(eval $(call stage_rules,4_cts,clock_tree,$(RUN)/3_place.odb,$(TIMED) $(SCRIPTS)/legalize.tcl $(SCRIPTS)/repair.tcl $(SCRIPTS)/clock_embed.tcl))
-$(eval $(call stage_rules,5_1_global_route,global_route,$(RUN)/4_cts.odb,$(TIMED) $(SCRIPTS)/legalize.tcl $(SCRIPTS)/repair.tcl $(SCRIPTS)/overflow.tcl $(FLOW)/route_limits.tcl))
+$(eval $(call stage_rules,5_1_global_route,global_route,$(RUN)/4_cts.odb,$(TIMED) $(SCRIPTS)/legalize.tcl $(SCRIPTS)/repair.tcl $(SCRIPTS)/overflow.tcl $(SCRIPTS)/merge_guides.py $(FLOW)/route_limits.tcl))
 $(eval $(call stage_rules,5_2_route,detail_route,$(RUN)/5_1_global_route.odb,$(SCRIPTS)/overflow.tcl $(FLOW)/route_limits.tcl))
-$(eval $(call stage_rules,5_3_antenna,route_antennas,$(RUN)/5_2_route.odb,$(FLOW)/route_limits.tcl))
-$(eval $(call stage_rules,6_final,final,$(RUN)/5_3_antenna.odb,$(TIMED)))
+$(eval $(call stage_rules,5_3_repair,route_repair,$(RUN)/5_2_route.odb,$(TIMED) $(SCRIPTS)/views_parasitics.tcl $(SCRIPTS)/reroute.tcl $(FLOW)/route_limits.tcl))
+$(eval $(call stage_rules,5_4_antenna,route_antennas,$(RUN)/5_3_repair.odb,$(FLOW)/route_limits.tcl))
+$(eval $(call stage_rules,6_final,final,$(RUN)/5_4_antenna.odb,$(TIMED)))
 
 # Feed points for static IR drop, committed and read by sign-off
 POWER_SOURCES := $(ROOT)/signoff/power_sources.toml
@@ -161,7 +162,7 @@ $(POWER_SOURCES): $(RUN)/2_6_pdn.odb $(SCRIPTS)/power_sources.tcl
 floorplan: $(RUN)/2_6_pdn.odb
 place:     $(RUN)/3_place.odb
 cts:       $(RUN)/4_cts.odb
-route:     $(RUN)/5_3_antenna.odb
+route:     $(RUN)/5_4_antenna.odb
 final:     $(RESULTS)/6_final.gds $(POWER_SOURCES)
 
 # ==============================================================================
@@ -263,7 +264,7 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth $(VIEW_FILES)
 ECO_RUN            := $(ECO_BUILD)/$(ARRANGEMENT)
 ECO_ROUTE_ITER     ?= 5
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_START) $(ECO_NETLIST) $(SYNTH_NETLIST) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_patch.py $(COMMON)
+$(ECO_RESULTS)/6_final.odb: $(ECO_START) $(ECO_NETLIST) $(SYNTH_NETLIST) $(SCRIPTS)/eco.tcl $(SCRIPTS)/reroute.tcl $(SCRIPTS)/eco_patch.py $(COMMON)
 	@mkdir -p $(ECO_RUN)/logs $(ECO_RESULTS)
 	cd $(ECO_RUN) && BOXELDER_RUN=$(ECO_RUN) BOXELDER_ECO_START=$(abspath $(ECO_START)) \
 	    BOXELDER_ECO_SYNTH=$(ECO_NETLIST) BOXELDER_ECO_RESULTS=$(ECO_RESULTS) \

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source $::env(BOXELDER_ROOT)/flow/scripts/load.tcl
+source $::env(BOXELDER_ROOT)/flow/scripts/reroute.tcl
 read_db $::env(BOXELDER_ECO_START)
 set block [ord::get_db_block]
 read_sdc $root/constraints/func.sdc
@@ -417,27 +418,11 @@ puts "nets to route: [llength $changed_nets]"
 
 global_connect
 if {$routed} {
-    # The incremental route starts only after every edit. Started before
-    # them, as in run 010's ECO, it crashed in its update of the changed
-    # nets (GlobalRouter::updateDirtyRoutes), with nets among them that
-    # the dead-logic sweep and the scan edit had destroyed. Each changed
-    # net is marked for the router by taking one pin off and back on.
-    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-    foreach {layer adjustment} $layer_adjustment {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -start_incremental
-    foreach net $changed_nets {
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm ne ""} {
-            $iterm disconnect
-            $iterm connect $net
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
+    # The changed nets are routed again alone (reroute.tcl). Up to run 021
+    # the ECO used the router's incremental mode, which left a changed net
+    # its old guide; that is the likely cause, not confirmed, of the 6,036
+    # violations that run 021's ECO route started from.
+    reroute_changed $changed_nets $reports/eco_congestion.rpt
     detailed_route \
         -droute_end_iter $::env(BOXELDER_ECO_ROUTE_ITERATIONS) \
         -output_drc      $reports/eco_route_drc.rpt \

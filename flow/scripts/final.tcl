@@ -3,7 +3,7 @@
 # Fill, supply connections and the final views
 # ==============================================================================
 
-set input_db     5_3_antenna.odb
+set input_db     5_4_antenna.odb
 set both_corners 1
 source $::env(BOXELDER_ROOT)/flow/scripts/load.tcl
 source $::env(BOXELDER_ROOT)/flow/scripts/timing_report.tcl

@@ -4,19 +4,22 @@
 # changed
 # ==============================================================================
 
-set input_db 5_2_route.odb
+set input_db 5_3_repair.odb
 source $::env(BOXELDER_ROOT)/flow/scripts/load.tcl
 source $::env(BOXELDER_ROOT)/flow/route_limits.tcl
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Passes of repair and reroute at most, and the margin under the ratio
-# limit that the repair aims at, in percent
-set antenna_passes       3
+# limit that the repair aims at, in percent. Each pass is a detailed route
+# of about an hour: on a copy of run 021's routed database the first pass
+# took 245 antenna nets to 29 in 62 minutes and the second to 7 in about
+# 90. One pass keeps a run from the floorplan to GDS within a working day.
+set antenna_passes       1
 set antenna_ratio_margin 10
 
-# The routed repair of the global-route stage waits for an overflow of at
-# most route_repair_overflow_max, which runs 019 to 021 did not reach, so
+# The antenna repair of the global-route stage waits for an overflow of at
+# most route_repair_overflow_max, which runs 019 to 022 did not reach, so
 # the detailed route may end with antenna violations. The checker's count
 # before and after each pass is in the log. The repair places diodes and
 # changes the routes of the nets it repairs; the router then routes those
@@ -40,4 +43,4 @@ while {$nets > 0 && $passes < $antenna_passes} {
 }
 check_antennas -report_file $reports/antennas_routed.rpt
 
-write_db $run/5_3_antenna.odb
+write_db $run/5_4_antenna.odb

@@ -1,0 +1,204 @@
+# ==============================================================================
+# route_repair.tcl
+# Electrical, setup and hold repair on extracted parasitics of the detailed
+# route, and the detailed route of what it changed
+# ==============================================================================
+
+set input_db     5_2_route.odb
+set both_corners 1
+source $::env(BOXELDER_ROOT)/flow/scripts/load.tcl
+
+# The repair is switched off, and the stage passes the detailed route on.
+# In run 022 it took setup from -4.662 to -2.257 ns and hold from -0.041
+# to +0.051 ns on its own estimate, but its global route of the 2,203
+# changed nets, with every other net's wires counted as used, overflowed by
+# 1,636 and put 322 guide boxes of 38 nets over the macros and 38 of 6 nets
+# into the notch; its detailed route ended at 414 violations, 205 of them
+# shorts with the macros and 130 with obstructions (24 before the repair).
+# A repair whose nets have room to route needs the neighbours' wires freed
+# as well, or a new global and detailed route of every net.
+set route_repair 0
+if {!$route_repair} {
+    puts "routed repair switched off: the detailed route is passed on"
+    write_db $run/5_3_repair.odb
+    exit
+}
+source $::env(BOXELDER_ROOT)/flow/scripts/timing_report.tcl
+source $::env(BOXELDER_ROOT)/flow/scripts/reroute.tcl
+source $::env(BOXELDER_ROOT)/flow/route_limits.tcl
+set ::clock_tree_built 1
+read_sdc $root/constraints/func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+# The repair of the global-route stage waits for an overflow of at most
+# route_repair_overflow_max, which runs 019 to 022 did not reach: each move
+# there reroutes its nets through the overflow (run 019: repair_design still
+# in its first pass after 30 minutes; on run 021's global route, with three
+# congestion iterations for each reroute, still in its first pass after 18).
+# Outside the incremental mode the resizer could not build its trees from
+# guides read back from their file (RSZ-0074). This stage repairs on the
+# detailed route instead: each corner's parasitics are extracted with the
+# kit's rules; the nets that the resizer changes have no extracted
+# parasitics, and it falls back to wire-load models for them (EST-0027).
+# The changed nets are then routed again in one global route of those nets
+# and one detailed route.
+
+# ==============================================================================
+# Extracted parasitics, slow and fast
+# ==============================================================================
+
+# The extraction runs in sessions of its own, one a corner, with the views'
+# script: extracted in this session, the routed wires came back re-encoded,
+# and the detailed router then stopped on them (DRT-1010, non-orthogonal
+# wires, on a copy of run 021's routed database).
+set parasitics $run/repair_parasitics
+file mkdir $parasitics
+foreach {corner name} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+    set ::env(VIEWS_DB)     $run/$input_db
+    set ::env(VIEWS_CORNER) $name
+    set ::env(VIEWS_OUTPUT) $parasitics
+    exec openroad -no_init -exit $root/flow/scripts/views_parasitics.tcl > $parasitics/$name.log 2>@1
+    read_spef -corner $corner $parasitics/boxelder_$name.spef
+}
+timing_report $reports route_extracted
+
+# ==============================================================================
+# Repair
+# ==============================================================================
+
+# What each cell and net was before the repair, so that the nets it
+# touches can be found afterwards
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set nets_before [$net getName] [net_pins $net]
+}
+
+# The functional constraints hold scan_en at 0, which hides the short paths
+# from each flop to the scan input of the next; it is released for hold
+# repair, as in the clock-tree stage.
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+set_case_analysis 0 [get_ports scan_en]
+# Extracted parasitics on the nets that the repair left alone, and the
+# resizer's estimate on those it changed
+timing_report $reports route_repaired
+
+# New and resized cells are legalized; every other cell is locked
+set locked {}
+set new_cells 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        incr new_cells
+        continue
+    }
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        incr resized
+        continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set removed 0
+dict for {name state} $cells_before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+set_placement_padding -masters $tie_master -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "routed repair: $new_cells cells added, $resized resized, $removed removed"
+
+# A net is routed again when it is new, when its pins changed, or when one
+# of its cells moved or changed master
+set changed {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+            if {$state ne [dict get $cells_before [$inst getName]]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {$touched} {
+        lappend changed $net
+    }
+}
+puts "routed repair: [llength $changed] nets to route again"
+
+global_connect
+reroute_changed $changed $reports/congestion_route_repair.rpt
+
+# On a copy of run 021's routed database the detailed route stopped in its
+# second iteration with DRT-1231 (pin _66603_/B without an access point), on
+# a cell that the repair had not touched. The sign-off command's closing
+# notes give the cure: the nets of such pins lose their wires too, and the
+# route runs again. The router's messages are copied to a file so that the
+# pins can be read back; any other error, or a fourth stop, ends the stage.
+set route_tries 4
+for {set try 1} {1} {incr try} {
+    set messages $run/route_repair_try$try.log
+    utl::teeFileBegin $messages
+    set failed [catch {
+        detailed_route \
+            -droute_end_iter      $route_iterations \
+            -output_drc           $reports/route_drc.rpt \
+            -drc_report_iter_step 5 \
+            -verbose 1
+    } result]
+    utl::teeFileEnd
+    if {!$failed} break
+    set file [open $messages r]
+    set text [read $file]
+    close $file
+    set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text]
+    if {$result ne "DRT-1231" || ![llength $pins] || $try >= $route_tries} {
+        error "detailed route, try $try: $result"
+    }
+    set nets {}
+    foreach {match inst_name pin_name} $pins {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "DRT-1231 names $inst_name, which the database does not hold"
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        if {$net ne "NULL" && $net ni $nets} {
+            lappend nets $net
+        }
+    }
+    puts "detailed route, try $try: [expr {[llength $pins] / 3}] pins without access; their [llength $nets] nets are routed again"
+    reroute_changed $nets $reports/congestion_route_repair_try$try.rpt
+}
+
+write_db $run/5_3_repair.odb
