@@ -55,6 +55,9 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 021   Density 0.62, sign-off run         5cc98b7   GDS            -4.336      -236.7     -1.444    346    1 (4)            414,384 um2
 021   Density screen at g1, probe (12)   5cc98b7   global route   -3.791      -315.8     -0.367    338    -                -
 021   Gaps g1, g3 wider, probe (12)      5cc98b7   detail route   -5.286      -251.6     -1.013    329    21,089 (10)      -
+022   Clock nets alone, global route     b314080   global route   -3.470      -87.6      -0.754    371    -                37,542 synthesized
+022   Routed repair stage, test          3a950f6   detail route   -2.257 (13) -95.9      +0.051    371    414 (10)         -
+022   Clock nets alone, sign-off run     760e7dd   GDS            -3.880      -229.4     -0.043    371    0 (4)            415,820 um2
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
@@ -68,6 +71,7 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 (10) The detailed router's own violation count, after iteration 12 (019, stopped), iteration 5 (020) and iteration 2 (021's gap probe, stopped).
 (11) The flow of f71553b with place_density 0.62, to five detailed-route iterations; timing on global-route parasitics.
 (12) The flow of 5cc98b7 with one change, in a scratch copy; timing on global-route parasitics.
+(13) The repair stage's own estimate after repair: extracted parasitics on the nets it left alone, wire-load models on those it changed; before the repair, on extracted parasitics, -4.662 ns and hold -0.041 ns. The stage is switched off in 760e7dd.
 
 2 Records
 =========
@@ -90,7 +94,9 @@ FFT stream moved to gap g3 with the probes of the router's reserve (018),
 a tenth of met2 held back with clock nets on met1 to met4 (019), the
 placement density of 0.62 (020), and its pass to GDS and sign-off with
 the first full detailed route, the detours of the global route and the
-probes of a density screen and wider gaps (021).
+probes of a density screen and wider gaps (021), and the clock nets on
+guides of their own with the routed repair test and the antenna pass,
+to GDS and sign-off (022).
 Run 004 is the flow as CI runs it,
 from a clean checkout at eight threads; its figures come from the flow's
 own placement report and the floorplan target script, and need no record

@@ -7,11 +7,11 @@ boxelder,core_area_um2,4.31559e+06
 boxelder,die_area_um2,4.31588e+06
 boxelder,excepted_endpoints,1408
 boxelder,exceptions,16
-boxelder,hold_slack_ns,-1.44422
+boxelder,hold_slack_ns,-0.042859
 boxelder,max_delays_ns,16.633
 boxelder,period_ns,13.333
 boxelder,power_mw,127.691
-boxelder,setup_slack_ns,-4.3355
+boxelder,setup_slack_ns,-3.87954
 boxelder,synth_cells,37542
 boxelder,timed_endpoints,19910
-boxelder,wire_length_um,2.02261e+06
+boxelder,wire_length_um,1.9676e+06

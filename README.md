@@ -10,34 +10,36 @@ echo beyond the guard interval leaves from the previous symbol, and returns
 each carrier times the conjugate channel estimate with a CSI value. The
 configuration arrives on an 8-bit register ring on its own clock.
 
-![Routed layout, run 021, metal layers](runs/images/routed_021.png)
+![Routed layout, run 022, metal layers](runs/images/routed_022.png)
 
 ## Targets and results
 
 Each figure names the run and the commit it comes from. The table lists the
 targets of the block specification against what has been measured so far.
-Run 021 is the flow of 5cc98b7 from the floorplan to GDS: the full-adder
-netlist at the outline of RTL freeze, bank slices under their pins,
-placement density 0.62, and the first detailed route that ran all its
-iterations, with one full sign-off run on extracted parasitics (verdict
-`SIGNOFF FAIL`). The design is not signed off.
+Run 022 is the flow of b314080 to 760e7dd from the floorplan to GDS: the
+full-adder netlist at the outline of RTL freeze, bank slices under their
+pins, placement density 0.62, pins clear of the straps, the clock nets on
+guides of a route of their own, one antenna pass, and one full sign-off
+run on extracted parasitics (verdict `SIGNOFF FAIL`; DRC clean). The
+design is not signed off. Rows that still cite run 021 were not measured
+again in run 022.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | 6,817 clocks per symbol | 6,817 (`bench_symbol_cycles`) | run 021, 5cc98b7 |
 | Latency | at most 32 clocks, constant | 25 (`bench_latency_cycles`, TAPS = 6) with `dm_ready` high; stalls and gaps add to it as the interface specification's section 3.2 states | run 021, 5cc98b7 |
-| Bench runs | every run passes | 12 of 12 pass, on RTL and on the routed netlist (gatesim, 24) | run 021, 5cc98b7 |
+| Bench runs | every run passes | 12 of 12 pass, on RTL and on the routed netlist (gatesim, 24) | run 022, 760e7dd |
 | Coverage | 90% lines and branches | 99.6% lines, 98.4% branches | run 021, 5cc98b7 |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 021, 5cc98b7 |
-| Cells | about 37,000 placed | 37,542 synthesized, 39,840 placed (sign-off's count); 414,384 um2 | run 021, 5cc98b7 |
-| Core clock | 75 MHz at ss_100C_1v60, hold at ff_n40C_1v95 | setup WNS -4.336 ns at ss_100C_1v60 (199 of 9,379 endpoints); hold WNS -0.598 ns at ff_n40C_1v95, -1.444 ns at ss; removal -1.211 ns at ss on the ring_dout registers | run 021, 5cc98b7 |
-| Utilization | 45% at the start | 40.79% on the placed database (own check, fails: 45% within 2 points) | run 021, 5cc98b7 |
-| Die area | at most 4,330,000 um2 | 4,315,881 um2 (2,368.24 x 1,822.4 um, 1.3:1) | run 021, 5cc98b7 |
-| Routing | met1 to met4, no violation | detailed route to iteration 18: 11 router violations, 7 in sign-off's check (5 met1 spacing to the notch's obstruction, 1 met4 spacing, 1 short of a pin with a strap's via stack); global-route overflow 346; 245 antenna nets | run 021, 5cc98b7 |
-| Static IR drop | 3% per rail | 0.27% (4.86 mV), fed at the met5 strap ends | run 021, 5cc98b7 |
-| Power | (estimate) | 127.7 mW, SRAMs 81.3 mW, clock 14.8 mW | run 021, 5cc98b7 |
-| DRC, LVS | clean | 1 DRC marker (m4.2; run 015: 4,927); LVS 1 short (scan_in[1] with VSS), VDD in 12 pieces | run 021, 5cc98b7 |
-| Clocks | port skew 0.5 ns, clock slew 150 ps | port skew 2.283 ns at ss; clock slew 1,515 ps at tt on 24 pins of one ring clock net | run 021, 5cc98b7 |
+| Cells | about 37,000 placed | 37,542 synthesized; 415,820 um2 of cells | run 022, 760e7dd |
+| Core clock | 75 MHz at ss_100C_1v60, hold at ff_n40C_1v95 | setup WNS -3.880 ns at ss_100C_1v60 (257 of 9,379 endpoints, 229.4 ns in all); hold WNS -0.043 ns at ff_n40C_1v95 (30 endpoints), ss and tt pass; removal passes | run 022, 760e7dd |
+| Utilization | 45% at the start | 40.78% on the placed database (own check, fails: 45% within 2 points) | run 022, 760e7dd |
+| Die area | at most 4,330,000 um2 | 4,315,881 um2 (2,368.24 x 1,822.4 um, 1.3:1) | run 022, 760e7dd |
+| Routing | met1 to met4, no violation | 9 router violations after the antenna pass's route; 5 in sign-off's check (4 met1 spacing to the notch's obstruction, 1 met1 short of `_21471_` with VDD); global-route overflow 371; 28 antenna nets | run 022, 760e7dd |
+| Static IR drop | 3% per rail | 0.25% (4.50 mV), fed at the met5 strap ends | run 022, 760e7dd |
+| Power | (estimate) | 127.1 mW | run 022, 760e7dd |
+| DRC, LVS | clean | DRC clean (run 021: 1 marker); LVS 1 short (`_21471_` with VDD, the router's short), VDD and VSS each in one piece | run 022, 760e7dd |
+| Clocks | port skew 0.5 ns, clock slew 150 ps | port skew passes; clock slew 278.75 ps at tt on 11 pins; own check 0.305 ns against 0.300 (clk port registers at ss) | run 022, 760e7dd |
 | ECO | at most 150 cells added or moved | 95 added, 0 moved, 29 removed on run 021's routed database; frozen and equivalence pass (`signoff run --only frozen,equiv`); the stage's three detailed-route iterations (`ECO_ROUTE_ITER=2`) leave 1,216 router violations; stage WNS estimate -0.573 ns | run 021, ECO stage of 84433ac |
 
 ## RTL freeze and the changes after it
@@ -163,55 +165,45 @@ for 0.9 mm), and these detours set the hold, removal, clock slew and port
 skew misses and, through E3's read chain net, the worst setup path.
 Probes of a density screen at gap g1's mouth, of gaps g1 and g3 one
 step wider (all of column A's gaps then within 70% of their tracks) and
-of clock nets kept to met3 and met4 did not reduce the detours. The figures below are from run 021.
+of clock nets kept to met3 and met4 did not reduce the detours. Run 022 (`runs/022_clock_guides.rst`) routes the clock nets alone after
+the route of all nets, and each clock net whose guide is more than 100 um
+shorter that way takes it (`flow/scripts/merge_guides.py`): 21 nets, the
+interpolator's advance-clock root from 3.9 to 0.9 mm. Against run 021,
+hold went from -1.444 to -0.043 ns, removal and port skew pass, clock slew
+fell from 1,515 to 279 ps, DRC is clean and VDD is one piece. A routed
+repair stage on extracted parasitics (`flow/scripts/route_repair.tcl`)
+took setup to -2.257 ns on its own estimate, but its reroute of 2,203
+changed nets pushed them over the macros (414 router violations), so it
+is switched off. The figures below are from run 022.
 
-Open, each with its figure in `signoff/pending` (run 021):
+Open, each with its figure in `signoff/pending` (run 022):
 
-- Routing: 5 met1 spacing markers where wires end 0.17 um from the
-  notch's routing obstruction, 1 met4 spacing marker at D0's south edge
-  (also the one DRC marker, m4.2), and the short of the pin `scan_in[1]`
-  with the pad of a VSS strap's via stack at the north edge (also LVS's
-  short). After run 021 the pins keep clear of the straps
-  (`flow/scripts/pins.tcl`); no run has used that yet.
-- LVS: VDD in 12 pieces; the smallest is the n-well of a tie cell in the
-  strip south of D2, 2.3 um from its tap across a blockage. After run 021
-  the final stage fills every blockage of one row or less (84433ac): on
-  a copy of run 021's routed database sign-off's LVS then finds VDD in
-  one piece, with the same single DRC marker.
-- Antennas: 245 nets. Routed antenna repair waits for 300 overflow; the
-  antenna stage after the detailed route (`flow/scripts/route_antennas.tcl`)
-  was added after run 021 (84433ac). On a copy of run 021's routed
-  database its first pass took the 245 nets to 29 with 11 router
-  violations left, and its second to 7 with 39; the third was stopped
-  before it ended, so the stage's database has had no sign-off run.
-- Timing: setup -4.336 ns at ss (199 endpoints) on the estimate read
-  chain; hold -1.444 ns at ss and -0.598 ns at ff on scan hops into the
-  interpolator; removal -1.211 ns at ss on the ring_dout registers; 5,725
-  slew misses. The worst of each runs through a net that the global
-  router sent round the macros, and none was repaired on routed
-  parasitics.
-- Clocks: port skew 2.283 ns at ss; clock slew 1,515 ps on 24 pins of one
-  ring clock net; the own clock-skew check finds the clk port registers up
-  to 2.583 ns from their mean and the ring clock's 1.015 ns, against 0.3 ns.
-- Utilization 40.79% against 45% within 2 points (own check), from the
+- Routing: 4 met1 spacing markers where wires end 0.17 um from the
+  notch's routing obstruction (cells at the row ends), and 1 met1 short of
+  `_21471_` with VDD at (891.31, 1438.88), also LVS's one short.
+- Antennas: 28 nets after the one antenna pass (218 before it). The
+  global-route stage's antenna repair waits for 300 overflow (371).
+- Timing: setup -3.880 ns at ss (257 endpoints) on the estimate read
+  chain, whose chain nets the global router sends round the macros (2.2 to
+  3.1 mm of guide for 0.1 to 0.8 mm of pins); hold -0.043 ns at ff on 30
+  scan hops; 5,679 slew and 31 capacitance misses at ss on the same chain
+  nets. No repair runs on routed parasitics (see above).
+- Clocks: clock slew 278.75 ps at tt on 11 pins; the own clock-skew check
+  finds a clk port register 0.305 ns from the mean at ss, against 0.3 ns.
+- Utilization 40.78% against 45% within 2 points (own check), from the
   smaller netlist in the freeze outline.
-- The ECO stage on run 021's routed database adds 95 cells (4 registers,
-  91 gates), 7 of them outside the ECO region, removes 29, moves or
-  resizes none and reroutes 109 nets; sign-off's frozen and equivalence
-  checks pass. Its incremental detailed route starts from 6,036
-  violations and leaves 1,216 after three iterations (`ECO_ROUTE_ITER=2`);
-  with the default of five it stopped in iteration 3 with a router error
-  (DRT-0206, checkConnectivity on net `_31119_`). The stage's WNS estimate
-  on placement parasitics is -0.573 ns. The ECO revision's full sign-off
-  was not run.
+- The ECO stage was not run on run 022. On run 021's routed database with
+  the new reroute (`flow/scripts/reroute.tcl`) its detailed route started
+  at 1,970 violations (6,036 before) and stopped with DRT-0206
+  (checkConnectivity, net `_31119_`), as before; the ECO revision's full
+  sign-off was not run. The hand-off views and the pin order are still
+  those of run 021.
 - One control mutant survives (`hold_open` in the ring node stuck at 1). It
   could only show with a ring clock faster than `clk`, so no test within the
   specification can see it (Design Review, section 5).
-- CI took 2,093 s on abd28c4 against the 20 minutes it aims at, and a
-  clean clones with an empty HOME passed all ten steps on this machine,
-  beside other runs: 84433ac (pins clear of the straps) in 2,113 s and
-  14e1bd2 in 2,050 s;
-  global placement is about 800 to 1,050 s of it.
+- CI on this machine passed 297a857 in 1,849 s against the 20 minutes it
+  aims at; global placement is about 800 to 1,050 s of it. The commits of
+  run 022 change only the stages after placement, which CI does not run.
 - Release 1.0 is not made.
 
 The block is flat, so flat timing across a hierarchy does not apply.
