@@ -43,9 +43,12 @@ all: final
 
 # A stamp file is rewritten only when the content of a stage's inputs
 # changes, so a stage reruns when an input changes and never on a date alone.
+# A missing input stops the build: its hash would otherwise differ from the
+# next build's and rerun the stage.
 define stamp
 @mkdir -p $(dir $@)
-@{ printf '%s\n' $(2); sha256sum $(1); } | sha256sum > $@.$$$$; \
+@sha256sum $(1) > $@.files.$$$$ || { rm -f $@.files.$$$$; echo "stamp $(notdir $@): an input is missing"; exit 1; }; \
+  { printf '%s\n' $(2); cat $@.files.$$$$; } | sha256sum > $@.$$$$; rm $@.files.$$$$; \
   if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "inputs changed: $(notdir $@)"; fi
 endef
 
@@ -96,7 +99,7 @@ SYNTH_NETLIST := $(BUILD)/synth/boxelder.v
 
 synth: $(SYNTH_NETLIST)
 
-$(STAMPS)/synth: FORCE
+$(STAMPS)/synth: $(VIEW_FILES) FORCE
 	$(call stamp,$(VERILOG) $(FLOW)/config.mk $(FLOW)/synth.tcl $(VIEWS)/$(SRAM).lib,$(notdir $(VERILOG)) cores=$(SYNTH_CORES))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth $(VIEW_FILES)
@@ -247,7 +250,7 @@ ECO_THREADS    ?= 3
 
 eco-synth: $(ECO_NETLIST)
 
-$(STAMPS)/eco_synth: FORCE
+$(STAMPS)/eco_synth: $(VIEW_FILES) FORCE
 	@test -n "$(ECO_VERILOG)" || { echo "no patched RTL in $(ECO_COPY): run make eco first"; exit 1; }
 	$(call stamp,$(ECO_VERILOG) $(FLOW)/config.mk $(FLOW)/synth.tcl $(VIEWS)/$(SRAM).lib,$(notdir $(ECO_VERILOG)) cores=$(SYNTH_CORES))
 
