@@ -58,6 +58,8 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 022   Clock nets alone, global route     b314080   global route   -3.470      -87.6      -0.754    371    -                37,542 synthesized
 022   Routed repair stage, test          3a950f6   detail route   -2.257 (13) -95.9      +0.051    371    414 (10)         -
 022   Clock nets alone, sign-off run     760e7dd   GDS            -3.880      -229.4     -0.043    371    0 (4)            415,820 um2
+023   Rebuild, global route, repair    bb39374   global route   -5.707 (14) -334.1     -0.310    272    -                -
+023   Failing-path nets alone, probe   bb39374   global route   -3.416      -64.8      -0.729    272    -                -
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
@@ -72,6 +74,7 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 (11) The flow of f71553b with place_density 0.62, to five detailed-route iterations; timing on global-route parasitics.
 (12) The flow of 5cc98b7 with one change, in a scratch copy; timing on global-route parasitics.
 (13) The repair stage's own estimate after repair: extracted parasitics on the nets it left alone, wire-load models on those it changed; before the repair, on extracted parasitics, -4.662 ns and hold -0.041 ns. The stage is switched off in 760e7dd.
+(14) Before repair; the stage stopped after repair with GRT-0232 (runs/023_route_probes.rst).
 
 2 Records
 =========

@@ -204,6 +204,12 @@ Open, each with its figure in `signoff/pending` (run 022):
 - CI on this machine passed 297a857 in 1,849 s against the 20 minutes it
   aims at; global placement is about 800 to 1,050 s of it. The commits of
   run 022 change only the stages after placement, which CI does not run.
+- Run 023 (`runs/023_route_probes.rst`, bb39374) rebuilt the flow to the
+  global route on a new machine: overflow 272, under the limit for repair,
+  and the repair's incremental route then stopped with GRT-0232, so that
+  limit is now 200. Routing the failing-path nets alone did not shorten
+  them; the worst path is a weak driver on a read-chain net (4.76 ns slew),
+  which waits for repair on global-route parasitics.
 - Release 1.0 is not made.
 
 The block is flat, so flat timing across a hierarchy does not apply.
