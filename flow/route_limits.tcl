@@ -10,10 +10,11 @@
 # did not end in 20 minutes, and at run 019's 398 repair_design was still
 # in its first pass after 30 minutes, in the global router's maze route.
 # Run 023 (bb39374) reached 272 from a placement on 12 threads: repair ran
-# for 30 minutes and the incremental route after it stopped with GRT-0232,
-# with and without -allow_congestion, so the limit is below that figure
-# until the repair's reroute is made to end.
-set route_repair_overflow_max 200
+# for 30 minutes and its incremental reroute stopped with GRT-0232, because
+# the -start_incremental call had switched the router's congestion
+# allowance off. The stage now passes -allow_congestion to every call and
+# repairs outside the incremental mode (run 024).
+set route_repair_overflow_max 300
 
 # Largest global-route overflow at which the detailed route runs all its
 # iterations. Of run 018's 408 with the layer settings of run 019, about

@@ -59,10 +59,47 @@ source $::env(BOXELDER_ROOT)/flow/scripts/overflow.tcl
 source $::env(BOXELDER_ROOT)/flow/route_limits.tcl
 set overflow [route_overflow $reports/congestion.rpt]
 puts "global route overflow: $overflow (at most $route_repair_overflow_max for repair)"
+
+# Legalizes the repaired cells, reroutes the nets that moved, and reports
+# the overflow and timing of the route under the name given.
+proc legalize_and_reroute {stage} {
+    global block tie_master reports
+    file delete $reports/congestion.rpt
+    global_route -start_incremental -allow_congestion
+    legalize $block $tie_master
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $reports/congestion.rpt
+    if {![file exists $reports/congestion.rpt]} {
+        close [open $reports/congestion.rpt w]
+    }
+    puts "$stage: global route overflow [route_overflow $reports/congestion.rpt]"
+    estimate_parasitics -global_routing
+    timing_report $reports $stage
+}
+
 if {$overflow <= $route_repair_overflow_max} {
-    global_route -start_incremental
-    repair_all
-    global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+    # The resizer repairs on global-route parasitics with the router outside
+    # its incremental mode, and the legalizer's moves after each repair are
+    # rerouted incrementally. Every global_route call sets the router's
+    # congestion switch anew, the incremental ones too, so each passes
+    # -allow_congestion: without it the reroute stops at GRT-0232 where an
+    # edge overflows (run 023). With the whole repair inside the incremental
+    # mode, setup repair's reroutes stopped at GRT-0229 (an edge's usage at
+    # 65535) after 39 minutes (run 024).
+    #
+    # In the incremental mode the router writes its congestion report under
+    # the name of the first route's, whatever the call names, so the first
+    # report is kept aside and congestion.rpt is the route after repair; an
+    # incremental route without overflow writes none.
+    file copy -force $reports/congestion.rpt $reports/congestion_before_repair.rpt
+    repair_design
+    legalize_and_reroute route_after_repair_design
+
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+    set_case_analysis 0 [get_ports scan_en]
+    legalize_and_reroute route_after_repair
 
     # The SRAM inputs carry the gate area of the flow's LEF copy, so nets
     # into them are judged too.
