@@ -1106,6 +1106,13 @@ obstruct met1 to met4, so every net runs in the channels of section 8.5.
    nets among them: in run 021 the interpolator's advance-clock root took a
    3.9 mm guide for 0.9 mm of pins' half perimeter, and that net and one of
    the ring clock set the hold, removal, clock-slew and port-skew misses.
+   At an overflow of at most 300 (``flow/route_limits.tcl``)
+   repair_design, then setup and hold repair run on global-route
+   parasitics with the router outside its incremental mode; after each,
+   the legalizer places the new and resized cells and the router reroutes
+   the nets that moved, incrementally and with its congestion allowance
+   on. Diodes follow. In run 024 this took the estimate from WNS -5.707 ns
+   to -2.510 ns and the overflow from 272 to 423.
 2. The clock nets are then routed alone, and each clock net whose guide is
    more than 100 um shorter that way takes that guide
    (``flow/scripts/merge_guides.py``). Routed alone, no clock net of run
@@ -1122,8 +1129,7 @@ obstruct met1 to met4, so every net runs in the channels of section 8.5.
    locked. Each net that is new, whose pins changed, or whose cells moved or
    changed master loses its wires, a global route of the routed database
    routes those nets alone, and a detailed route finishes them. The repair
-   of the global-route stage, which waits for an overflow of at most 300,
-   has not run since run 019.
+   of the global-route stage (step 1) first ran in run 024.
 5. Antenna repair and one more detailed route (``route_antennas.tcl``), one
    pass.
 6. Final: the hard blockages of one row or less are removed, then fill,

@@ -33,7 +33,7 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 011   Full-adder map, probe a (5)        5013488   global route   -5.332 (6)  -122.0     +0.351    18,713 -                36,820 synthesized
 012   Full-adder netlist, global route   5013488   global route   -4.177      -387.4     -2.437    23,963 -                37,550 synthesized
 012   Full-adder netlist, sign-off run   5013488   GDS            -5.527      -680.0     -3.064    23,963 26,552 (4)       436,764 um2
-013   Trees at their loads, probe b (5) 7bee27e   global route   -           -          -         10,226 -                -
+013   Trees at their loads, probe b (5)  7bee27e   global route   -           -          -         10,226 -                -
 013   Slices in gaps, probe p (5)        7bee27e   global route   -           -          -         24,110 -                -
 013   Trees at their loads, global route 7bee27e   global route   -8.727      -705.0     -1.678    15,357 -                37,542 synthesized
 013   Trees at their loads, sign-off run 7bee27e   GDS            -9.680      -892.4     -2.621    15,357 17,985 (4)       420,063 um2
@@ -58,8 +58,11 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 022   Clock nets alone, global route     b314080   global route   -3.470      -87.6      -0.754    371    -                37,542 synthesized
 022   Routed repair stage, test          3a950f6   detail route   -2.257 (13) -95.9      +0.051    371    414 (10)         -
 022   Clock nets alone, sign-off run     760e7dd   GDS            -3.880      -229.4     -0.043    371    0 (4)            415,820 um2
-023   Rebuild, global route, repair    bb39374   global route   -5.707 (14) -334.1     -0.310    272    -                -
-023   Failing-path nets alone, probe   bb39374   global route   -3.416      -64.8      -0.729    272    -                -
+023   Rebuild, global route, repair      bb39374   global route   -5.707 (14) -334.1     -0.310    272    -                -
+023   Failing-path nets alone, probe     bb39374   global route   -3.416      -64.8      -0.729    272    -                -
+024   Repair in incremental mode (15)    ceceb4f   global route   -3.608 (16) -135.1     -0.310    272    -                -
+024   Setup repair by sizing, probe (15) ceceb4f   global route   -3.389      -103.2     -0.054    480    -                -
+024   Repair outside incr., probe (15)   ceceb4f   global route   -2.510      -51.8      -0.035    423    -                -
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
@@ -75,6 +78,8 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 (12) The flow of 5cc98b7 with one change, in a scratch copy; timing on global-route parasitics.
 (13) The repair stage's own estimate after repair: extracted parasitics on the nets it left alone, wire-load models on those it changed; before the repair, on extracted parasitics, -4.662 ns and hold -0.041 ns. The stage is switched off in 760e7dd.
 (14) Before repair; the stage stopped after repair with GRT-0232 (runs/023_route_probes.rst).
+(15) Copies of the global-route stage of ceceb4f with the repair order changed, on run 024's clock-tree database; timing after repair and reroute, before the clock nets are routed alone (runs/024_route_repair.rst). The third is the order of 554825f.
+(16) The resizer's view after repair_design; setup repair then stopped with GRT-0229.
 
 2 Records
 =========
@@ -99,7 +104,9 @@ placement density of 0.62 (020), and its pass to GDS and sign-off with
 the first full detailed route, the detours of the global route and the
 probes of a density screen and wider gaps (021), and the clock nets on
 guides of their own with the routed repair test and the antenna pass,
-to GDS and sign-off (022).
+to GDS and sign-off (022), the clean rebuild to the global route with
+the probe of failing-path nets routed alone (023), and the order of
+repair on global-route parasitics (024).
 Run 004 is the flow as CI runs it,
 from a clean checkout at eight threads; its figures come from the flow's
 own placement report and the floorplan target script, and need no record

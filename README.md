@@ -174,7 +174,17 @@ fell from 1,515 to 279 ps, DRC is clean and VDD is one piece. A routed
 repair stage on extracted parasitics (`flow/scripts/route_repair.tcl`)
 took setup to -2.257 ns on its own estimate, but its reroute of 2,203
 changed nets pushed them over the macros (414 router violations), so it
-is switched off. The figures below are from run 022.
+is switched off. Run 023 was the first rebuild since run 019 whose global
+route (272) came under the 300 of the repair limit, and the repair's
+incremental reroute stopped with GRT-0232. Run 024
+(`runs/024_route_repair.rst`) found the cause, the congestion switch that
+every `global_route` call sets anew, and the order of repair that ends:
+the resizer works on global-route parasitics with the router outside its
+incremental mode, and only the legalizer's moves are rerouted. On run
+024's clock-tree database that took the global-route estimate from WNS
+-5.707 ns, TNS -334.1 ns, hold -0.310 ns to -2.510 ns, -51.8 ns and
+-0.035 ns, with the overflow from 272 to 423 (probe A; the stage of
+554825f). The figures below are from run 022.
 
 Open, each with its figure in `signoff/pending` (run 022):
 
@@ -187,7 +197,8 @@ Open, each with its figure in `signoff/pending` (run 022):
   chain, whose chain nets the global router sends round the macros (2.2 to
   3.1 mm of guide for 0.1 to 0.8 mm of pins); hold -0.043 ns at ff on 30
   scan hops; 5,679 slew and 31 capacitance misses at ss on the same chain
-  nets. No repair runs on routed parasitics (see above).
+  nets. No repair ran on routed parasitics in run 022 (see above and run
+  024).
 - Clocks: clock slew 278.75 ps at tt on 11 pins; the own clock-skew check
   finds a clk port register 0.305 ns from the mean at ss, against 0.3 ns.
 - Utilization 40.78% against 45% within 2 points (own check), from the
@@ -201,15 +212,17 @@ Open, each with its figure in `signoff/pending` (run 022):
 - One control mutant survives (`hold_open` in the ring node stuck at 1). It
   could only show with a ring clock faster than `clk`, so no test within the
   specification can see it (Design Review, section 5).
-- CI on this machine passed 297a857 in 1,849 s against the 20 minutes it
-  aims at; global placement is about 800 to 1,050 s of it. The commits of
-  run 022 change only the stages after placement, which CI does not run.
-- Run 023 (`runs/023_route_probes.rst`, bb39374) rebuilt the flow to the
-  global route on a new machine: overflow 272, under the limit for repair,
-  and the repair's incremental route then stopped with GRT-0232, so that
-  limit is now 200. Routing the failing-path nets alone did not shorten
-  them; the worst path is a weak driver on a read-chain net (4.76 ns slew),
-  which waits for repair on global-route parasitics.
+- CI passed ceceb4f in 950 s, within the 20 minutes it aims at; earlier
+  machines took 1,849 to 2,242 s, most of it in global placement. The
+  commits of runs 022 to 024 change only the stages after placement,
+  which CI does not run.
+- Run 023 (`runs/023_route_probes.rst`, bb39374): routing the failing-path
+  nets alone did not shorten them; the worst path was a weak driver on a
+  read-chain net (4.76 ns slew), which waited for repair on global-route
+  parasitics. Run 024 (`runs/024_route_repair.rst`) makes that repair
+  run; no detailed route or sign-off has been made with it yet, and the
+  antenna repair after it (905 diodes) spent over 30 minutes in its
+  reroute on this machine.
 - Release 1.0 is not made.
 
 The block is flat, so flat timing across a hierarchy does not apply.
