@@ -5,7 +5,7 @@
 # ==============================================================================
 
 # Largest global-route overflow (sum over congested edges) at which routed
-# repair and antenna repair go ahead. Each repair move reroutes its nets
+# repair goes ahead. Each repair move reroutes its nets
 # incrementally, through the overflow. In run 006 (25,773) one repair pass
 # did not end in 20 minutes, and at run 019's 398 repair_design was still
 # in its first pass after 30 minutes, in the global router's maze route.

@@ -1,6 +1,6 @@
 # ==============================================================================
 # global_route.tcl
-# Global route, antenna repair and routed timing repair
+# Global route, routed timing repair and clock nets routed alone
 # ==============================================================================
 
 set input_db     4_cts.odb
@@ -49,11 +49,11 @@ estimate_parasitics -global_routing
 timing_report $reports route_before_repair
 
 # ==============================================================================
-# Repair on routed parasitics and antennas
+# Repair on routed parasitics
 # ==============================================================================
 
 # Every move reroutes its nets incrementally, through the overflow, so the
-# repairs and diodes wait for a route with little overflow
+# repairs wait for a route with little overflow
 # (route_repair_overflow_max).
 source $::env(BOXELDER_ROOT)/flow/scripts/overflow.tcl
 source $::env(BOXELDER_ROOT)/flow/route_limits.tcl
@@ -100,13 +100,14 @@ if {$overflow <= $route_repair_overflow_max} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
     set_case_analysis 0 [get_ports scan_en]
     legalize_and_reroute route_after_repair
-
-    # The SRAM inputs carry the gate area of the flow's LEF copy, so nets
-    # into them are judged too.
-    repair_antennas -iterations 5 -ratio_margin 30
 } else {
-    puts "global route overflow over $route_repair_overflow_max: routed repair and antenna repair skipped"
+    puts "global route overflow over $route_repair_overflow_max: routed repair skipped"
 }
+
+# No antenna repair here: in run 024, with an overflow of 423 after repair,
+# repair_antennas inserted 905 diodes and then spent over 40 minutes in the
+# router's maze route of those nets. The antenna stage after the detailed
+# route (route_antennas.tcl) places the diodes.
 check_antennas -report_file $reports/antennas_global.rpt
 
 # ==============================================================================

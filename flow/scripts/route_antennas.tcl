@@ -18,9 +18,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set antenna_passes       1
 set antenna_ratio_margin 10
 
-# The antenna repair of the global-route stage waits for an overflow of at
-# most route_repair_overflow_max, which runs 019 to 022 did not reach, so
-# the detailed route may end with antenna violations. The checker's count
+# The global-route stage places no diodes (its antenna repair was dropped
+# after run 024), so the detailed route ends with antenna violations. The checker's count
 # before and after each pass is in the log. The repair places diodes and
 # changes the routes of the nets it repairs; the router then routes those
 # nets again within its guides and checks the whole block.
