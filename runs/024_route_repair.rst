@@ -10,7 +10,7 @@ on a new machine, floorplan to clock tree on 12 threads (global placement
 994 s, resize 388 s, clock tree 263 s; the same steps took 372, 167 and
 121 s in run 023, so this machine runs the flow about 2.2 times slower).
 Then three runs of the global-route stage on that clock-tree database,
-each a different order of repair, and the stage of 554825f, which takes
+each a different order of repair, and the stage of 68bc5cd, which takes
 the best of them. The global route of all nets is the same in every one:
 overflow 272, WNS -5.707 ns, TNS -334.1 ns, hold -0.310 ns on global-route
 parasitics, as in run 023; it did not change between 7 and 12 threads.
@@ -84,11 +84,40 @@ one aside as ``congestion_before_repair.rpt``.
 
 The antenna repair after repair (``repair_antennas -iterations 5
 -ratio_margin 30``) inserted 925 diodes in probe C and 905 in probe A, and
-then spent over 30 minutes in its reroute; probe C was stopped there.
+then stayed in the router's maze route of those nets (``updateDirtyRoutes``
+under ``repairAntennas``, read from a stack trace): probe C was stopped
+after 45 minutes there and probe A after 41. The stage of 68bc5cd leaves
+the diodes to the antenna stage after the detailed route, as in runs 019
+to 022.
 
-4 Not checked
+4 The stage of 68bc5cd
+======================
+
+The global-route stage of 68bc5cd, run by the Makefile on 7 threads on
+the same clock-tree database, took 3,416 s and repeated probe A's figures:
+overflow 272 before repair, 384 after repair_design and 423 after setup
+and hold repair; WNS -4.544 ns after repair_design and -2.510 ns, TNS
+-51.8 ns, hold -0.035 ns after setup and hold repair.
+
+The clock nets were then routed alone (833 nets) and 20 took their lone
+guides. On the merged route the stage reports WNS -0.778 ns, TNS -4.115 ns
+and hold -0.733 ns; 10 setup endpoints fail, the worst
+``u_estimate_memory.bank_2[0]`` to ``u_frequency_interpolator.window[0][13]``.
+As run 023 found (GRT-0008), the router does not estimate parasitics from
+guides read back, so these figures are those of every clock net on its
+lone route, not of the merged guides; in run 022 the same estimate gave
+hold -0.754 ns and sign-off on extracted parasitics -0.043 ns. The worst
+hold paths are at ss from the slicer into the decision memory's queue
+(``u_slicer.write_address[3]`` to ``u_decision_memory.queue_data[0][13]``).
+The estimate leaves 88 slew misses against the func constraints' 0.75 ns limit
+(worst 1.73 ns on E4's chain buffer ``g_bit[16]`` input) and 7 capacitance
+misses, five of them on decision SRAM outputs.
+
+The detailed route of this database was started after the record; its
+figures are not in this record.
+
+5 Not checked
 =============
 
 No detailed route, antenna stage, GDS or sign-off run; the figures of run
-022 stand for those. The timing after the clock nets are routed alone is
-not in this record unless section 5 gives it.
+022 stand for those.

@@ -63,6 +63,7 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 024   Repair in incremental mode (15)    ceceb4f   global route   -3.608 (16) -135.1     -0.310    272    -                -
 024   Setup repair by sizing, probe (15) ceceb4f   global route   -3.389      -103.2     -0.054    480    -                -
 024   Repair outside incr., probe (15)   ceceb4f   global route   -2.510      -51.8      -0.035    423    -                -
+024   Global-route stage, clock swap     68bc5cd   global route   -0.778 (17) -4.115     -0.733    423    -                -
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
@@ -80,6 +81,7 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 (14) Before repair; the stage stopped after repair with GRT-0232 (runs/023_route_probes.rst).
 (15) Copies of the global-route stage of ceceb4f with the repair order changed, on run 024's clock-tree database; timing after repair and reroute, before the clock nets are routed alone (runs/024_route_repair.rst). The third is the order of 554825f.
 (16) The resizer's view after repair_design; setup repair then stopped with GRT-0229.
+(17) After setup and hold repair, reroute and the clock nets routed alone; the estimate holds every clock net on its lone route (GRT-0008), and the overflow is that after repair (runs/024_route_repair.rst, section 4).
 
 2 Records
 =========

@@ -183,8 +183,13 @@ the resizer works on global-route parasitics with the router outside its
 incremental mode, and only the legalizer's moves are rerouted. On run
 024's clock-tree database that took the global-route estimate from WNS
 -5.707 ns, TNS -334.1 ns, hold -0.310 ns to -2.510 ns, -51.8 ns and
--0.035 ns, with the overflow from 272 to 423 (probe A; the stage of
-554825f). The figures below are from run 022.
+-0.035 ns, with the overflow from 272 to 423 (probe A, and the stage of
+68bc5cd, which repeated it). With the clock nets then routed alone the
+stage's estimate is WNS -0.778 ns, TNS -4.1 ns and hold -0.733 ns, with
+every clock net on its lone route (run 023's GRT-0008; run 022's same
+estimate gave hold -0.754 ns and -0.043 ns in sign-off). The antenna
+repair after the routed repair was dropped: its reroute of 905 diode nets
+ran over 40 minutes. The figures below are from run 022.
 
 Open, each with its figure in `signoff/pending` (run 022):
 
@@ -220,9 +225,8 @@ Open, each with its figure in `signoff/pending` (run 022):
   nets alone did not shorten them; the worst path was a weak driver on a
   read-chain net (4.76 ns slew), which waited for repair on global-route
   parasitics. Run 024 (`runs/024_route_repair.rst`) makes that repair
-  run; no detailed route or sign-off has been made with it yet, and the
-  antenna repair after it (905 diodes) spent over 30 minutes in its
-  reroute on this machine.
+  run (global-route estimate WNS -0.778 ns after the clock swap); no
+  detailed route, GDS or sign-off has been made with it yet.
 - Release 1.0 is not made.
 
 The block is flat, so flat timing across a hierarchy does not apply.
