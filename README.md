@@ -143,9 +143,9 @@ most tiles, and its short nets detoured over D0 and E3 (912). With a
 tenth of met2 held back by the global router instead of a fifth, and
 clock nets on met1 to met4 instead of met3 and met4, run 019 overflowed
 by 398, most of it in the tiles that straddle the upward-facing port-0
-edges of E1, E3 and D2. The flow repairs on routed parasitics and inserts
-diodes only at 300 overflow or less, and runs a full detailed route at
-500 or less (`flow/route_limits.tcl`). Run 019's detailed route went from
+edges of E1, E3 and D2. The flow repairs on routed parasitics only at 300
+overflow or less (and then also inserted diodes, until run 024), and runs
+a full detailed route at 500 or less (`flow/route_limits.tcl`). Run 019's detailed route went from
 36,974 violations after its first pass to 392 after twelve iterations,
 and was stopped there, because its 51 remaining iterations could not end
 within the time of the run. What is left lies at the mouth of gap g1 in
@@ -196,8 +196,9 @@ Open, each with its figure in `signoff/pending` (run 022):
 - Routing: 4 met1 spacing markers where wires end 0.17 um from the
   notch's routing obstruction (cells at the row ends), and 1 met1 short of
   `_21471_` with VDD at (891.31, 1438.88), also LVS's one short.
-- Antennas: 28 nets after the one antenna pass (218 before it). The
-  global-route stage's antenna repair waits for 300 overflow (371).
+- Antennas: 28 nets after the one antenna pass (218 before it). In run
+  022 the global-route stage's antenna repair waited for 300 overflow
+  (371); since run 024 that stage places no diodes.
 - Timing: setup -3.880 ns at ss (257 endpoints) on the estimate read
   chain, whose chain nets the global router sends round the macros (2.2 to
   3.1 mm of guide for 0.1 to 0.8 mm of pins); hold -0.043 ns at ff on 30
