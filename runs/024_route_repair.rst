@@ -113,8 +113,15 @@ The estimate leaves 88 slew misses against the func constraints' 0.75 ns limit
 (worst 1.73 ns on E4's chain buffer ``g_bit[16]`` input) and 7 capacitance
 misses, five of them on decision SRAM outputs.
 
+Correction from run 025 (``runs/025_detailed_route.rst``, section 4):
+after the route of the clock nets alone the router's routes are those of
+the clock nets, and guides read back give no parasitics, so in the
+estimate above the signal nets were not on global-route parasitics
+either. The estimate to compare with a routed
+figure is the one before the clock nets are routed alone, -2.510 ns.
+
 The detailed route of this database was started after the record; its
-figures are not in this record.
+figures are in run 025's record.
 
 5 Not checked
 =============

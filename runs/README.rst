@@ -64,6 +64,7 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 024   Setup repair by sizing, probe (15) ceceb4f   global route   -3.389      -103.2     -0.054    480    -                -
 024   Repair outside incr., probe (15)   ceceb4f   global route   -2.510      -51.8      -0.035    423    -                -
 024   Global-route stage, clock swap     68bc5cd   global route   -0.778 (17) -4.115     -0.733    423    -                -
+025   Detailed route, timing probe (18)  68bc5cd   detail route   -3.090      -133.3     -0.046    423    124 (18)         -
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
@@ -81,7 +82,8 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 (14) Before repair; the stage stopped after repair with GRT-0232 (runs/023_route_probes.rst).
 (15) Copies of the global-route stage of ceceb4f with the repair order changed, on run 024's clock-tree database; timing after repair and reroute, before the clock nets are routed alone (runs/024_route_repair.rst). The third is the order of 554825f.
 (16) The resizer's view after repair_design; setup repair then stopped with GRT-0229.
-(17) After setup and hold repair, reroute and the clock nets routed alone; the estimate holds every clock net on its lone route (GRT-0008), and the overflow is that after repair (runs/024_route_repair.rst, section 4).
+(17) After setup and hold repair, reroute and the clock nets routed alone; the overflow is that after repair (runs/024_route_repair.rst, section 4). After the route of the clock nets alone the router's routes are those of the clock nets, and guides read back give no parasitics (GRT-0008), so this is not a global-route estimate of the signal nets (runs/025_detailed_route.rst, section 4); the figure on the route of all nets is the row above, -2.510 ns.
+(18) The detailed route of run 024's global-route database, judged before the antenna stage by sign-off's timing checks on a scratch final stage (runs/025_detailed_route.rst); hold at ff_n40C_1v95; the DRC count is the router's after iteration 18.
 
 2 Records
 =========
@@ -108,7 +110,8 @@ probes of a density screen and wider gaps (021), and the clock nets on
 guides of their own with the routed repair test and the antenna pass,
 to GDS and sign-off (022), the clean rebuild to the global route with
 the probe of failing-path nets routed alone (023), and the order of
-repair on global-route parasitics (024).
+repair on global-route parasitics (024), and the detailed route of that
+repair with its timing probe (025).
 Run 004 is the flow as CI runs it,
 from a clean checkout at eight threads; its figures come from the flow's
 own placement report and the floorplan target script, and need no record

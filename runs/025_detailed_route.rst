@@ -1,0 +1,107 @@
+==================================================================
+Run 025: Detailed route of the repaired global route
+==================================================================
+
+1 What ran
+==========
+
+The detailed route, antenna stage and final stage of 68bc5cd, from run
+024's global-route database. The stages up to the global route were not
+run again: their inputs' content is that of 68bc5cd (c3068cc changes only
+the README), so the content stamps held. The detailed route and the
+antenna stage ran on 14 threads.
+
+Beside the antenna stage, a probe took the detailed route alone (without
+the antenna stage's diodes) through the final stage in a scratch folder and
+judged it with ``signoff run --only slack,clocks,electrical,parasitics,routing,antenna``
+(``-D results=`` that folder, 3 jobs). Timing below is sign-off's, on
+parasitics that it extracted from that database.
+
+2 Detailed route
+================
+
+19 iterations (0 to 18) in 2 h 49 min on 14 threads (run 022: 116 minutes
+on the machine of that run):
+
+========= =========== ========= =========== ========= ===========
+Iteration Violations  Iteration Violations  Iteration Violations
+========= =========== ========= =========== ========= ===========
+0         35,563      7         1,068       14        147
+1         22,826      8         748         15        146
+2         22,382      9         628         16        124
+3         7,800       10        346         17        143
+4         3,233       11        229         18        124
+5         1,928       12        196
+6         1,474       13        196
+========= =========== ========= =========== ========= ===========
+
+It started higher than run 022 (29,636) and ended at 124 violations
+against 24: 81 metal spacing and 43 shorts, 96 on met1 and 28 on met2, in
+two places: 94 at x 700 to 900 um, y 1,300 to 1,500 um (the spine below
+the B/C channel's mouth) and 30 at x 1,100 to 1,200 um, y 600 to 900 um
+(the notch's west edge). Wire 2,036.2 mm (met1 616 mm, met2 796 mm, met3
+387 mm, met4 237 mm; run 022: 2,001.7 mm). 195 antenna nets (run 022: 218).
+
+3 Timing on the detailed route (probe)
+======================================
+
+================================ ============================== ==============================
+Check                            Run 022 (sign-off, GDS)        Run 025 probe (detailed route)
+================================ ============================== ==============================
+Setup, ss_100C_1v60              -3.880 ns, 257 endpoints,      -3.090 ns, 127 endpoints,
+                                 TNS -229.4 ns                  TNS -133.3 ns
+Hold                             -0.043 ns at ff (30)           -0.046 ns at ff (5), -0.042 ns
+                                                                at tt (1); ss passes
+Port skew, clk at ss             passes                         0.634 ns (limit 0.5), 1 of 244
+Clock slew                       278.75 ps at tt, 11 pins       282.09 ps at tt, 11 pins
+Slew / capacitance misses, ss    5,679 / 31                     3,198 / 13
+Router violations (sign-off)     5                              51 short and spacing items
+Antenna nets                     28 (after the antenna pass)    195 (before it)
+================================ ============================== ==============================
+
+The worst setup path is the estimate read chain, as in run 022: from
+``u_pilot_extractor.position_2`` (clock arrival 5.02 ns) through the bank
+select into column A's chain and on to ``u_frequency_interpolator.window[0][10]``
+(clock arrival 4.50 ns). Two nets on it take 2.7 ns:
+
+======================================================= ========== ========== ==========
+Net (driver)                                            Pins' half Routed     Delay on
+                                                        perimeter  length     the path
+======================================================= ========== ========== ==========
+``net14896`` (``wire14906``, a repair buffer)           274 um     2,055 um   1.28 ns
+``g_bank[3].u_slice.chain_out[9]`` (E3's chain buffer)  604 um     2,313 um   1.47 ns
+======================================================= ========== ========== ==========
+
+Both follow their global-route guides: ``net14896``'s guide runs from
+x 1,939 um east to the die's edge, up the edge to the top row, west along
+the top to x 1,663 um and down again (about 2,256 um of guide);
+E3's chain net has about 3,333 um of guide. ``wire14906`` was put in by
+repair_design, so its net was routed by the stage's incremental reroute
+with the rest of the route already in place; whether E3's chain net was
+rerouted after repair was not checked.
+
+4 The stage's last estimate was not a global-route estimate
+===========================================================
+
+Run 024 reported, after the clock nets were routed alone, WNS -0.778 ns,
+TNS -4.115 ns and hold -0.733 ns, and read it as every clock net on its
+lone route. The script and its log show more: that route is given the 833
+clock nets alone, so the router's routes after it are theirs, and the
+guides read back give no parasitics (GRT-0008); the signal nets were not
+on global-route parasitics in that estimate (the resizer's fallback for a
+net without a route was not looked up). The stage's estimate on the
+route of all nets after repair, WNS -2.510 ns and TNS -51.8 ns, is the one
+to compare, and it agrees with the extraction on the nets above:
+``wire14906`` drives 0.356 pF there and 0.378 pF here. The detailed route
+is 0.58 ns worse than that estimate.
+
+The stage still prints the last estimate. It is left as it is until the
+global-route stage runs again for another reason, since a change to its
+script reruns the stage and every stage after it (about four hours on
+this machine); the records and the README no longer quote it.
+
+5 Not checked
+=============
+
+The probe's figures are those of the detailed route without the antenna
+stage; no DRC, LVS, power, IR or gate-level run was made on it.

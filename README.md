@@ -184,12 +184,19 @@ incremental mode, and only the legalizer's moves are rerouted. On run
 024's clock-tree database that took the global-route estimate from WNS
 -5.707 ns, TNS -334.1 ns, hold -0.310 ns to -2.510 ns, -51.8 ns and
 -0.035 ns, with the overflow from 272 to 423 (probe A, and the stage of
-68bc5cd, which repeated it). With the clock nets then routed alone the
-stage's estimate is WNS -0.778 ns, TNS -4.1 ns and hold -0.733 ns, with
-every clock net on its lone route (run 023's GRT-0008; run 022's same
-estimate gave hold -0.754 ns and -0.043 ns in sign-off). The antenna
-repair after the routed repair was dropped: its reroute of 905 diode nets
-ran over 40 minutes. The figures below are from run 022.
+68bc5cd, which repeated it). The stage's last estimate, after the clock
+nets are routed alone (WNS -0.778 ns), does not hold the signal nets on
+global-route parasitics and is not quoted as one (`runs/025_detailed_route.rst`,
+section 4). The antenna repair after the routed repair was dropped: its
+reroute of 905 diode nets ran over 40 minutes. Run 025 detail-routed
+that database (19 iterations, 124 router violations left), and a probe
+judged the detailed route alone with sign-off's timing, electrical,
+routing and antenna checks: setup -3.090 ns at ss on 127 endpoints (TNS
+-133.3 ns), hold -0.046 ns at ff, 3,198 slew misses, against run 022's
+-3.880 ns, 257 endpoints and 5,679. The worst path is still the
+estimate read chain, through two nets whose guides run round the macros
+(274 um of pins' half perimeter routed in 2,055 um, and 604 in 2,313).
+The figures below are from run 022 unless they name run 025.
 
 Open, each with its figure in `signoff/pending` (run 022):
 
@@ -218,16 +225,22 @@ Open, each with its figure in `signoff/pending` (run 022):
 - One control mutant survives (`hold_open` in the ring node stuck at 1). It
   could only show with a ring clock faster than `clk`, so no test within the
   specification can see it (Design Review, section 5).
-- CI passed ceceb4f in 950 s, within the 20 minutes it aims at; earlier
+- CI passed ceceb4f in 950 s, within the 20 minutes it aims at, and
+  c3068cc in 1,877 s on the slower machine of runs 024 and 025; earlier
   machines took 1,849 to 2,242 s, most of it in global placement. The
-  commits of runs 022 to 024 change only the stages after placement,
+  commits of runs 022 to 025 change only the stages after placement,
   which CI does not run.
 - Run 023 (`runs/023_route_probes.rst`, bb39374): routing the failing-path
   nets alone did not shorten them; the worst path was a weak driver on a
   read-chain net (4.76 ns slew), which waited for repair on global-route
   parasitics. Run 024 (`runs/024_route_repair.rst`) makes that repair
-  run (global-route estimate WNS -0.778 ns after the clock swap); no
-  detailed route, GDS or sign-off has been made with it yet.
+  run (global-route estimate WNS -2.510 ns on the route of all nets), and
+  run 025 (`runs/025_detailed_route.rst`) measured its detailed route at
+  -3.090 ns in sign-off's timing check (probe, before the antenna stage).
+- The global-route stage prints a last timing estimate after the clock
+  nets are routed alone, in which the signal nets are not on global-route
+  parasitics; it stays until that stage's script changes for another
+  reason, since any change reruns it and every later stage.
 - Release 1.0 is not made.
 
 The block is flat, so flat timing across a hierarchy does not apply.
