@@ -100,7 +100,23 @@ global-route stage runs again for another reason, since a change to its
 script reruns the stage and every stage after it (about four hours on
 this machine); the records and the README no longer quote it.
 
-5 Not checked
+5 Probe: a global route of every net after repair
+=================================================
+
+The detours of section 3 come from routes made after repair, with the
+rest of the route in place. A probe loaded the global-route stage's
+database (the repaired netlist) in a scratch folder and routed every net
+again from nothing, with the stage's first-route settings (100 congestion
+passes, 2 threads): 9 min 40 s, overflow 384 (the stage's incremental
+reroute: 423), and on global-route parasitics WNS -2.851 ns, TNS -85.6 ns,
+hold -0.223 ns, against -2.510 ns, -51.8 ns and -0.035 ns after the
+incremental reroute. The detours move rather than go: the worst path now
+runs through E1's chain buffer ``g_bit[3]``, which drives 0.362 pF (1.56
+ns slew), and the clock root branch ``clkbuf_1_1_0_clk`` drives 0.826 pF.
+A full reroute after repair is no better than the incremental one, so the
+stage keeps the incremental reroute.
+
+6 Not checked
 =============
 
 The probe's figures are those of the detailed route without the antenna

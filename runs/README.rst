@@ -65,6 +65,7 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 024   Repair outside incr., probe (15)   ceceb4f   global route   -2.510      -51.8      -0.035    423    -                -
 024   Global-route stage, clock swap     68bc5cd   global route   -0.778 (17) -4.115     -0.733    423    -                -
 025   Detailed route, timing probe (18)  68bc5cd   detail route   -3.090      -133.3     -0.046    423    124 (18)         -
+025   Full reroute after repair (19)     68bc5cd   global route   -2.851      -85.6      -0.223    384    -                -
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
@@ -84,6 +85,7 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 (16) The resizer's view after repair_design; setup repair then stopped with GRT-0229.
 (17) After setup and hold repair, reroute and the clock nets routed alone; the overflow is that after repair (runs/024_route_repair.rst, section 4). After the route of the clock nets alone the router's routes are those of the clock nets, and guides read back give no parasitics (GRT-0008), so this is not a global-route estimate of the signal nets (runs/025_detailed_route.rst, section 4); the figure on the route of all nets is the row above, -2.510 ns.
 (18) The detailed route of run 024's global-route database, judged before the antenna stage by sign-off's timing checks on a scratch final stage (runs/025_detailed_route.rst); hold at ff_n40C_1v95; the DRC count is the router's after iteration 18.
+(19) Probe: the global-route stage's repaired database routed again from nothing, every net, with the first route's settings; timing on global-route parasitics (runs/025_detailed_route.rst, section 5).
 
 2 Records
 =========
