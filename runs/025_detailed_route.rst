@@ -116,8 +116,42 @@ ns slew), and the clock root branch ``clkbuf_1_1_0_clk`` drives 0.826 pF.
 A full reroute after repair is no better than the incremental one, so the
 stage keeps the incremental reroute.
 
-6 Not checked
+6 Antenna stage, and the ECO stage on the detailed route
+=========================================================
+
+The antenna stage (one pass) ran on the detailed route: 195
+antenna nets, 577 diodes, then its detailed route: 4,907, 1,191, 1,053,
+453, 376, 319, 285, 267, 265, 264, 254, 232 and 229 violations after
+iterations 0 to 12, the later ones 11 to 21 minutes each (run 022: 104
+after iteration 11). After iteration 10, 152 of its 254 violations lay at
+x 700 to 800 um, y 1,300 to 1,400 um, where the detailed route had left
+its own. It was stopped there, with six iterations left, to free the
+cores for the ECO test, so it wrote no database, and no GDS or full
+sign-off run was made.
+
+The ECO stage was then tested: the stage of 68bc5cd (``make -C flow``
+with ``ECO_START`` on the probe's final database of section 1, 14 threads, ``ECO_ROUTE_ITER`` 5):
+the patch added 4 registers and 91 gates and swept 29 (95 cells added, 0
+moved; 5 of the new cells lie outside the ECO region), removed 293 fill
+cells in the region, and gave 175 nets to route. Their global route
+overflowed on 2 edges. The detailed route prepared the tracks of every
+net (180,654 vertical wires in track assignment), ended iterations 0 to
+3 at 2,350, 1,102, 1,010 and 894 violations and iteration 4 at 829, and
+stopped in post-processing with::
+
+   Error: _31119_ 5 pin not visited #guides = 74
+   [ERROR DRT-0206] checkConnectivity error.
+
+``_31119_`` is a net of the base netlist (the five pins not reached are
+loads near x 922 to 934 um, y 903 um), away from the ECO region (x 700 to 750 um, y 500
+to 550 um) and not among the changed nets; runs 021 and 022 stopped on the
+same net. Why the router finds it open only in the ECO stage was not
+found. The stage wrote no database.
+
+7 Not checked
 =============
 
 The probe's figures are those of the detailed route without the antenna
-stage; no DRC, LVS, power, IR or gate-level run was made on it.
+stage; no DRC, LVS, power, IR or gate-level run was made on it. The
+antenna stage did not finish (section 6), so run 025 has no GDS and no
+full sign-off run, and signoff/pending still describes run 022.

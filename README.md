@@ -216,12 +216,15 @@ Open, each with its figure in `signoff/pending` (run 022):
   finds a clk port register 0.305 ns from the mean at ss, against 0.3 ns.
 - Utilization 40.78% against 45% within 2 points (own check), from the
   smaller netlist in the freeze outline.
-- The ECO stage was not run on run 022. On run 021's routed database with
-  the new reroute (`flow/scripts/reroute.tcl`) its detailed route started
-  at 1,970 violations (6,036 before) and stopped with DRT-0206
-  (checkConnectivity, net `_31119_`), as before; the ECO revision's full
-  sign-off was not run. The hand-off views and the pin order are still
-  those of run 021.
+- The ECO stage on run 025's detailed route (95 cells added, 0 moved, 29
+  removed) ended its five detailed-route iterations at 829 violations and
+  stopped with DRT-0206 (checkConnectivity, net `_31119_`, a base net away
+  from the ECO region), as on run 021's and run 022's databases; the ECO
+  revision's full sign-off was not run. The hand-off views and the pin
+  order are still those of run 021.
+- Run 025's antenna stage (577 diodes) converged slowly (229 violations
+  after 13 of its 19 iterations) and was stopped, so run 025 has no GDS
+  or full sign-off run.
 - One control mutant survives (`hold_open` in the ring node stuck at 1). It
   could only show with a ring clock faster than `clk`, so no test within the
   specification can see it (Design Review, section 5).
