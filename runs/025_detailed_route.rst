@@ -145,8 +145,9 @@ stopped in post-processing with::
 ``_31119_`` is a net of the base netlist (the five pins not reached are
 loads near x 922 to 934 um, y 903 um), away from the ECO region (x 700 to 750 um, y 500
 to 550 um) and not among the changed nets; runs 021 and 022 stopped on the
-same net. Why the router finds it open only in the ECO stage was not
-found. The stage wrote no database.
+same net. In the probe's database, the ECO stage's start, sign-off's
+routing check found no open net, so the break comes from the ECO stage's
+detailed route; its cause was not found. The stage wrote no database.
 
 7 Not checked
 =============
