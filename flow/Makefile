@@ -265,7 +265,10 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth $(VIEW_FILES)
 # re-route of the rest. ECO_START may name a placed database, which the
 # stage then patches, places and stitches without routing.
 ECO_RUN            := $(ECO_BUILD)/$(ARRANGEMENT)
-ECO_ROUTE_ITER     ?= 5
+# Last detailed-route iteration of the stage (counted from 0). On run 025's
+# probe database the route of the changed nets ended iteration 5 with 92
+# violations, 91 of them the base route's own and 1 in the ECO region.
+ECO_ROUTE_ITER     ?= 9
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_START) $(ECO_NETLIST) $(SYNTH_NETLIST) $(SCRIPTS)/eco.tcl $(SCRIPTS)/reroute.tcl $(SCRIPTS)/eco_patch.py $(COMMON)
 	@mkdir -p $(ECO_RUN)/logs $(ECO_RESULTS)

@@ -145,9 +145,11 @@ foreach inst $new_flops {
 # ==============================================================================
 
 set old_nets {}
+set lost_pin_nets {}
 foreach {name pin reference} $eco_rewires {
     set iterm [[$block findInst $name] findITerm $pin]
     lappend old_nets [[$iterm getNet] getName]
+    lappend lost_pin_nets [[$iterm getNet] getName]
     $iterm disconnect
     $iterm connect [net_of $reference]
 }
@@ -188,9 +190,11 @@ while {[llength $old_nets]} {
             set input [$iterm getNet]
             if {$input ne "NULL" && [$input getSigType] ni {POWER GROUND} && $input ne $net} {
                 lappend old_nets [$input getName]
+                lappend lost_pin_nets [$input getName]
             }
             $iterm disconnect
         }
+        puts "    swept [$driver getName] $master"
         odb::dbInst_destroy $driver
         incr swept
     }
@@ -261,11 +265,18 @@ puts "clock leaf [$leaf getName], driver [format %.1f [ord::dbu_to_microns $leaf
 # Placement
 # ==============================================================================
 
-# Each new cell starts at the centre of its placed neighbours, held a
-# quarter of the region inside its edge, because the legalizer takes the
-# nearest free site and that can lie outside. Every other cell is locked,
+# Each new cell aims at the centre of its placed neighbours, and the cells
+# are then spread over the region in that order: sorted by aim into columns
+# by x, and each column by y, one slot each on an even grid held
+# eco_margin um inside the region's edge, because the legalizer takes the
+# nearest free site and that can lie outside. The neighbours lie hundreds of
+# microns away, so with each cell put at its aim clamped into the region the
+# 95 cells of the test on run 025's probe database piled up at one corner of
+# it, and 476 of the 567 router violations left after the ECO's six
+# iterations lay in a 27 by 28 um patch there. Every other cell is locked,
 # so the legalizer moves new cells only.
-set inset [expr {($eco_x1 - $eco_x0) / 4}]
+set eco_margin [ord::microns_to_dbu 2.0]
+set aims {}
 foreach inst $new_insts {
     set sum_x 0
     set sum_y 0
@@ -282,15 +293,32 @@ foreach inst $new_insts {
             incr count
         }
     }
-    set x $centre_x
-    set y $centre_y
+    set x [expr {($eco_x0 + $eco_x1) / 2}]
+    set y [expr {($eco_y0 + $eco_y1) / 2}]
     if {$count} {
-        set x [expr {min(max($sum_x / $count, $eco_x0 + $inset), $eco_x1 - $inset)}]
-        set y [expr {min(max($sum_y / $count, $eco_y0 + $inset), $eco_y1 - $inset)}]
+        set x [expr {$sum_x / $count}]
+        set y [expr {$sum_y / $count}]
     }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    lappend aims [list $inst $x $y]
 }
+set width  [expr {$eco_x1 - $eco_x0 - 2 * $eco_margin}]
+set height [expr {$eco_y1 - $eco_y0 - 2 * $eco_margin}]
+set cells  [llength $aims]
+set columns [expr {max(1, int(ceil(sqrt(double($cells) * $width / $height))))}]
+set per_column [expr {int(ceil(double($cells) / $columns))}]
+set by_x [lsort -integer -index 1 $aims]
+for {set column 0} {$column < $columns} {incr column} {
+    set group [lrange $by_x [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
+    set slot 0
+    foreach aim [lsort -integer -index 2 $group] {
+        set x [expr {$eco_x0 + $eco_margin + int(($column + 0.5) * $width / $columns)}]
+        set y [expr {$eco_y0 + $eco_margin + int(($slot + 0.5) * $height / $per_column)}]
+        [lindex $aim 0] setLocation $x $y
+        [lindex $aim 0] setPlacementStatus PLACED
+        incr slot
+    }
+}
+puts "new cells spread on $columns columns of up to $per_column"
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -414,6 +442,25 @@ foreach net [list [$entry getNet] $old_scan_net] {
         lappend changed_nets $net
     }
 }
+# A net that kept its other loads after a rewire or a sweep lost a pin. Its
+# wire can run through the removed pin's shape, as a route may use a pin of
+# its own net, so removing the cell splits the wire; it also leaves a stub on
+# the rewired pin, now another net's. Such nets are routed again too. Runs
+# 021, 022 and 025 stopped with DRT-0206 (checkConnectivity) on _31119_,
+# whose load _63245_ the sweep removes; five of its pins, east of that
+# cell, were no longer reached, as a wire through the removed pin would
+# leave them (the wire itself was not traced). With these nets routed
+# again, the test on run 025's probe database ended its route without the
+# error.
+set lost 0
+foreach name [lsort -unique $lost_pin_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $changed_nets} {
+        lappend changed_nets $net
+        incr lost
+    }
+}
+puts "nets that lost a pin: $lost"
 puts "nets to route: [llength $changed_nets]"
 
 global_connect
