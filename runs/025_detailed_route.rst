@@ -149,10 +149,77 @@ same net. In the probe's database, the ECO stage's start, sign-off's
 routing check found no open net, so the break comes from the ECO stage's
 detailed route; its cause was not found. The stage wrote no database.
 
-7 Not checked
+7 Antenna stage, final stage and full sign-off
+==============================================
+
+In the next session the build folder was intact, so ``make -C flow route``
+(14 threads) ran only the pass-through repair stage and the antenna stage
+from the detailed route of section 2, then ``make final``, ``make full``
+(8 jobs) and ``make own``. The flow is that of 68bc5cd: the commits since
+change only records and the ECO stage. Final database sha256 b8e305bf...
+
+The antenna stage found 195 nets, inserted 577 diodes and ran its
+detailed route in 2 h 51 min: 4,907, 1,191, 1,053, 453, 376, 319, 285,
+267, 265, 264, 254, 232, 229, 229, 229, 173, 103, 113 and 76 violations
+after iterations 0 to 18 (the stopped attempt of section 6 had the same
+figures as far as it went). 19 antenna nets were left. Wire 2,007.8 mm.
+Of the 76 violations, 40 lie at x 700 to 800 um, y 1,300 to 1,400 um and
+30 at the notch's west edge. The stage's report ``antennas_before_repair.rpt``
+was written over by the later checks (it equals ``antennas_routed.rpt``);
+the count before repair is from the log.
+
+``signoff run`` (full, with ``signoff/pending`` of run 022): ``SIGNOFF
+FAIL``, 22 passed. The pending list was then renewed from this run and the
+run made again with ``--record``: ``SIGNOFF OPEN``, 22 passed; open:
+routing, antenna, drc, lvs, slack, clocks, electrical. Figures:
+
+======================================== ============================ ============================
+Check                                    Run 022                      Run 025
+======================================== ============================ ============================
+Setup, ss_100C_1v60                      -3.880 ns, 257 endpoints,    -2.748 ns, 122 endpoints,
+                                         TNS -229.4 ns                TNS -105.5 ns
+Hold, worst corner                       -0.043 ns at ff              +0.021 ns, every corner
+                                                                      passes
+Clock slew, tt                           278.75 ps, 11 pins           281.05 ps, 11 pins
+Port skew                                passes                       passes
+Slew / capacitance misses, ss            5,679 / 31                   3,147 / 8
+Routing check                            5 items                      60 items, 5 shorts
+DRC                                      0                            25 (21 m1.2, 3 m2.2, 1 ct.2)
+LVS                                      1 short                      4 shorts
+Antenna nets                             28                           19
+Cell area                                415,820 um2                  426,464 um2
+Power                                    127.1 mW                     127.9 mW
+======================================== ============================ ============================
+
+22 of the DRC markers and the 4 LVS shorts lie in the spine below the
+B/C channel's mouth (x 750 to 835 um, y 1,277 to 1,434 um), by the clock
+root of the window gate (``clknet_0_u_frequency_interpolator.u_window_gate.gated_clk``);
+3 DRC markers lie at the notch's west edge. The worst setup path is the
+estimate read chain, as in section 3. The routed picture is
+``runs/images/routed_025.png``.
+
+Own checks (``make own``): four-state, scan-shift, clock-skew and
+slice-netlist pass; utilization fails (40.78%). Clock-skew: clk port
+registers within 0.264 ns of their mean at ss (limit 0.300; run 022:
+0.305), 0.115 ns at ff; ring clock 0.074 ns.
+
+The last violations were not fixed by an ECO route on the routed database
+in this run.
+
+8 Probe: critical nets in the first global route
+================================================
+
+The first global route of the global-route stage was run again from the
+clock-tree database (scratch folder, one thread) with
+``-critical_nets_percentage 10``, which the router's documentation
+describes as giving the nets of worst slack preference during the
+congestion passes. It gave overflow 272 and, on global-route parasitics,
+WNS -5.707 ns, TNS -334.052 ns and hold -0.310 ns: the figures of the
+stage's first route without the option, to the last digit. The option
+changed nothing here; why was not traced, and the stage is unchanged.
+
+9 Not checked
 =============
 
-The probe's figures are those of the detailed route without the antenna
-stage; no DRC, LVS, power, IR or gate-level run was made on it. The
-antenna stage did not finish (section 6), so run 025 has no GDS and no
-full sign-off run, and signoff/pending still describes run 022.
+No gate-level run other than sign-off's was made. The probes of sections
+1 to 5 are of the detailed route before the antenna stage.

@@ -65,6 +65,9 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 024   Repair outside incr., probe (15)   ceceb4f   global route   -2.510      -51.8      -0.035    423    -                -
 024   Global-route stage, clock swap     68bc5cd   global route   -0.778 (17) -4.115     -0.733    423    -                -
 025   Detailed route, timing probe (18)  68bc5cd   detail route   -3.090      -133.3     -0.046    423    124 (18)         -
+025   Antenna stage, sign-off run (20)   68bc5cd   GDS            -2.748      -105.5     +0.021    423    25 (4)           426,464 um2
+025   Critical nets 10%, probe (21)      68bc5cd   global route   -5.707      -334.1     -0.310    272    -                -
+026   ECO stage, ECO sign-off run (22)   5ceb0ba   GDS            -4.624      -205.5     +0.019    -      2 (4)            426,876 um2
 025   Full reroute after repair (19)     68bc5cd   global route   -2.851      -85.6      -0.223    384    -                -
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
@@ -86,6 +89,9 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 (17) After setup and hold repair, reroute and the clock nets routed alone; the overflow is that after repair (runs/024_route_repair.rst, section 4). After the route of the clock nets alone the router's routes are those of the clock nets, and guides read back give no parasitics (GRT-0008), so this is not a global-route estimate of the signal nets (runs/025_detailed_route.rst, section 4); the figure on the route of all nets is the row above, -2.510 ns.
 (18) The detailed route of run 024's global-route database, judged before the antenna stage by sign-off's timing checks on a scratch final stage (runs/025_detailed_route.rst); hold at ff_n40C_1v95; the DRC count is the router's after iteration 18.
 (19) Probe: the global-route stage's repaired database routed again from nothing, every net, with the first route's settings; timing on global-route parasitics (runs/025_detailed_route.rst, section 5).
+(20) The antenna stage (577 diodes), final stage and full sign-off of run 025's detailed route, in the next session (runs/025_detailed_route.rst, section 7); SIGNOFF OPEN with the renewed pending list; hold passes at every corner.
+(21) Probe: the global-route stage's first route with -critical_nets_percentage 10; every figure equals the first route without it (runs/025_detailed_route.rst, section 8).
+(22) The ECO stage with the nets that lose a pin rerouted and the new cells spread over the region, on run 025's final database; timing and DRC count are signoff run signoff/boxelder_eco.toml's (SIGNOFF FAIL); 95 cells added, 0 moved (runs/026_eco_route.rst).
 
 2 Records
 =========
@@ -113,7 +119,8 @@ guides of their own with the routed repair test and the antenna pass,
 to GDS and sign-off (022), the clean rebuild to the global route with
 the probe of failing-path nets routed alone (023), and the order of
 repair on global-route parasitics (024), and the detailed route of that
-repair with its timing probe (025).
+repair with its timing probe, antenna stage and sign-off (025), and the
+ECO stage's reroute of the nets that lose a pin (026).
 Run 004 is the flow as CI runs it,
 from a clean checkout at eight threads; its figures come from the flow's
 own placement report and the floorplan target script, and need no record

@@ -2,16 +2,16 @@ name,figure,value
 boxelder,bench_cycles,68195
 boxelder,bench_latency_cycles,25
 boxelder,bench_symbol_cycles,6817
-boxelder,cell_area_um2,414384
+boxelder,cell_area_um2,426464
 boxelder,core_area_um2,4.31559e+06
 boxelder,die_area_um2,4.31588e+06
 boxelder,excepted_endpoints,1408
 boxelder,exceptions,16
-boxelder,hold_slack_ns,-0.042859
+boxelder,hold_slack_ns,0.020757
 boxelder,max_delays_ns,16.633
 boxelder,period_ns,13.333
-boxelder,power_mw,127.691
-boxelder,setup_slack_ns,-3.87954
+boxelder,power_mw,127.888
+boxelder,setup_slack_ns,-2.74767
 boxelder,synth_cells,37542
 boxelder,timed_endpoints,19910
-boxelder,wire_length_um,1.9676e+06
+boxelder,wire_length_um,2.00786e+06

@@ -10,37 +10,35 @@ echo beyond the guard interval leaves from the previous symbol, and returns
 each carrier times the conjugate channel estimate with a CSI value. The
 configuration arrives on an 8-bit register ring on its own clock.
 
-![Routed layout, run 022, metal layers](runs/images/routed_022.png)
+![Routed layout, run 025, metal layers](runs/images/routed_025.png)
 
 ## Targets and results
 
 Each figure names the run and the commit it comes from. The table lists the
 targets of the block specification against what has been measured so far.
-Run 022 is the flow of b314080 to 760e7dd from the floorplan to GDS: the
-full-adder netlist at the outline of RTL freeze, bank slices under their
-pins, placement density 0.62, pins clear of the straps, the clock nets on
-guides of a route of their own, one antenna pass, and one full sign-off
-run on extracted parasitics (verdict `SIGNOFF FAIL`; DRC clean). The
-design is not signed off. Rows that still cite run 021 were not measured
-again in run 022.
+Run 025 is the flow of 68bc5cd from the global route to GDS: repair on
+global-route parasitics, a full detailed route, one antenna pass, and one
+full sign-off run on extracted parasitics (`SIGNOFF OPEN`: 22 passed, and
+every miss is on the pending list with its figure). The design is not
+signed off. Rows that cite earlier runs were not measured again in run 025.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | 6,817 clocks per symbol | 6,817 (`bench_symbol_cycles`) | run 021, 5cc98b7 |
 | Latency | at most 32 clocks, constant | 25 (`bench_latency_cycles`, TAPS = 6) with `dm_ready` high; stalls and gaps add to it as the interface specification's section 3.2 states | run 021, 5cc98b7 |
-| Bench runs | every run passes | 12 of 12 pass, on RTL and on the routed netlist (gatesim, 24) | run 022, 760e7dd |
+| Bench runs | every run passes | 12 of 12 pass, on RTL and on the routed netlist (gatesim, 24) | run 025, 68bc5cd |
 | Coverage | 90% lines and branches | 99.6% lines, 98.4% branches | run 021, 5cc98b7 |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 021, 5cc98b7 |
-| Cells | about 37,000 placed | 37,542 synthesized; 415,820 um2 of cells | run 022, 760e7dd |
-| Core clock | 75 MHz at ss_100C_1v60, hold at ff_n40C_1v95 | setup WNS -3.880 ns at ss_100C_1v60 (257 of 9,379 endpoints, 229.4 ns in all); hold WNS -0.043 ns at ff_n40C_1v95 (30 endpoints), ss and tt pass; removal passes | run 022, 760e7dd |
-| Utilization | 45% at the start | 40.78% on the placed database (own check, fails: 45% within 2 points) | run 022, 760e7dd |
-| Die area | at most 4,330,000 um2 | 4,315,881 um2 (2,368.24 x 1,822.4 um, 1.3:1) | run 022, 760e7dd |
-| Routing | met1 to met4, no violation | 9 router violations after the antenna pass's route; 5 in sign-off's check (4 met1 spacing to the notch's obstruction, 1 met1 short of `_21471_` with VDD); global-route overflow 371; 28 antenna nets | run 022, 760e7dd |
-| Static IR drop | 3% per rail | 0.25% (4.50 mV), fed at the met5 strap ends | run 022, 760e7dd |
-| Power | (estimate) | 127.1 mW | run 022, 760e7dd |
-| DRC, LVS | clean | DRC clean (run 021: 1 marker); LVS 1 short (`_21471_` with VDD, the router's short), VDD and VSS each in one piece | run 022, 760e7dd |
-| Clocks | port skew 0.5 ns, clock slew 150 ps | port skew passes; clock slew 278.75 ps at tt on 11 pins; own check 0.305 ns against 0.300 (clk port registers at ss) | run 022, 760e7dd |
-| ECO | at most 150 cells added or moved | 95 added, 0 moved, 29 removed on run 021's routed database; frozen and equivalence pass (`signoff run --only frozen,equiv`); the stage's three detailed-route iterations (`ECO_ROUTE_ITER=2`) leave 1,216 router violations; stage WNS estimate -0.573 ns | run 021, ECO stage of 84433ac |
+| Cells | about 37,000 placed | 37,542 synthesized; 426,464 um2 of cells | run 025, 68bc5cd |
+| Core clock | 75 MHz at ss_100C_1v60, hold at ff_n40C_1v95 | setup WNS -2.748 ns at ss_100C_1v60 (122 of 9,379 endpoints, 105.5 ns in all); hold passes at every corner (+0.021 ns); removal passes | run 025, 68bc5cd |
+| Utilization | 45% at the start | 40.78% on the placed database (own check, fails: 45% within 2 points) | run 025, 68bc5cd |
+| Die area | at most 4,330,000 um2 | 4,315,881 um2 (2,368.24 x 1,822.4 um, 1.3:1) | run 025, 68bc5cd |
+| Routing | met1 to met4, no violation | 76 router violations after the antenna pass's route; 60 items in sign-off's check (5 shorts), in the spine below the B/C channel's mouth and at the notch's west edge; 19 antenna nets | run 025, 68bc5cd |
+| Static IR drop | 3% per rail | 0.25% (4.52 mV), fed at the met5 strap ends | run 025, 68bc5cd |
+| Power | (estimate) | 127.9 mW | run 025, 68bc5cd |
+| DRC, LVS | clean | DRC 25 markers (21 m1.2, 3 m2.2, 1 ct.2); LVS 4 shorts, the router's | run 025, 68bc5cd |
+| Clocks | port skew 0.5 ns, clock slew 150 ps | port skew passes; clock slew 281.05 ps at tt on 11 pins; own check passes (clk port registers within 0.264 ns of the mean at ss) | run 025, 68bc5cd |
+| ECO | at most 150 cells added or moved | 95 added, 0 moved, 29 removed on run 025's final database; frozen and equiv pass; ECO revision `SIGNOFF FAIL` (24 passed): setup -4.624 ns on the new read-data path, 28 router violations, DRC 2, LVS clean, 68 antenna nets | run 026, ECO stage of 5ceb0ba |
 
 ## RTL freeze and the changes after it
 
@@ -196,42 +194,48 @@ routing and antenna checks: setup -3.090 ns at ss on 127 endpoints (TNS
 -3.880 ns, 257 endpoints and 5,679. The worst path is still the
 estimate read chain, through two nets whose guides run round the macros
 (274 um of pins' half perimeter routed in 2,055 um, and 604 in 2,313).
-The figures below are from run 022 unless they name run 025.
+The antenna stage, final stage and full sign-off of run 025 then ran in
+the next session (record, section 7): setup -2.748 ns on 122 endpoints,
+hold passing everywhere, and 4 LVS shorts and 25 DRC markers where the
+router left violations. A first route with `-critical_nets_percentage 10`
+gave the same figures as without it (section 8). Run 026
+(`runs/026_eco_route.rst`) found why the ECO's detailed route stopped with
+DRT-0206 (a swept gate's input net kept its old wire) and why most of its
+violations lay in the ECO region (the new cells piled up at one corner);
+with both fixed the ECO revision routed to 28 violations and signed off
+with `SIGNOFF FAIL`.
 
-Open, each with its figure in `signoff/pending` (run 022):
+Open, each with its figure in `signoff/pending` (run 025):
 
-- Routing: 4 met1 spacing markers where wires end 0.17 um from the
-  notch's routing obstruction (cells at the row ends), and 1 met1 short of
-  `_21471_` with VDD at (891.31, 1438.88), also LVS's one short.
-- Antennas: 28 nets after the one antenna pass (218 before it). In run
-  022 the global-route stage's antenna repair waited for 300 overflow
-  (371); since run 024 that stage places no diodes.
-- Timing: setup -3.880 ns at ss (257 endpoints) on the estimate read
-  chain, whose chain nets the global router sends round the macros (2.2 to
-  3.1 mm of guide for 0.1 to 0.8 mm of pins); hold -0.043 ns at ff on 30
-  scan hops; 5,679 slew and 31 capacitance misses at ss on the same chain
-  nets. No repair ran on routed parasitics in run 022 (see above and run
-  024).
-- Clocks: clock slew 278.75 ps at tt on 11 pins; the own clock-skew check
-  finds a clk port register 0.305 ns from the mean at ss, against 0.3 ns.
+- Routing: 60 items in sign-off's routing check (5 shorts), 44 in the
+  spine below the B/C channel's mouth by the window gate's clock root and
+  16 at the notch's west edge; the same spots give DRC's 25 markers and
+  LVS's 4 shorts. The last violations were not fixed by a scripted ECO
+  route on the routed database.
+- Antennas: 19 nets after the one antenna pass (195 before it, 577
+  diodes).
+- Timing: setup -2.748 ns at ss (122 endpoints) on the estimate read
+  chain, whose chain nets the global router sends round the macros (a
+  repair buffer's net of 274 um of pins routed in 2,055 um); 3,147 slew
+  and 8 capacitance misses at ss on the same nets. Hold passes.
+- Clocks: clock slew 281.05 ps at tt on 11 pins.
 - Utilization 40.78% against 45% within 2 points (own check), from the
   smaller netlist in the freeze outline.
-- The ECO stage on run 025's detailed route (95 cells added, 0 moved, 29
-  removed) ended its five detailed-route iterations at 829 violations and
-  stopped with DRT-0206 (checkConnectivity, net `_31119_`, a base net away
-  from the ECO region), as on run 021's and run 022's databases; the ECO
-  revision's full sign-off was not run. The hand-off views and the pin
-  order are still those of run 021.
-- Run 025's antenna stage (577 diodes) converged slowly (229 violations
-  after 13 of its 19 iterations) and was stopped, so run 025 has no GDS
-  or full sign-off run.
+- ECO revision (run 026, `SIGNOFF FAIL`, 24 passed): setup -4.624 ns at
+  ss on the register file's read data through the new gates in the ECO
+  region, which the stage does not repair; 68 antenna nets; 15 routing
+  items and 2 DRC markers. Its pending rows are not written, so it
+  fails rather than stays open.
+- The hand-off views are still those of run 021; `make views` was not run
+  on run 025's or run 026's databases.
 - One control mutant survives (`hold_open` in the ring node stuck at 1). It
   could only show with a ring clock faster than `clk`, so no test within the
   specification can see it (Design Review, section 5).
 - CI passed ceceb4f in 950 s, within the 20 minutes it aims at, and
-  c3068cc in 1,877 s on the slower machine of runs 024 and 025; earlier
+  c3068cc in 1,877 s and 5778317 in 2,202 s on the slower machine of runs
+  024 to 026; earlier
   machines took 1,849 to 2,242 s, most of it in global placement. The
-  commits of runs 022 to 025 change only the stages after placement,
+  commits of runs 022 to 026 change only the stages after placement,
   which CI does not run.
 - Run 023 (`runs/023_route_probes.rst`, bb39374): routing the failing-path
   nets alone did not shorten them; the worst path was a weak driver on a
@@ -301,7 +305,7 @@ its `--inject` option builds at run time.
 |---|---|---|
 | Four-state | `make four-state` | The RTL in Icarus Verilog with the kit's SRAM and clock gate models. Both resets are held with every input known, then 1,200 clocks run with traffic on both streams and the ring. No control output (`fft_ready`, `dm_valid`, `dm_start`, `dm_pilot`, `ring_dout_valid`) may be unknown after reset, `scan_out` stays 0, and data must be known whenever its valid is high. It tests both resets together only. |
 | Scan shift | `make scan-shift` | The final netlist, traced from each `scan_out` to its `scan_in` through buffers (every flop on exactly one chain of one clock, at most 600 long), then simulated in shift mode with a random pattern 100 bits longer than the longest chain. Every bit must come out after exactly the traced length. No delays, so shift timing is left to sign-off. |
-| Utilization | `make utilization` | Standard-cell area (logic, buffers, scan flops, clock gates; no taps, fill or diodes) over the L less the macro footprints, on the placed database, against 45% within 2 points. Prints the outline that gives 45%. |
+| Utilization | 45% at the start | 40.78% on the placed database (own check, fails: 45% within 2 points) | run 025, 68bc5cd |
 | Clock skew | `make clock-skew` | Insertion delay and skew of the clock at the port registers of the final database, at ss_100C_1v60 (late) and ff_n40C_1v95 (early), with the extracted parasitics of the last full sign-off run, and the arrivals of the bank slices, the interpolator and the canceller beside them. A port register more than 300 ps from the mean fails. |
 | Slice netlist | `make slice-netlist` | The synthesized netlist holds every bank slice's macro and every bit of its `chain_out`, each driven by one cell and loading at least one. |
 
