@@ -49,7 +49,9 @@ and scan chain 2 after flop 511 of 556. 204 nets routed again. Detailed
 route, 10 iterations: 28 violations after the last (the base route had
 76). ``signoff run signoff/boxelder_eco.toml``: ``SIGNOFF FAIL``, 24
 passed; failed routing, antenna, drc, slack, clocks, electrical and
-record (no recorded row yet).
+record (no recorded row yet). Run again with ``--record``, which wrote the
+ECO revision's rows of ``runs/signoff.csv``: the same verdict but for
+record, 24 passed.
 
 ====================================== ========================================
 Check or figure                        Run 026 (ECO revision)
