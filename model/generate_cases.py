@@ -280,7 +280,43 @@ def case_writes(taps):
         (2, model.ADDRESS_CONTROL, control_word(1, model.QAM16, 2, weak_output_shift, 2)),
         (2, *commit),
     ])
+
+    # starts
+    load_zero = (model.ADDRESS_COMMAND, model.COMMAND_LOAD_PHASE)
+    cases["starts"] = (9, 7, [
+        (0, model.ADDRESS_COMMAND, model.COMMAND_LOAD_PHASE | 1 << 4),
+        (0, model.ADDRESS_CONTROL, control_word(1, model.QAM64, 3, output_shift, csi_shift)),
+        *tap_writes(0, kernel_taps),
+        (0, *commit),
+        (2, model.ADDRESS_CONTROL, control_word(1, model.QAM64, 3, 2, csi_shift)),
+        (2, *commit),
+        (3, model.ADDRESS_CONTROL, control_word(1, model.QAM64, 3, output_shift + 1, csi_shift)),
+        (3, *commit),
+        *[(symbol, *load_zero) for symbol in range(4, 8)],
+        (8, model.ADDRESS_COMMAND, model.COMMAND_LOAD_PHASE | 3 << 4),
+    ])
     return cases
+
+
+# Starts that the bench holds in the input buffer with an output stall while
+# it makes the writes of the next symbol
+HELD_STARTS = {"starts": (1, 2, 7)}
+
+
+# The writes made while a start is held must change that symbol's outputs
+# when they are made one symbol earlier, so that a block that applied them to
+# the held symbol fails.
+def held_start_faults(case):
+    faults = []
+    for symbol in HELD_STARTS.get(case["name"], ()):
+        early = [(symbol if write_symbol == symbol + 1 else write_symbol, address, data)
+                 for write_symbol, address, data in case["writes"]]
+        results = model.run_case(case["fft_re"][:symbol + 1], case["fft_im"][:symbol + 1], early,
+                                 case["taps"])
+        if not outputs_differ(case["results"][symbol:symbol + 1], results[symbol:]):
+            faults.append(f"the writes made while the start of symbol {symbol} is held "
+                          "read the same one symbol earlier")
+    return faults
 
 
 # ----------------------------------------------------------------------------
@@ -495,6 +531,10 @@ def main():
         print(f"{name:15s} {symbols:3d} symbols {len(writes):3d} writes {size / 1e6:6.2f} MB "
               + " ".join(f"{key}={value}" for key, value in saturation_counts(case).items()))
 
+        for fault in held_start_faults(case):
+            print(f"error: {name}: {fault}", file=sys.stderr)
+            status = 1
+
         # Decisions against the transmitted points
         if name == "main":
             agreement = decision_agreement(case, 5)
@@ -521,8 +561,8 @@ def main():
             status = 1
 
     print(f"total {total_bytes / 1e6:.2f} MB")
-    if total_bytes > 15e6:
-        print("error: the cases exceed 15 MB", file=sys.stderr)
+    if total_bytes > 17e6:
+        print("error: the cases exceed 17 MB", file=sys.stderr)
         status = 1
     return status
 

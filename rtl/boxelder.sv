@@ -103,6 +103,8 @@ module boxelder #(
     logic        order_seen;
     logic        clearing;
     logic        commit_taken;
+    logic        commit_waiting;
+    logic        commit_started;
     logic        clear_taken;
     logic        phase_taken;
     logic        symbol_started;
@@ -184,6 +186,8 @@ module boxelder #(
         .order_seen            (order_seen),
         .clearing              (clearing),
         .commit_taken          (commit_taken),
+        .commit_waiting        (commit_waiting),
+        .commit_started        (commit_started),
         .clear_taken           (clear_taken),
         .phase_taken           (phase_taken),
         .symbol_started        (symbol_started),
@@ -468,6 +472,8 @@ module boxelder #(
         .gap_seen           (gap_seen),
         .order_seen         (order_seen),
         .commit_taken       (commit_taken),
+        .commit_waiting     (commit_waiting),
+        .commit_started     (commit_started),
         .clear_taken        (clear_taken),
         .phase_taken        (phase_taken),
         .symbol_started     (symbol_started),
@@ -492,6 +498,7 @@ module boxelder #(
     ring_node u_ring_node (
         .ring_clk        (ring_clk),
         .ring_rst_n      (ring_node_rst_n),
+        .test_mode       (test_mode),
         .ring_din        (ring_din),
         .ring_din_valid  (ring_din_valid),
         .ring_dout       (ring_dout),

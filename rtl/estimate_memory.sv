@@ -53,14 +53,12 @@ module estimate_memory (
     logic [2:0]  bank_2;
     logic [8:0]  address_1;
     logic [8:0]  address_2;
-    logic [13:0] held_im;
 
     always_ff @(posedge advance_clk) begin
         bank_1    <= head_position_bank;
         bank_2    <= bank_1;
         address_1 <= head_position_address;
         address_2 <= address_1;
-        held_im   <= filtered_im;
     end
 
     // ------------------------------------------------------------------------
@@ -72,13 +70,32 @@ module estimate_memory (
     logic        part_one;
     logic        part_two;
     logic        write_pending;
+    logic        busy;
     logic        issue;
+    logic        start_take;
+    logic        start_waiting;
+    logic        wait_load;
+    logic        wait_valid;
+    logic [2:0]  wait_bank;
+    logic [8:0]  wait_address;
+    logic [13:0] wait_re;
+    logic [13:0] wait_im;
+    logic [2:0]  pending_bank;
     logic [8:0]  pending_address;
+    logic [13:0] pending_im;
     logic [13:0] write_part;
 
     assign read_now = advance && head_valid && head_position_valid;
     assign take     = advance && scattered_2;
+    assign busy     = part_one || part_two || write_pending;
     assign issue    = write_pending && !read_now;
+
+    // Takes of positions 2272 and 0 can come one advance apart when a phase
+    // load repeats phase 0, so a take that finds the write-back busy waits
+    // in a second entry, which starts at the edge of the first write.
+    assign start_take    = take && !busy && !wait_valid;
+    assign start_waiting = wait_valid && (!busy || issue);
+    assign wait_load     = take && (busy || wait_valid);
 
     // The word crosses in two clocks, real part first. The write waits for
     // the first clock after both parts in which no bank is read.
@@ -87,17 +104,37 @@ module estimate_memory (
             part_one      <= 1'b0;
             part_two      <= 1'b0;
             write_pending <= 1'b0;
+            wait_valid    <= 1'b0;
         end else begin
-            part_one      <= take;
+            part_one      <= start_take || start_waiting;
             part_two      <= part_one;
             write_pending <= part_two || (write_pending && read_now);
+            wait_valid    <= wait_load || (wait_valid && !start_waiting);
         end
     end
 
     always_ff @(posedge clk) begin
-        write_part <= take ? filtered_re : held_im;
-        if (take) begin
+        if (wait_load) begin
+            wait_bank    <= bank_2;
+            wait_address <= address_2;
+            wait_re      <= filtered_re;
+            wait_im      <= filtered_im;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (start_take) begin
+            pending_bank    <= bank_2;
             pending_address <= address_2;
+            pending_im      <= filtered_im;
+            write_part      <= filtered_re;
+        end else if (start_waiting) begin
+            pending_bank    <= wait_bank;
+            pending_address <= wait_address;
+            pending_im      <= wait_im;
+            write_part      <= wait_re;
+        end else if (part_one) begin
+            write_part <= pending_im;
         end
     end
 
@@ -149,7 +186,7 @@ module estimate_memory (
             .bus_bank    (head_position_bank),
             .bus_current (bus_current),
             .bus_read    (read_now),
-            .bus_take    (take),
+            .bus_target  (pending_bank),
             .bus_load    (part_one || part_two),
             .bus_write   (issue),
             .bus_clear   (bank_clear),

@@ -15,7 +15,7 @@ module estimate_slice #(
     input  logic [2:0]  bus_bank,
     input  logic [2:0]  bus_current,
     input  logic        bus_read,
-    input  logic        bus_take,
+    input  logic [2:0]  bus_target,
     input  logic        bus_load,
     input  logic        bus_write,
     input  logic        bus_clear,
@@ -35,24 +35,13 @@ module estimate_slice #(
 
     logic read_hit;
     logic current;
-    logic owner;
+    logic target;
     logic write_hit;
 
     assign read_hit  = bus_read && bus_bank == 3'(BANK);
     assign current   = bus_current == 3'(BANK);
-    assign write_hit = bus_write && owner;
-
-    // The slice that is current at a take owns the next write-back until
-    // the controller issues it.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            owner <= 1'b0;
-        end else if (bus_take && current) begin
-            owner <= 1'b1;
-        end else if (bus_write) begin
-            owner <= 1'b0;
-        end
-    end
+    assign target    = bus_target == 3'(BANK);
+    assign write_hit = bus_write && target;
 
     // ------------------------------------------------------------------------
     // Write buffer
@@ -63,7 +52,7 @@ module estimate_slice #(
 
     clock_gate u_buffer_gate (
         .clk         (clk),
-        .enable      (bus_load && owner),
+        .enable      (bus_load && target),
         .test_enable (test_mode),
         .gated_clk   (buffer_clk)
     );

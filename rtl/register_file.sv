@@ -25,6 +25,8 @@ module register_file #(
     input  logic                   gap_seen,
     input  logic                   order_seen,
     input  logic                   commit_taken,
+    input  logic                   commit_waiting,
+    input  logic                   commit_started,
     input  logic                   clear_taken,
     input  logic                   phase_taken,
     input  logic                   symbol_started,
@@ -136,10 +138,10 @@ module register_file #(
     logic                    register_write;
     logic                    register_read;
 
-    // A shadow write waits while a committed start is on its way through the
-    // pipeline, because every unit copies the shadow set when that start
-    // reaches it.
-    assign write_held = access_write && select_shadow && (commit_taken || (flight_count != '0));
+    // A shadow write waits from the transfer of a committed start until that
+    // start has passed the last unit, because every unit copies the shadow
+    // set when the start reaches it.
+    assign write_held = access_write && select_shadow && (commit_taken || commit_waiting || (flight_count != '0));
 
     // After a core reset, requests wait for the end of the bank clear. This
     // keeps the read data still until the ring node has finished with an
@@ -170,7 +172,7 @@ module register_file #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             flight_count <= '0;
-        end else if (commit_taken) begin
+        end else if (commit_started) begin
             flight_count <= FLIGHT_WIDTH'(FLIGHT_ADVANCES);
         end else if (advance && (flight_count != '0)) begin
             flight_count <= flight_count - 1'b1;

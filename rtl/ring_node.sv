@@ -6,6 +6,7 @@
 module ring_node (
     input  logic        ring_clk,
     input  logic        ring_rst_n,
+    input  logic        test_mode,
 
     // Ring
     input  logic [7:0]  ring_din,
@@ -32,6 +33,7 @@ module ring_node (
 
     logic acknowledge_sync;
     logic core_ready_sync;
+    logic ready_rst_n;
 
     synchronizer u_acknowledge_sync (
         .clk   (ring_clk),
@@ -40,9 +42,13 @@ module ring_node (
         .q     (acknowledge_sync)
     );
 
+    // A core reset clears the ready copy at once, so that a frame sampled
+    // in the first ring clocks of that reset is already answered 10.
+    assign ready_rst_n = ring_rst_n && (core_ready || test_mode);
+
     synchronizer u_core_ready_sync (
         .clk   (ring_clk),
-        .rst_n (ring_rst_n),
+        .rst_n (ready_rst_n),
         .d     (core_ready),
         .q     (core_ready_sync)
     );

@@ -69,6 +69,8 @@ module stream_input (
     output logic        order_seen,
     output logic        clearing,
     output logic        commit_taken,
+    output logic        commit_waiting,
+    output logic        commit_started,
     output logic        clear_taken,
     output logic        phase_taken,
     output logic        symbol_started,
@@ -335,33 +337,53 @@ module stream_input (
     // Symbol tags
     // ------------------------------------------------------------------------
 
+    // A burst takes its phase, commit and clear count when its carrier 0 is
+    // transferred at the port. The tags wait with that carrier in the input
+    // buffer, and no second start can be taken before it leaves.
     logic [2:0] bursts_since_clear;
+    logic [2:0] bursts_counted;
     logic [1:0] next_phase;
+    logic [1:0] begin_phase;
     logic       start_pop;
+    logic       start_waiting;
 
-    assign head_phase        = load_phase_pending ? load_phase_value : next_phase;
-    assign head_early        = !bursts_since_clear[2];
-    assign head_has_previous = bursts_since_clear != 3'd0;
-    assign head_commit       = commit_pending;
+    assign bursts_counted = clear_start ? 3'd0 : bursts_since_clear;
+    assign begin_phase    = load_phase_pending ? load_phase_value : next_phase;
 
     assign start_pop      = pop && head_start;
-    assign symbol_started = start_pop;
-    assign commit_taken   = start_pop && commit_pending;
-    assign phase_taken    = start_pop && load_phase_pending;
+    assign symbol_started = burst_begin;
+    assign commit_taken   = burst_begin && commit_pending;
+    assign phase_taken    = burst_begin && load_phase_pending;
+    assign commit_started = start_pop && head_commit;
+    assign commit_waiting = start_waiting && head_commit;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bursts_since_clear <= '0;
             next_phase         <= '0;
             current_phase      <= '0;
+            head_phase         <= '0;
+            head_early         <= 1'b0;
+            head_has_previous  <= 1'b0;
+            head_commit        <= 1'b0;
+        end else if (burst_begin) begin
+            next_phase         <= begin_phase + 2'd1;
+            current_phase      <= begin_phase;
+            head_phase         <= begin_phase;
+            head_early         <= !bursts_counted[2];
+            head_has_previous  <= bursts_counted != 3'd0;
+            head_commit        <= commit_pending;
+            bursts_since_clear <= bursts_counted + {2'd0, !bursts_counted[2]};
         end else if (clear_start) begin
             bursts_since_clear <= '0;
-        end else if (start_pop) begin
-            next_phase    <= head_phase + 2'd1;
-            current_phase <= head_phase;
-            if (head_early) begin
-                bursts_since_clear <= bursts_since_clear + 3'd1;
-            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_waiting <= 1'b0;
+        end else begin
+            start_waiting <= burst_begin || (start_waiting && !start_pop);
         end
     end
 

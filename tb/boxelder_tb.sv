@@ -143,6 +143,8 @@ module boxelder_tb;
     bit     readback_writes     = 1'b0;
     int     watchdog_cycles     = 0;
     int     gap_after [MAX_SYMBOLS];
+    bit     held_before [MAX_SYMBOLS];
+    int     held_symbol         = -1;
     int     taps                = 0;
     int     expected_latency    = 0;
 
@@ -611,6 +613,7 @@ module boxelder_tb;
     task automatic configure();
         for (int symbol = 0; symbol < MAX_SYMBOLS; symbol++) begin
             gap_after[symbol]    = 0;
+            held_before[symbol]  = 1'b0;
             input_gap[symbol]    = -1;
             clear_before[symbol] = 1'b0;
             phase_of[symbol]     = 0;
@@ -858,6 +861,15 @@ module boxelder_tb;
                 data    = writes[w][15:0];
                 host.write_register(address, data);
                 any_write = 1'b1;
+
+                // A shadow write behind a committed start is held until that
+                // start has passed every unit, and the node answers 10 until
+                // then, so the stall must end before the next access
+                if (held_symbol >= 0 && held_symbol == symbol - 1 && commit_before(held_symbol)
+                    && readback_mask(address) != 16'h0000) begin
+                    release_start();
+                end
+
                 if (address == ADDR_COMMAND) begin
                     commit = commit | data[0];
                     clear  = clear | data[1];
@@ -898,6 +910,10 @@ module boxelder_tb;
             if (clear && carriers_in < symbol * CARRIERS && !command[1]) begin
                 fail($sformatf("COMMAND bit 1 clear while a clear waits in symbol %0d", symbol - 1));
             end
+        end
+
+        if (held_symbol >= 0 && held_symbol == symbol - 1) begin
+            release_start();
         end
     endtask
 
@@ -950,6 +966,14 @@ module boxelder_tb;
         end
         if (test_name == "ring_drift" && symbol == 1) begin
             drift_accesses();
+        end
+        if (held_before[symbol]) begin
+            check_held_start(symbol);
+        end
+        if (symbol + 1 < MAX_SYMBOLS && held_before[symbol + 1]) begin
+            fork
+                hold_start(symbol + 1);
+            join_none
         end
     endtask
 
@@ -1188,6 +1212,47 @@ module boxelder_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Ring frame at the start of a core reset
+    // ------------------------------------------------------------------------
+
+    // rst_n falls halfway between two ring clock edges, and byte 0 of the
+    // write is sampled at the first or second edge after it. The node must
+    // see the reset at once, before the core-ready level has crossed.
+    task automatic reset_frame_case(input int edge_count, input int reset_cycles);
+        logic [31:0] sent;
+        logic [31:0] back;
+        logic [15:0] value;
+
+        request_source(SOURCE_IDLE, 0);
+        expect_register(ADDR_CONTROL, CONTROL_RESET, "before a frame at a core reset");
+        sent = make_frame(OP_WRITE, NODE, ADDR_CONTROL, CONTROL_PATTERN);
+
+        host.next_cycle();
+        #(ring_half_ns - 1.0);
+        rst_n = 1'b0;
+        fork
+            begin
+                repeat (reset_cycles) @(posedge clk);
+                #1;
+                rst_n = 1'b1;
+            end
+        join_none
+        repeat (edge_count - 1) host.next_cycle();
+        host.exchange(sent, 1'b1, back);
+        if (back[29:28] != ANSWER_BUSY) begin
+            fail($sformatf("write sampled at ring edge %0d after rst_n fell answered %02b",
+                           edge_count, back[29:28]));
+        end
+
+        wait (rst_n);
+        host.read_register(ADDR_CONTROL, value);
+        if (value != CONTROL_RESET) begin
+            fail($sformatf("CONTROL reads %04h after a write sampled at ring edge %0d after rst_n fell",
+                           value, edge_count));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Ring reset in mid-traffic
     // ------------------------------------------------------------------------
 
@@ -1335,6 +1400,150 @@ module boxelder_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Held starts
+    // ------------------------------------------------------------------------
+
+    // dm_ready falls two carriers before the end of the previous burst. The
+    // output buffer fills, the pipeline stops, and carrier 0 is taken into
+    // the input buffer behind the last carrier of that burst. The stall lasts
+    // until release_start, and the watchdog ends a run that never gets there.
+    task automatic hold_start(input int symbol);
+        wait (carriers_in >= symbol * CARRIERS - 2);
+        @(negedge clk);
+        sink_stall  = watchdog_cycles;
+        held_symbol = symbol;
+    endtask
+
+    function automatic void expect_held(input int symbol, input string what);
+        if (carriers_in <= symbol * CARRIERS || model_entered > symbol * CARRIERS) begin
+            fail($sformatf("start of symbol %0d not waiting in the input buffer %s", symbol, what));
+        end
+    endfunction
+
+    // The symbol has started with the transfer of its carrier 0, although
+    // that carrier has not yet entered the pipeline
+    task automatic check_held_start(input int symbol);
+        logic [15:0] count;
+        logic [15:0] status;
+        logic [15:0] command;
+
+        expect_held(symbol, "after its transfer");
+        host.read_register(ADDR_SYMBOL_COUNT, count);
+        host.read_register(ADDR_STATUS, status);
+        host.read_register(ADDR_COMMAND, command);
+        expect_held(symbol, "during the register reads");
+        if (int'(count) != symbol + 1) begin
+            fail($sformatf("SYMBOL_COUNT reads %0d while the start of symbol %0d waits, expected %0d",
+                           count, symbol, symbol + 1));
+        end
+        if (int'(status[7:6]) != phase_of[symbol]) begin
+            fail($sformatf("STATUS gives phase %0d while the start of symbol %0d waits, expected %0d",
+                           status[7:6], symbol, phase_of[symbol]));
+        end
+        if (status[STATUS_COMMIT_PENDING] || command[2:0] != 3'b000) begin
+            fail($sformatf("STATUS %04h and COMMAND %04h still show a request pending while the start of symbol %0d waits",
+                           status, command, symbol));
+        end
+    endtask
+
+    task automatic release_start();
+        expect_held(held_symbol, "during the writes of the next symbol");
+        sink_stall  = 0;
+        held_symbol = -1;
+    endtask
+
+    function automatic bit commit_before(input int symbol);
+        for (int w = 0; w < write_count; w++) begin
+            if (int'(writes[w][31:24]) == symbol && writes[w][23:16] == ADDR_COMMAND && writes[w][0]) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Starts case
+    // ------------------------------------------------------------------------
+
+    // Symbols 3 to 7 have phase 0, with gaps of 0, 1 and 2 clocks and then
+    // a held start between them. The starts of symbols 1 and 2 are held while
+    // CONTROL is written, the second behind a pending commit, and the start
+    // of symbol 7 while a phase load is written.
+    localparam int ZERO_FIRST = 3;
+    localparam int ZERO_LAST  = 7;
+
+    // The boundary run plays the starts case first, then resets the core and
+    // goes on with main
+    task automatic start_checks();
+        int main_gaps [MAX_SYMBOLS];
+        int main_symbols;
+
+        main_gaps    = gap_after;
+        main_symbols = symbols_to_play;
+        foreach (gap_after[symbol]) begin
+            gap_after[symbol] = 0;
+        end
+        gap_after[ZERO_FIRST + 1] = 1;
+        gap_after[ZERO_FIRST + 2] = 2;
+        held_before[1]            = 1'b1;
+        held_before[2]            = 1'b1;
+        held_before[ZERO_LAST]    = 1'b1;
+        case_name       = "starts";
+        symbols_to_play = 0;
+        load_case();
+        play_case(symbols_to_play);
+        start_figures();
+
+        // Core reset
+        rst_n = 1'b0;
+        writes_done = -1;
+        repeat (16) @(posedge clk);
+        #1;
+        rst_n = 1'b1;
+
+        foreach (held_before[symbol]) begin
+            held_before[symbol] = 1'b0;
+            input_gap[symbol]   = -1;
+        end
+        gap_after       = main_gaps;
+        case_name       = "main";
+        symbols_to_play = main_symbols;
+        load_case();
+        watchdog_cycles   = watchdog_cycles + cycle;
+        first_input_cycle = -1;
+        latency_min       = 1 << 30;
+        latency_max       = 0;
+    endtask
+
+    task automatic start_figures();
+        logic [15:0] status;
+        logic [15:0] count;
+
+        for (int symbol = ZERO_FIRST; symbol < ZERO_LAST; symbol++) begin
+            if (phase_of[symbol] != 0 || phase_of[symbol + 1] != 0) begin
+                fail($sformatf("symbols %0d and %0d of case %s do not both have phase 0", symbol, symbol + 1,
+                               case_name));
+            end
+            if (input_gap[symbol] != gap_after[symbol]) begin
+                fail($sformatf("gap of %0d clocks after symbol %0d, expected %0d", input_gap[symbol], symbol,
+                               gap_after[symbol]));
+            end
+        end
+        host.read_register(ADDR_STATUS, status);
+        if (status[5:0] != 6'd0 || int'(status[7:6]) != phase_of[symbols_to_play - 1]) begin
+            fail($sformatf("STATUS reads %04h at the end of case %s", status, case_name));
+        end
+        host.read_register(ADDR_SYMBOL_COUNT, count);
+        if (int'(count) != symbols_to_play) begin
+            fail($sformatf("SYMBOL_COUNT reads %0d at the end of case %s, expected %0d", count, case_name,
+                           symbols_to_play));
+        end
+        $display("run %s: %0d symbols of case %s, latency %0d to %0d clocks", test_name, symbols_to_play,
+                 case_name, latency_min, latency_max);
+        $display("run %s: phase 0 after phase 0 with gaps of 0, 1 and 2 clocks and a held start", test_name);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Run
     // ------------------------------------------------------------------------
 
@@ -1420,6 +1629,12 @@ module boxelder_tb;
                     end
                 end
             end
+            reset_frame_case(1, 56);
+            reset_frame_case(2, 24);
+        end
+
+        if (test_name == "boundary") begin
+            start_checks();
         end
 
         play_case(symbols_to_play);
