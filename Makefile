@@ -177,4 +177,66 @@ eco-full: eco-layout
 
 # The ECO mutants take about ten minutes, so CI runs the ECO bench alone.
 CI_STEPS      += eco-bench
-SIGNOFF_STEPS += eco-bench eco-mutants eco-full
+SIGNOFF_STEPS += eco-bench eco-mutants eco-full eco-own
+
+# ==============================================================================
+# Own checks of the ECO revision
+# ==============================================================================
+
+# The ECO revision's RTL copy, final database and sign-off parasitics. Each
+# check must also find the four THRESHOLD flops, so that it cannot pass on
+# the base revision's inputs.
+ECO_FINAL      := build/flow/eco/results/6_final.odb
+ECO_PARASITICS := build/signoff/eco_full/parasitics
+ECO_VERIFY     := build/verify/eco
+ECO_FLOPS      := u_register_file.null_threshold*
+ECO_OWN_CHECKS := eco-four-state eco-scan-shift eco-clock-skew
+
+.PHONY: eco-own $(ECO_OWN_CHECKS)
+
+# The check's output goes to the terminal and to its log. Its last line is
+# PASS only when the script printed PASS last and exited with 0; anything
+# else ends with FAIL and fails the step.
+define eco_check
+@mkdir -p $(ECO_VERIFY)
+@rm -f $(ECO_VERIFY)/$(1).log $(ECO_VERIFY)/$(1).status
+@{ $(2); echo $$? > $(ECO_VERIFY)/$(1).status; } 2>&1 | tee $(ECO_VERIFY)/$(1).log
+@last=$$(tail -n 1 $(ECO_VERIFY)/$(1).log); \
+if [ "$$(cat $(ECO_VERIFY)/$(1).status 2>/dev/null)" = 0 ] && [ "$$last" = PASS ]; then exit 0; fi; \
+if [ "$$last" != FAIL ]; then echo FAIL | tee -a $(ECO_VERIFY)/$(1).log; fi; \
+exit 1
+endef
+
+eco-four-state: eco
+	$(call eco_check,$@,python3 verify/four_state.py --design $(ECO_COPY)/design_eco.json \
+	    --known u_register_file.null_threshold --build $(ECO_VERIFY)/four_state)
+
+eco-scan-shift:
+	$(call eco_check,$@,python3 verify/scan_shift.py $(ECO_FINAL) \
+	    --expect '$(ECO_FLOPS)' --expect-count 4 --build $(ECO_VERIFY)/scan_shift)
+
+# Extracted parasitics of make eco-full only, max RC then min RC
+eco-clock-skew:
+	$(call eco_check,$@,python3 verify/clock_skew.py --odb $(ECO_FINAL) \
+	    --spef $(or $(sort $(wildcard $(ECO_PARASITICS)/*max*.spef $(ECO_PARASITICS)/*ss*.spef)),$(ECO_PARASITICS)/ss_100C_1v60.spef) \
+	           $(or $(sort $(wildcard $(ECO_PARASITICS)/*min*.spef $(ECO_PARASITICS)/*ff*.spef)),$(ECO_PARASITICS)/ff_n40C_1v95.spef) \
+	    --expect '$(ECO_FLOPS)' --expect-count 4 --output $(ECO_VERIFY)/clock_skew)
+
+# Every check runs. The summary gives the revision's sign-off verdict and a
+# line for each check, and is kept in ECO_VERIFY/summary.txt.
+eco-own:
+	@mkdir -p $(ECO_VERIFY)
+	@failed=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+	    echo "=== $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	{ echo "ECO revision"; \
+	  printf '%-16s %-8s %s\n' signoff \
+	      "$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' build/signoff/eco_full/report.json 2>/dev/null || echo none)" \
+	      build/signoff/eco_full/report.json; \
+	  for check in $(ECO_OWN_CHECKS); do \
+	      result=$$(tail -n 1 $(ECO_VERIFY)/$$check.log 2>/dev/null); \
+	      printf '%-16s %-8s %s\n' $$check "$${result:-FAIL}" $(ECO_VERIFY)/$$check.log; \
+	  done; } | tee $(ECO_VERIFY)/summary.txt; \
+	if [ $$failed -eq 0 ]; then echo PASS; else echo FAIL; exit 1; fi

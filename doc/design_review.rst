@@ -78,10 +78,10 @@ reason for none, and the test or run that covers it.
      - The TPS slot holds the sign of Re(Z) and the canceller rebuilds +-1 from the carrier class
      - Bench run ``constellations``; model
    * - R11
-     - The cell ceiling of the limits is twice the 37,000 estimate
+     - The sign-off command reads ``cells`` as the planned size and lets the synthesized netlist hold 1.5 times it (``size_ratio``), so a limit above the 37,000 estimate passes a netlist with more interpolator taps than the area allows
      - medium
-     - No change: the ceiling allows for synthesis settings; the placed count is tracked against 37,000 and TAPS is set to come nearest it
-     - Placed-cell count in runs/ and the README at every full run
+     - ``cells`` is 37,000, the planned size as placed, which bounds the synthesized netlist at 55,500 cells. TAPS is set to come nearest 37,000 placed cells
+     - The size check of sign-off on the synthesized netlist (37,542 cells in run 025, commit 68bc5cd), and the placed-cell count in runs/ and the README at every full run
    * - R12
      - About 0.74 mm2 of open area for 0.47 mm2 of cells is 64% dense at the start and 71 to 74% after repair, against 68% that has routed clean
      - medium

@@ -3,8 +3,8 @@
 kind = "block"
 kit  = "sky130hd"
 
-# planned size is about 37,000 cells; this is the ceiling
-cells = 74000
+# planned size: about 37,000 cells as placed
+cells = 37000
 
 [limits]
 ir_drop_pct = 3

@@ -87,6 +87,14 @@ scheme = "synchroniser"
 from   = ["u_ring_node.request", "u_ring_node.frame_error", "u_register_file.acknowledge", "u_stream_input.core_ready"]
 reason = "request and acknowledge levels of the register access, and the core's ready level, each through two flip-flops"
 
+# A core reset also clears the ring side's copy of the ready level at once,
+# so that a frame sampled in the first ring clocks of the reset is answered
+# 10. The copy is released through its own two flip-flops.
+[[crossing]]
+scheme = "reset"
+from   = ["u_stream_input.core_ready"]
+reason = "the core's ready level clears its two-flip-flop synchronizer in the ring domain asynchronously and is released through it"
+
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.access_*", "u_register_file.read_data"]
@@ -99,7 +107,7 @@ reason = "held words, stable from before the request or acknowledge that qualifi
 # The SRAM's Liberty limits addr and wmask to 0.04 ns of slew, which no
 # standard cell meets at the slow corner. The SDC holds them to 0.75 ns.
 [[timing.macro_pin]]
-name   = ["u_*_memory.g_bank*.u_sram.u_macro/addr*", "u_*_memory.g_bank*.u_sram.u_macro/wmask*"]
+name   = ["u_*_memory.g_bank*.u_slice.u_sram.u_macro/addr*", "u_*_memory.g_bank*.u_slice.u_sram.u_macro/wmask*"]
 reason = "0.04 ns input slew limit of the SRAM's Liberty, below any driver of the kit"
 
 # ------------------------------------------------------------------

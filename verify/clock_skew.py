@@ -5,6 +5,7 @@
 # ==============================================================================
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -38,7 +39,7 @@ UNITS = [("bank slices", r"^u_(estimate|decision)_memory\.g_bank"),
 # ==============================================================================
 
 def start_session(arguments, corner, side, spef, stem):
-    base = os.path.join(OUTPUT, f"{stem}_{corner}")
+    base = os.path.join(arguments.output, f"{stem}_{corner}")
     table, log = base + ".tsv", base + ".log"
     if os.path.exists(table):
         os.remove(table)
@@ -51,7 +52,7 @@ def start_session(arguments, corner, side, spef, stem):
                        SKEW_INJECT=str(arguments.inject), SKEW_OUTPUT=table)
     handle = open(log, "w")
     process = subprocess.Popen(["openroad", "-threads", "1", "-no_init", "-exit", SCRIPT],
-                               stdout=handle, stderr=subprocess.STDOUT, env=environment, cwd=OUTPUT)
+                               stdout=handle, stderr=subprocess.STDOUT, env=environment, cwd=arguments.output)
     return process, handle, table, log
 
 
@@ -129,7 +130,7 @@ def statistics(pins):
             "skew": max(arrivals) - min(arrivals), "deviation": abs(worst["arrival"] - mean), "worst": worst}
 
 
-def judge_corner(corner, result, parasitics, side):
+def judge_corner(corner, result, parasitics, side, expected, expected_count):
     failures = []
     print(f"Corner {corner}, {'late' if side == 'max' else 'early'} arrival, {parasitics}")
     print(f"{'clock':<9} {'group':<15} {'pins':>5} {'min':>7} {'max':>7} {'mean':>7} {'skew':>7} "
@@ -189,6 +190,15 @@ def judge_corner(corner, result, parasitics, side):
     for pin in loose:
         failures.append(f"{corner}: register clock pin {pin['name']} ({pin['master']}) is "
                         f"{'clocked by ' + pin['clocks'] if pin['clocks'] else 'unclocked, ' + pin['source']}")
+
+    # Registers that the revision must hold, such as the ECO's
+    if expected:
+        found = [pin for pin in result["pins"] if fnmatch.fnmatchcase(pin["name"].rsplit("/", 1)[0], expected)]
+        arrivals = [pin["arrival"] for pin in found]
+        span = f", {min(arrivals):.3f} to {max(arrivals):.3f} ns on {', '.join(sorted({pin['clock'] for pin in found}))}" if found else ""
+        print(f"{'':<9} expected: {len(found)} clock pins match {expected}{span}")
+        if len(found) != expected_count:
+            failures.append(f"{corner}: {len(found)} clocked registers match {expected}, not {expected_count}")
     for pin, count in result["inject"]:
         print(f"{'':<9} injected: {count} delay buffers before {pin}")
     print()
@@ -206,8 +216,14 @@ def main():
                         help="parasitics, max RC then min RC; one file serves both corners")
     parser.add_argument("--inject", type=int, nargs="?", const=8, default=0,
                         help="delay buffers put before the clock pin of one port register of each clock")
+    parser.add_argument("--expect", metavar="PATTERN",
+                        help="instance names of registers that the database must hold, such as 'u_register_file.null_threshold*'")
+    parser.add_argument("--expect-count", type=int, default=1, metavar="N",
+                        help="number of clocked registers that --expect must match")
+    parser.add_argument("--output", default=OUTPUT, help="folder of the sessions' tables and logs")
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
+    arguments.output = os.path.abspath(arguments.output)
 
     try:
         for path in [arguments.odb, SCRIPT] + (arguments.spef or []):
@@ -215,12 +231,12 @@ def main():
                 raise RuntimeError(f"no file {path}")
         if arguments.spef and len(arguments.spef) > 2:
             raise RuntimeError("at most two SPEF files, max RC then min RC")
-        os.makedirs(OUTPUT, exist_ok=True)
+        os.makedirs(arguments.output, exist_ok=True)
         stem = os.path.splitext(os.path.basename(arguments.odb))[0] + ("_inject" if arguments.inject else "")
         results = run_sessions(arguments, stem)
         failures = []
         for corner, _, _ in CORNERS:
-            failures += judge_corner(corner, *results[corner])
+            failures += judge_corner(corner, *results[corner], arguments.expect, arguments.expect_count)
     except Exception as error:
         print(f"the check could not run: {type(error).__name__}: {error}")
         print("FAIL")

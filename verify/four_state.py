@@ -27,11 +27,13 @@ CELL_MODELS = [
 TIMEOUT = 120
 ICARUS_MAJOR = 13
 
-# Bad inputs: one reset value taken out of a run-time copy of the RTL
+# Bad inputs: one reset value taken out of a run-time copy of the RTL.
+# threshold_reset applies to the ECO revision's RTL alone.
 INJECTIONS = {
     "dm_valid_reset": ("rtl/stream_input.sv", "            dm_valid        <= 1'b0;\n"),
     "ring_valid_reset": ("rtl/ring_node.sv", "            ring_dout_valid <= 1'b0;\n"),
     "position_2_reset": ("rtl/pilot_extractor.sv", "            position_2  <= 1'b0;\n"),
+    "threshold_reset": ("rtl/register_file.sv", "            null_threshold <= THRESHOLD_RESET;\n"),
 }
 
 
@@ -68,19 +70,24 @@ def sram_model(work):
     return path
 
 
-def design_files(work, injection):
-    with open(os.path.join(ROOT, "design.json")) as source:
+def design_files(work, description, injection):
+    path = os.path.join(ROOT, description)
+    if not os.path.isfile(path):
+        raise CheckError(f"missing {path}")
+    with open(path) as source:
         design = json.load(source)
     if design["top"] != "boxelder":
-        raise CheckError(f"design.json names top {design['top']}, the testbench expects boxelder")
+        raise CheckError(f"{description} names top {design['top']}, the testbench expects boxelder")
     files = [os.path.join(ROOT, name) for name in design["files"]]
+    print(f"design: {description}, {len(files)} files from {os.path.relpath(os.path.dirname(files[-1]), ROOT)}")
     if injection is None:
         return files
 
     relative, line = INJECTIONS[injection]
-    original = os.path.join(ROOT, relative)
-    if original not in files:
-        raise CheckError(f"{relative} is not in design.json")
+    matches = [name for name in files if name.endswith(os.sep + relative)]
+    if len(matches) != 1:
+        raise CheckError(f"{description} names {len(matches)} files {relative}")
+    original = matches[0]
     with open(original) as source:
         text = source.read()
     if text.count(line) != 1:
@@ -89,8 +96,24 @@ def design_files(work, injection):
     os.makedirs(os.path.dirname(copy), exist_ok=True)
     with open(copy, "w") as target:
         target.write(text.replace(line, ""))
-    print(f"injected: {injection} ({line.strip()} removed from a copy of {relative})")
+    print(f"injected: {injection} ({line.strip()} removed from a copy of {os.path.relpath(original, ROOT)})")
     return [copy if name == original else name for name in files]
+
+
+def probe(work, names):
+    """Second top that reports each named register of the design while it is unknown after reset."""
+    path = os.path.join(work, "four_state_probe.sv")
+    with open(path, "w") as target:
+        target.write("`timescale 1ns / 1ps\n\nmodule four_state_probe;\n\n")
+        target.write("    always @(negedge four_state_tb.clk) begin\n")
+        target.write("        if (four_state_tb.core_released) begin\n")
+        for name in names:
+            signal = f"four_state_tb.dut.{name}"
+            target.write(f"            if ($isunknown({signal})) begin\n")
+            target.write(f"                four_state_tb.report($sformatf(\"{name} is %0b\", {signal}));\n")
+            target.write("            end\n")
+        target.write("        end\n    end\n\nendmodule\n")
+    return path
 
 
 # ==============================================================================
@@ -108,7 +131,7 @@ def run(command, log, timeout):
     return result
 
 
-def simulate(work, files):
+def simulate(work, files, known):
     # Icarus 12 elaborates the RTL but never leaves time zero
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
@@ -122,12 +145,17 @@ def simulate(work, files):
         if not os.path.isfile(path):
             raise CheckError(f"missing {path}")
 
-    # The clock gate wrapper needs the kit's sdlclkp model
+    # The clock gate wrapper needs the kit's sdlclkp model. A name given to
+    # --known that the design lacks stops the compile.
     sources = [BENCH] + files + [sram_model(work)] + CELL_MODELS
+    tops = ["-s", "four_state_tb"]
+    if known:
+        sources.insert(1, probe(work, known))
+        tops += ["-s", "four_state_probe"]
+        print("known after reset: " + ", ".join(known))
     image = os.path.join(work, "four_state.vvp")
     compile_log = os.path.join(work, "compile.log")
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1",
-               "-s", "four_state_tb", "-o", image] + sources
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1"] + tops + ["-o", image] + sources
     result = run(command, compile_log, TIMEOUT)
     if result.returncode != 0:
         errors = [line for line in result.stdout.splitlines() if "error" in line.lower()]
@@ -193,7 +221,7 @@ def judge(output):
 
     failures = []
     if errors or sum(count.values()) != errors:
-        failures.append("unknown or wrong values at the outputs or on the estimate chain")
+        failures.append("unknown or wrong values at the outputs or in the sampled registers")
     # A run that moved no carrier or ring byte has not checked the outputs
     # it was meant to
     if min(carriers_in, carriers_out, ring_bytes) == 0:
@@ -205,19 +233,25 @@ def judge(output):
 
 def main():
     parser = argparse.ArgumentParser(description="Four-state check of the RTL after reset")
+    parser.add_argument("--design", default="design.json",
+                        help="design description, relative to the project's root")
+    parser.add_argument("--known", action="append", default=[], metavar="NAME",
+                        help="register below the top that must be known after reset, such as u_register_file.null_threshold")
+    parser.add_argument("--build", default=BUILD, help="folder of the run-time files")
     parser.add_argument("--inject", choices=sorted(INJECTIONS),
                         help="remove one reset from a run-time copy of the RTL")
     arguments = parser.parse_args()
 
-    work = os.path.join(BUILD, arguments.inject or "design")
+    work = os.path.join(arguments.build, arguments.inject or "design")
     started = time.monotonic()
     try:
         shutil.rmtree(work, ignore_errors=True)
         os.makedirs(work)
-        files = design_files(work, arguments.inject)
-        passed = judge(simulate(work, files))
+        files = design_files(work, arguments.design, arguments.inject)
+        passed = judge(simulate(work, files, arguments.known))
     except CheckError as error:
         print(f"check cannot run: {error}")
+        passed = False
     except Exception as error:
         print(f"check cannot run: {type(error).__name__}: {error}")
         passed = False

@@ -5,6 +5,7 @@
 # ==============================================================================
 
 import argparse
+import fnmatch
 import os
 import random
 import re
@@ -612,7 +613,7 @@ def simulate(netlist_path, chains, work):
 # Main
 # ==============================================================================
 
-def check(netlist_path, work, injection):
+def check(netlist_path, work, injection, expected, expected_count):
     directions = pin_directions([CELL_LEF, KIT_SRAM_LEF])
     netlist = Netlist(netlist_path)
     if netlist.module != "boxelder":
@@ -632,6 +633,14 @@ def check(netlist_path, work, injection):
     for chain in chains:
         if chain:
             print(f"  chain {chain['index']}: {len(chain['members']):4d} flops on {chain['clock']}")
+
+    # Flops that the revision must hold, such as the ECO's, and their chains
+    if expected:
+        found = [name for name in flops if fnmatch.fnmatchcase(name, expected)]
+        holders = sorted({chain["index"] for chain in chains if chain for name in found if name in chain["members"]})
+        print(f"expected: {len(found)} scan flops match {expected}, on chain {', '.join(map(str, holders)) or 'none'}")
+        if len(found) != expected_count:
+            problems.append(f"{len(found)} scan flops match {expected}, not {expected_count}")
     for problem in problems:
         print(f"  {problem}")
     if problems:
@@ -646,9 +655,14 @@ def main():
     parser.add_argument("netlist", help="gate netlist (.v) or placed or routed database (.odb)")
     parser.add_argument("--inject", choices=["cut_scd", "tie_sce", "cross_domains"],
                         help="check a run-time copy of the netlist with one scan defect")
+    parser.add_argument("--expect", metavar="PATTERN",
+                        help="instance names of scan flops that the netlist must hold, such as 'u_register_file.null_threshold*'")
+    parser.add_argument("--expect-count", type=int, default=1, metavar="N",
+                        help="number of flops that --expect must match")
+    parser.add_argument("--build", default=BUILD, help="folder of the run-time files")
     arguments = parser.parse_args()
 
-    work = os.path.join(BUILD, arguments.inject or "design")
+    work = os.path.join(arguments.build, arguments.inject or "design")
     started = time.monotonic()
     try:
         os.makedirs(work, exist_ok=True)
@@ -658,9 +672,10 @@ def main():
         print(f"input: {path}")
         if path.endswith(".odb"):
             path = write_netlist(path, work)
-        passed = check(path, work, arguments.inject)
+        passed = check(path, work, arguments.inject, arguments.expect, arguments.expect_count)
     except CheckError as error:
         print(f"check cannot run: {error}")
+        passed = False
     except Exception as error:
         print(f"check cannot run: {type(error).__name__}: {error}")
         passed = False

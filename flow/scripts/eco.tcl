@@ -79,8 +79,7 @@ puts "ECO region: $blockages blockages and $fillers fill cells removed"
 # New cells and registers
 # ==============================================================================
 
-set db       [ord::get_db]
-set scan_net [[$block findBTerm scan_en] getNet]
+set db [ord::get_db]
 
 proc net_of {reference} {
     global block
@@ -135,9 +134,6 @@ foreach {name master connections} [concat $eco_registers $eco_cells] {
         }
         [$inst findITerm $pin] connect [net_of $reference]
     }
-}
-foreach inst $new_flops {
-    [$inst findITerm SCE] connect $scan_net
 }
 
 # ==============================================================================
@@ -343,6 +339,73 @@ foreach inst $new_insts {
 puts "new cells outside the ECO region: $outside"
 
 # ==============================================================================
+# Scan enable leaf
+# ==============================================================================
+
+# After buffer_ports the scan_en port drives only its input buffer, and the
+# flops hang on the tree below it. The new flops join the leaf whose driver
+# lies nearest to them and that stays within max_fanout with them added.
+set flops_x 0
+set flops_y 0
+foreach inst $new_flops {
+    lassign [$inst getLocation] x y
+    incr flops_x $x
+    incr flops_y $y
+}
+set flops_x [expr {$flops_x / [llength $new_flops]}]
+set flops_y [expr {$flops_y / [llength $new_flops]}]
+
+set tree_buffers {__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$}
+set scan_leaf ""
+set scan_leaf_loads 0
+set scan_leaf_distance 0
+set scan_leaves 0
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver ""
+    set loads 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        incr loads
+        set load [$iterm getInst]
+        if {[regexp $tree_buffers [[$load getMaster] getName]]} {
+            set output [[$load findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend pending $output
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
+            incr sinks
+        }
+    }
+    if {$driver eq "" || !$sinks} continue
+    incr scan_leaves
+    if {$loads + [llength $new_flops] > $max_fanout} continue
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $flops_x) + abs($y - $flops_y)}]
+    if {$scan_leaf eq "" || $distance < $scan_leaf_distance} {
+        set scan_leaf $net
+        set scan_leaf_driver $driver
+        set scan_leaf_loads $loads
+        set scan_leaf_distance $distance
+    }
+}
+if {$scan_leaf eq ""} {
+    error "none of the $scan_leaves leaves of the scan_en tree has room for [llength $new_flops] more loads under a fanout of $max_fanout"
+}
+foreach inst $new_flops {
+    [$inst findITerm SCE] connect $scan_leaf
+}
+puts "scan enable leaf [$scan_leaf getName] of $scan_leaves, driver [$scan_leaf_driver getName]\
+ [format %.1f [ord::dbu_to_microns $scan_leaf_distance]] um from the new flops,\
+ fanout $scan_leaf_loads to [expr {$scan_leaf_loads + [llength $new_flops]}] of $max_fanout"
+
+# ==============================================================================
 # Scan chain
 # ==============================================================================
 
@@ -437,7 +500,7 @@ foreach {name pin reference} $eco_rewires {
         lappend changed_nets $net
     }
 }
-foreach net [list [$entry getNet] $old_scan_net] {
+foreach net [list [$entry getNet] $old_scan_net $scan_leaf] {
     if {$net ni $changed_nets} {
         lappend changed_nets $net
     }
