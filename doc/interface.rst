@@ -126,16 +126,16 @@ and gaps raise the latency beyond it, and the block cannot bound them.
 
 The following table gives the outcome of each case at the input.
 
-============================================== ==================================================
+============================================== =====================================================================
 Case                                           Outcome
-============================================== ==================================================
-``fft_start`` high, no burst in progress       A new burst starts with this carrier as carrier 0
+============================================== =====================================================================
+``fft_start`` high, no burst in progress       A new burst starts at this transfer, with this carrier as carrier 0
 ``fft_start`` low, no burst in progress        Carrier discarded, no output, no flag
 ``fft_start`` high inside a burst              ``ORDER`` set, carrier processed as the next one
 ``fft_index`` differs from the carrier count   ``ORDER`` set, carrier processed as the next one
-``fft_valid`` low inside a burst               Pipeline held, ``GAP`` set
+``fft_valid`` low inside a burst               Pipeline held once the input buffer is empty, ``GAP`` set (section 5.4)
 ``fft_valid`` low between bursts               Pipeline advances and drains
-============================================== ==================================================
+============================================== =====================================================================
 
 ``dm_index`` is the block's own carrier count, ``dm_start`` is high for
 carrier 0, and ``dm_pilot`` is high for scattered pilots, continual pilots
@@ -144,12 +144,21 @@ and TPS carriers.
 3.4 Reset and clear at the ports
 --------------------------------
 
-From the assertion of ``rst_n`` until 512 clocks after the internal reset is
-released, ``fft_ready`` and ``dm_valid`` are low. The first carrier can be
-taken in the first cycle after the clear; carriers before the next
-``fft_start`` are discarded. A clear requested through ``COMMAND`` holds
-``fft_ready`` low from the end of the burst in progress until the pipeline
-and the output buffer are empty and the 512-clock clear has run.
+From the assertion of ``rst_n`` until the clear that follows the reset has
+ended, ``fft_ready`` and ``dm_valid`` are low. The internal reset ends at the
+second ``clk`` edge after ``rst_n`` rises, and the clear then runs for 512
+clocks. Counting the first ``clk`` edge after ``rst_n`` rises as edge 1,
+``fft_ready`` is first high in the clock after edge 514, so the first
+carrier can be taken at edge 515. Carriers before the next ``fft_start`` are
+discarded.
+
+A clear requested through ``COMMAND`` holds ``fft_ready`` low from the end of
+the burst in progress. The clear waits until the output buffer is empty and
+the burst's last decision word is written, five clocks after the first
+advance that follows the last carrier's move into the output buffer, and
+then runs for 512 clocks. With ``dm_ready`` high that advance is the next
+edge, so ``fft_ready`` is high again in the clock after the 518th edge after
+that move.
 
 4 Configuration ring
 ====================
@@ -198,36 +207,53 @@ low. Core ready means that the core is out of reset and the clear that
 follows the reset has ended; a clear requested through ``COMMAND`` leaves
 the register file open to the ring. A write or read frame addressed to this node therefore needs its
 answer checked, and a not-ready answer means the host must send the frame
-again. An access takes about six ring clocks from the end of its frame to
-the node's return to idle. The read data of a completed read stays
-available to any number of fetches until the next read is accepted.
+again. At the rated clocks an access takes six ring clocks from the end of
+its frame to the node's return to idle, so byte 0 of the next frame can be
+accepted six ``ring_clk`` edges after the edge that samples byte 3. A shadow
+write held by a committed start (section 4.2) takes until the hold ends,
+which is up to nine ring clocks when it waits only a few advances. The read
+data of a completed read stays available to any number of fetches until the
+next read is accepted or the ring node is reset. After a ring reset a fetch
+is answered 10 until a read completes.
 
 4.2 Access outcomes
 -------------------
 
 The table gives the outcome wherever two requests can meet.
 
-================================================= ==================================================
-Case                                              Outcome
-================================================= ==================================================
-Register write and read of one address            Cannot meet: the node serves one access at a time
-Shadow register written across a symbol start     Takes effect only with a commit, at the next start
-``COMMIT`` performed in the cycle of a start      Applies to the following start
-Core reset during an access                       Done whole or not at all; a request still raised
-                                                  after the reset is served when the clear after the
-                                                  reset ends
-Ring reset during an access                       Done whole or not at all; the node returns to idle
-Ring frame to this node during a core reset       Answer 10, no access
-Write to ``STATUS`` with bit 2 set                Also clears the ring frame error flag in the node
-                                                  when the write completes
-Ring byte while the node is still in reset        Dropped; the rest of that frame is forwarded
-                                                  unchanged and starts no access and no frame error
-Frame in the first ring clocks after ring reset   Answer 10 until the core-ready level has crossed
-``COMMAND`` write without ``LOAD_PHASE``          The phase to load is not changed
-Shadow write while a committed start is in the    Held until the start has passed every unit
-pipeline                                          (3 TAPS / 2 + 15 advances), so no unit copies a
-                                                  half-written set; other registers are not held
-================================================= ==================================================
+========================================================== ===================================================
+Case                                                       Outcome
+========================================================== ===================================================
+Register write and read of one address                     Cannot meet: the node serves one access at a time
+Shadow register written across a symbol start              Takes effect only with a commit, at the next start
+                                                           (the transfer of carrier 0)
+``COMMIT`` or ``LOAD_PHASE`` performed at or after a start Applies to the following burst, also while
+                                                           carrier 0 still waits in the input buffer
+Core reset during an access                                Done whole or not at all; a request still raised
+                                                           after the reset is served when the clear after the
+                                                           reset ends
+Ring reset during an access                                Done whole or not at all; the node returns to idle
+Ring frame to this node from the assertion of ``rst_n``    Answer 10, no access. After the reset, byte 0 can
+                                                           be answered 01 from the third ``ring_clk`` edge
+                                                           after ``clk`` edge 514 (section 3.4)
+Write to ``STATUS`` with bit 2 set                         Also clears the ring frame error flag in the node
+                                                           when the write completes
+Ring byte while the node is in reset                       Dropped, up to the second ``ring_clk`` edge after
+                                                           ``ring_rst_n`` rises. The rest of that run of
+                                                           back-to-back frames, up to a cycle without a valid
+                                                           byte, is forwarded unchanged and starts no access
+                                                           and no frame error
+Frame after a ring reset                                   Answer 10 for byte 0 sampled at the third or fourth
+                                                           ``ring_clk`` edge after ``ring_rst_n`` rises, and
+                                                           01 can be given from the fifth
+``COMMAND`` write without ``LOAD_PHASE``                   The phase to load is not changed
+Shadow write while a committed start is in flight          Held from the start until 3 TAPS / 2 + 15 advances
+                                                           after carrier 0 of that burst enters the pipeline,
+                                                           so no unit copies a half-written set. The held
+                                                           write keeps the node busy, so every other access
+                                                           is answered 10 until it completes, for as long as
+                                                           the stream stops
+========================================================== ===================================================
 
 5 Registers
 ===========
@@ -240,13 +266,13 @@ addresses read zero and ignore writes. Registers marked shadow are written
 into the shadow set and read back from it; the active set is loaded by a
 commit.
 
-========== ================ ========= ======================= =================================
+========== ================ ========= ======================= ====================================================
 Address    Name             Access    Reset                   Fields
-========== ================ ========= ======================= =================================
+========== ================ ========= ======================= ====================================================
 8'h00      ``CONTROL``      RW shadow 16'h51D4                See 5.2
 8'h01      ``COMMAND``      W, R      0                       See 5.3
 8'h02      ``STATUS``       R, W1C    0                       See 5.4
-8'h03      ``SYMBOL_COUNT`` R         0                       Bursts since reset, wraps
+8'h03      ``SYMBOL_COUNT`` R         0                       Bursts since reset, each counted at its start, wraps
 8'h04      ``THRESHOLD``    R         0                       Reserved, see 5.5 for the ECO
 8'h05      ``IDENT``        R         {8'hCE, 8'd TAPS}       Block code and tap count
 8'h08      ``TAP_M1_RE``    RW shadow 0                       c(-1) real part, bits 11:0
@@ -258,7 +284,7 @@ Address    Name             Access    Reset                   Fields
 8'h20 + t  ``COEFF_0_t``    RW shadow linear interpolation    coef(0, t), bits 11:0
 8'h30 + t  ``COEFF_1_t``    RW shadow linear interpolation    coef(1, t), bits 11:0
 8'h40 + t  ``COEFF_2_t``    RW shadow linear interpolation    coef(2, t), bits 11:0
-========== ================ ========= ======================= =================================
+========== ================ ========= ======================= ====================================================
 
 Twelve-bit fields read back with bits 15:12 zero. Taps use 1.0 = 2048 and
 coefficients 1.0 = 1024. t runs from 0 to TAPS - 1. The reset coefficients
@@ -291,7 +317,8 @@ its action is pending, as the following table gives.
 Bits   Field             Function
 ====== ================= ===========================================================
 0      ``COMMIT``        Copy the shadow set to the active set at the next start
-1      ``CLEAR``         Clear the banks at the next symbol boundary
+1      ``CLEAR``         Clear the banks at the next symbol boundary. Written while
+                         a clear runs, a second clear follows it
 2      ``LOAD_PHASE``    Give the next burst the phase in bits 5:4
 5:4    ``PHASE``         Phase to load; reads back the last phase written
 ====== ================= ===========================================================
@@ -305,13 +332,16 @@ bit clears it.
 ====== ==================== ===========================================================
 Bits   Field                Function
 ====== ==================== ===========================================================
-0      ``GAP``              Sticky: ``fft_valid`` was low inside a burst
+0      ``GAP``              Sticky: a clock inside a burst with ``fft_ready`` high
+                            and ``fft_valid`` low
 1      ``ORDER``            Sticky: index mismatch or start inside a burst
-2      ``FRAME_ERROR``      Sticky in the ring node: a frame had fewer than four bytes
+2      ``FRAME_ERROR``      Sticky: a frame had fewer than four bytes. Kept in the
+                            ring node, so a core reset leaves it
 3      ``CLEARING``         A clear is running
 4      ``COMMIT_PENDING``   A commit waits for the next start
 5      ``CLEAR_PENDING``    A clear waits for the symbol boundary
-7:6    ``PHASE``            Phase of the burst in progress or the last one
+7:6    ``PHASE``            Phase of the latest burst, set at its start, 0 until the
+                            first burst after reset
 ====== ==================== ===========================================================
 
 5.5 THRESHOLD (ECO revision only)

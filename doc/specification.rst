@@ -249,8 +249,10 @@ A constellation value of 3 is reserved and acts as 64-QAM throughout.
 The interpolator coefficients, canceller taps, ``CANCEL_EN``,
 constellation, ``FILTER_SHIFT``, ``OUTPUT_SHIFT`` and ``CSI_SHIFT`` are
 written into shadow registers. A commit copies the whole shadow set to the
-active set when the next symbol starts, and every carrier of a symbol is
-processed with the set that was active at its start. A symbol therefore
+active set at the start of the next burst, the transfer of its carrier 0
+(section 4.1), and every carrier of a burst is processed with the set that
+was active at its start. Shadow writes are held from that start until it has
+passed every unit (interface specification, section 4.2). A symbol therefore
 never sees a torn set, and the last carriers of a symbol keep its settings
 while the next symbol enters the pipeline.
 
@@ -260,12 +262,18 @@ while the next symbol enters the pipeline.
 4.1 Bursts
 ----------
 
-A burst is a symbol of 6,817 carriers. It starts with a carrier taken with
-``fft_start`` high while no burst is in progress, and ends with its 6,817th
-carrier. The block counts carriers itself. ``fft_index`` is only compared
-with the count: a carrier whose index differs, or a carrier with
-``fft_start`` high inside a burst, sets the sticky ``ORDER`` flag and is
-processed as the next carrier of the burst in progress.
+A burst is a symbol of 6,817 carriers. It starts at the transfer of its
+carrier 0, a carrier taken with ``fft_start`` high while no burst is in
+progress, and ends with its 6,817th carrier. At the start the block fixes the
+burst's symbol phase, takes a pending commit, counts the burst in
+``SYMBOL_COUNT`` and sets the ``PHASE`` field of ``STATUS``. A commit or
+phase load written after that transfer applies to the following burst, even
+while carrier 0 still waits in the input buffer during an output stall.
+
+The block counts carriers itself. ``fft_index`` is only compared with the
+count: a carrier whose index differs, or a carrier with ``fft_start`` high
+inside a burst, sets the sticky ``ORDER`` flag and is processed as the next
+carrier of the burst in progress.
 
 Carriers taken while no burst is in progress and with ``fft_start`` low are
 discarded without output. After a reset or a clear, the block therefore
@@ -279,10 +287,10 @@ The whole pipeline, including the bank schedule, moves on one advance
 enable. The enable and ``fft_ready`` depend on registered state only. The
 pipeline does not advance while the output buffer holds two carriers, or
 while a burst is in progress and the input buffer is empty. The second case
-is a gap inside a burst: it holds the pipeline and sets the sticky ``GAP``
-flag. Between bursts the pipeline advances without input, so the last
-carriers of a symbol leave within the stated latency without waiting for the
-next burst.
+is a gap inside a burst. The sticky ``GAP`` flag is set in every clock inside
+a burst in which ``fft_ready`` is high and ``fft_valid`` is low. Between
+bursts the pipeline advances without input, so the last carriers of a symbol
+leave within the stated latency without waiting for the next burst.
 
 The input and output buffers hold two carriers each, so a carrier is never
 lost or repeated when ``dm_ready`` falls. The latency is constant while
@@ -295,10 +303,13 @@ is delayed by the whole stall although the stall began before it was taken.
 4.3 Symbol phase and counters
 -----------------------------
 
-The symbol phase of a new burst is the phase of the previous burst plus one,
-modulo 4. A phase load written through ``COMMAND`` replaces it at the next
-burst. After reset the first burst has phase 0. ``SYMBOL_COUNT`` counts
-bursts since reset and wraps at 2^16.
+The symbol phase of a burst is fixed at its start. It is the phase of the
+previous burst plus one, modulo 4, unless a phase load written through
+``COMMAND`` is pending, which then replaces it. After reset the first burst
+has phase 0. A phase load after the first burst since a clear is written
+together with ``CLEAR``, in one ``COMMAND`` write, so that each position is
+loaded directly at its first pilot (section 4.4). ``SYMBOL_COUNT`` counts
+bursts since reset, each at its start, and wraps at 2^16.
 
 4.4 Clear
 ---------
@@ -306,14 +317,18 @@ bursts since reset and wraps at 2^16.
 A clear sets every estimate to zero and every decision to the null point. It
 takes 512 clocks, during which ``fft_ready`` is low and ``CLEARING`` is set.
 A core reset starts a clear. A clear requested through ``COMMAND`` waits for
-a symbol boundary: the block finishes the burst in progress, takes no
-carrier after its last one, waits until the pipeline and the output buffer
-are empty, and then clears. The registers are not changed by a clear, and
-the ring can reach them while it runs.
+a symbol boundary. The block finishes the burst in progress and takes no
+carrier after its last one. The clear starts when the output buffer is empty
+and the burst's last decision word is written (section 5.4.5), at the clock
+given in the interface specification, section 3.4. The registers are not
+changed by a clear, and the ring can reach them while it runs.
 
 After a clear, the first four complete bursts use a = 0 in the time filter,
-so each position is loaded directly at its first pilot. The first burst has
-no previous symbol: its pilots are not regenerated, and its data and TPS
+whatever their phases. In the natural phase sequence each position is
+therefore loaded directly at its first pilot. When a phase load breaks that
+sequence, the positions of the phases that those four bursts missed start
+from zero and converge at 2^-a every fourth symbol. The first burst has no
+previous symbol: its pilots are not regenerated, and its data and TPS
 carriers read null points, so the canceller subtracts nothing.
 
 5 Memories
@@ -383,7 +398,7 @@ read serves both the time filter and the interpolator. The window takes the
 newly filtered value at a scattered position and the stored value elsewhere,
 so no value is read back after it is written.
 
-The following table gives the estimate group bus. The controller drives 34
+The following table gives the estimate group bus. The controller drives 36
 nets, and each branch returns 28.
 
 =============== ====== ========================================================
@@ -393,21 +408,23 @@ Net             Bits   Meaning
 ``bus_bank``    3      Bank of a read
 ``bus_current`` 3      Bank whose captured word drives the chain (7 for none)
 ``bus_read``    1      Read of the bank in ``bus_bank``
-``bus_take``    1      The current bank owns the next write-back
+``bus_target``  3      Bank of the write-back in progress
 ``bus_load``    1      A write part is on ``bus_data``
-``bus_write``   1      The owning bank writes its buffer
+``bus_write``   1      The bank in ``bus_target`` writes its buffer
 ``bus_clear``   1      Every bank writes zero
 ``bus_data``    14     Write part, the real part first
 ``chain_out``   28     Read chain of a slice
 =============== ====== ========================================================
 
 A scattered position is taken at the advance edge that moves it out of stage
-2. Its slice then owns the write-back, and the controller keeps the address.
-In the next two clocks the real part and then the imaginary part cross on
-``bus_data`` into the owner's write buffer. The write is issued at the
-pending address in the first clock after the second part in which no
-estimate bank is read. The parts and the write follow the clock and not the
-advance enable, so a stall holds back only the reads. The following table
+2, and the controller keeps its bank, address and filtered word. In the next
+two clocks the real part and then the imaginary part cross on ``bus_data``
+into the write buffer of the slice that ``bus_target`` names. The write is
+issued at the pending address in the first clock after the second part in
+which no estimate bank is read. The parts and the write follow the clock and
+not the advance enable, so a stall holds back only the reads. A take that
+finds a write-back in progress is kept in a second entry of the controller,
+and its parts start at the edge of the first write. The following table
 gives the bus inside a burst without stalls, in clocks from the read of a
 scattered position p.
 
@@ -429,47 +446,62 @@ position 0 of the next symbol is read g + 1 clocks after position 2272.
 Because 6,817 = 15 x 454 + 7, the next symbol reads positions 0, 1 and 2 in
 the banks of positions 2270, 2271 and 2272, 7 + g clocks after them. With
 g = 1 the read of position 0 falls in the clock that selects position 2272
-in stage 2, so the chain select has a bank field of its own. With g = 1 or
-g = 4 that read also falls in clock 5 of position 2271 or 2272, and the
-write moves to clock 6. The following table gives the worst cases without
-stalls.
+in stage 2, so the chain select has a bank field of its own.
 
-============================== ============= ==============================
-Case                           Read to write Write to next read of the bank
-============================== ============= ==============================
-Inside a burst                 5 clocks      10 clocks
-Boundary, g = 0                5 clocks      2 clocks
-Boundary, g = 1                6 clocks      2 clocks
-Boundary, g = 2 to 7           5 or 6 clocks 4 to 9 clocks
-Boundary, g >= 8               5 clocks      10 clocks
-============================== ============= ==============================
+Takes are 12 advances apart inside a burst. The last scattered position of a
+symbol of phase 0, 1, 2 or 3 is carrier 6816, 6807, 6810 or 6813, and the
+first of a symbol of phase q is carrier 3 q, so the two takes across a
+boundary are 1, 10, 7 or 4 advances plus 3 q plus the e empty places between
+the bursts apart. Every pair is at least four advances apart except phase 0
+followed by phase 0, which a phase load gives: positions 2272 and 0 are then
+taken 1 + e advances apart, and position 0 uses the second entry when e is
+2 or less. The following table gives the worst cases without
+stalls for each pair of adjacent phases, in clocks. Read to write counts
+from the read of a position to its write, and the last column from a write
+at the boundary to the next read of the same bank.
 
-With stalls the argument is made in clocks after the take edge t. The parts
-use clocks t + 1 and t + 2. Clocks t + 3 and t + 4 are both reads only when
-they are positions 2272 and 0 of a back-to-back boundary, and then t + 5
-holds no read, because the next read comes at least three advances later.
-The write is therefore issued by t + 5. The next read of the same bank comes
-at least five advances after the take, in clock t + 5 or later, and it can
-fall in t + 5 only when t + 3 or t + 4 was free for the write. A write
-therefore always reaches its bank before the next read of that bank, for any
-stalls and any gap.
+==================== ========= ============= ==============================
+Phases               Gap g     Read to write Write to next read of the bank
+==================== ========= ============= ==============================
+Inside a burst       ---       5             10
+0 to 0               0 or 1    5 to 7        2
+0 to 0               2         5 to 7        4
+0 to 1, 2 or 3       0         5             2
+0 to 1, 2 or 3       1         5 or 6        2
+0 to 1, 2 or 3       2         5             4
+0 to any             3         5             5
+0 to any             4         5 or 6        5
+0 to any             5 to 7    5             g + 2
+1 to any             any       5             10
+2 to any             0 to 7    5             g + 2
+3 to any             0         5             2
+3 to any             1         5 or 6        2
+3 to any             2 to 7    5             g + 2
+Any                  8 or more 5             10
+==================== ========= ============= ==============================
 
-The write buffer never holds two words. Takes are at least four advances
-apart, 12 inside a burst and 4 across a boundary (position 2271 to position
-0 from phase 3 to phase 0, and 2272 to position 1 from phase 0 to phase 1).
-A write is issued at t + 5 only when position 2271 was taken and the pair
-2272 and 0 followed after two stalls, and then the next take comes no earlier
-than the end of clock t + 6. Every other write is issued by t + 4, no later
-than the edge of the next take. A take and a write at the same edge belong to
-different banks. The single data field and pending address therefore carry
-every write-back, and no owner is marked while another write waits.
+With stalls the argument is made in clocks after the take edge t of a
+write-back that starts at once. The parts use clocks t + 1 and t + 2.
+Clocks t + 3 and t + 4 are both reads only when they are positions 2272 and
+0 of a back-to-back boundary, and then t + 5 holds no read, because the next
+read comes at least three advances later. The first write is therefore
+issued by t + 5. A take in clocks t + 1 to t + 5 waits in the second entry,
+whose parts then use the two clocks after the first write and whose write
+follows in the first clock after them without a read. After the boundary
+no two reads are adjacent, so that write is issued by t + 9. Only positions 2272 and 0 of phase 0 followed by phase
+0 can take that entry, and the next take comes 12 advances after position
+0, so the second entry is always free when a take needs it. Stalls add
+clocks between advances and never remove them, so no take meets two
+write-backs ahead of it.
 
 A clear drives ``clear_address`` on the address bus and writes zero to every
 bank at once. It starts only when the pipeline and the output buffer are
 empty, more than 20 clocks after the last take, so it never meets a pending
-write. A core reset clears the owner marks and the pending write. The bench
-covers the boundary with every gap from 0 to 40 clocks and with back-to-back
-bursts and gaps of 0 to 5 clocks in all four symbol phases.
+write. A core reset clears both entries and the pending write. The bench
+covers the boundary with every gap from 0 to 40 clocks and with
+back-to-back bursts and gaps of 0 to 5 clocks in all four symbol phases,
+and phase 0 followed by phase 0 with 0, 1 and 2 empty clocks and with an
+output stall at the boundary.
 
 5.4 Decision schedule
 ---------------------
@@ -627,13 +659,16 @@ buffers. Their test enable is tied to test_mode.
 ----------
 
 Each reset is asserted asynchronously and released through a
-``reset_synchronizer`` in its own domain. In test mode the port drives the
-reset directly.
+``reset_synchronizer`` in its own domain, so the internal reset ends at the
+second edge of the domain's clock after the port rises. In test mode the
+port drives the reset directly.
 
-A core reset alone clears the pipeline, the register file and the status,
-and then starts a clear of all eight banks. ``fft_ready`` and ``dm_valid``
-are low from the assertion until the clear ends. The ring keeps forwarding
-frames and answers accesses to this node with the not-ready answer.
+A core reset alone clears the pipeline, the register file and the status
+except ``FRAME_ERROR``, which the ring node keeps, and then starts a clear of
+all eight banks. ``fft_ready`` and ``dm_valid`` are low from the assertion
+until the clear ends. From the assertion on, the ring keeps forwarding frames
+and answers every access frame to this node with the not-ready answer, and
+starts no access, until the core-ready level has crossed after the clear.
 
 A ring reset alone clears the ring node only. The core keeps its
 configuration and keeps streaming. ``ring_dout_valid`` is low while the ring
@@ -661,6 +696,8 @@ with an acknowledge that the reset cut short.
 
 The core-ready level (core out of reset and the clear after the reset
 ended) and the ring frame error flag cross through their own synchronizers.
+The ring copy of the core-ready level is also reset while the level is low,
+so the node sees a core reset at once.
 
 6.4 Clock trees and scan
 ------------------------
