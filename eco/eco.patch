@@ -1,8 +1,8 @@
 diff --git a/rtl/boxelder.sv b/rtl/boxelder.sv
-index 212be82..7911552 100644
+index 708593d..2e598ca 100644
 --- a/rtl/boxelder.sv
 +++ b/rtl/boxelder.sv
-@@ -120,6 +120,7 @@ module boxelder #(
+@@ -122,6 +122,7 @@ module boxelder #(
      logic [4:0]           csi_shift;
      logic [6*12-1:0]      taps;
      logic [3*TAPS*12-1:0] coeff;
@@ -10,7 +10,7 @@ index 212be82..7911552 100644
  
      // Ring handshake
      logic        request;
-@@ -437,6 +438,7 @@ module boxelder #(
+@@ -441,6 +442,7 @@ module boxelder #(
          .z_im                 (z_im),
          .constellation        (constellation),
          .active_constellation (active_constellation),
@@ -18,7 +18,7 @@ index 212be82..7911552 100644
          .write_valid          (decision_write_valid),
          .write_bank           (decision_write_bank),
          .write_address        (decision_write_address),
-@@ -482,7 +484,8 @@ module boxelder #(
+@@ -488,7 +490,8 @@ module boxelder #(
          .output_shift       (output_shift),
          .csi_shift          (csi_shift),
          .taps               (taps),
@@ -29,10 +29,10 @@ index 212be82..7911552 100644
  
      // ------------------------------------------------------------------------
 diff --git a/rtl/register_file.sv b/rtl/register_file.sv
-index b522e27..72157bf 100644
+index 9de6a53..cec6f51 100644
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
-@@ -41,7 +41,10 @@ module register_file #(
+@@ -43,7 +43,10 @@ module register_file #(
      output logic [4:0]             output_shift,
      output logic [4:0]             csi_shift,
      output logic [6*12-1:0]        taps,
@@ -44,7 +44,7 @@ index b522e27..72157bf 100644
  );
  
      import boxelder_pkg::*;
-@@ -52,6 +55,7 @@ module register_file #(
+@@ -54,6 +57,7 @@ module register_file #(
  
      localparam logic [15:0] CONTROL_RESET    = 16'h51D4;
      localparam logic [7:0]  BLOCK_CODE       = 8'hCE;
@@ -52,7 +52,7 @@ index b522e27..72157bf 100644
      localparam int          COEFFICIENTS     = 3 * TAPS;
      // Advances until a start leaves the last stage that loads settings
      localparam int          FLIGHT_ADVANCES  = 3 * TAPS / 2 + 15;
-@@ -105,6 +109,7 @@ module register_file #(
+@@ -107,6 +111,7 @@ module register_file #(
      logic                   select_control;
      logic                   select_command;
      logic                   select_status;
@@ -60,7 +60,7 @@ index b522e27..72157bf 100644
      logic                   select_tap;
      logic                   select_coeff;
      logic                   select_shadow;
-@@ -121,6 +126,7 @@ module register_file #(
+@@ -123,6 +128,7 @@ module register_file #(
      assign select_control = access_address == ADDR_CONTROL;
      assign select_command = access_address == ADDR_COMMAND;
      assign select_status  = access_address == ADDR_STATUS;
@@ -68,7 +68,7 @@ index b522e27..72157bf 100644
      assign select_tap     = (access_address[7:3] == ADDR_TAP_BASE[7:3]) && (tap_select < 3'd6);
      assign select_coeff   = (coeff_phase < 4'd3) && (coeff_tap < 4'(TAPS));
      assign select_shadow  = select_control || select_tap || select_coeff;
-@@ -229,6 +235,16 @@ module register_file #(
+@@ -231,6 +237,16 @@ module register_file #(
          assign coeff[entry*12 +: 12] = coeff_shadow[entry];
      end
  
@@ -85,7 +85,7 @@ index b522e27..72157bf 100644
      assign cancel_en     = control_shadow[0];
      assign constellation = control_shadow[2:1];
      assign filter_shift  = control_shadow[5:3];
-@@ -308,6 +324,8 @@ module register_file #(
+@@ -310,6 +326,8 @@ module register_file #(
              read_value = {8'd0, current_phase, clear_pending, commit_pending, clearing, frame_error_sync, order_flag, gap_flag};
          end else if (access_address == ADDR_SYMBOL_COUNT) begin
              read_value = symbol_count;
@@ -138,7 +138,7 @@ index 1a14e49..3a19aa2 100644
          class_code[7] <= class_code[6];
          class_code[8] <= class_code[7];
 diff --git a/tb/boxelder_tb.sv b/tb/boxelder_tb.sv
-index 94afcdb..18dda7b 100644
+index 9d26f6a..48ce094 100644
 --- a/tb/boxelder_tb.sv
 +++ b/tb/boxelder_tb.sv
 @@ -124,9 +124,11 @@ module boxelder_tb;
@@ -154,7 +154,7 @@ index 94afcdb..18dda7b 100644
      bit          clear_before [MAX_SYMBOLS];
      int          phase_of     [MAX_SYMBOLS];
  
-@@ -298,6 +300,9 @@ module boxelder_tb;
+@@ -300,6 +302,9 @@ module boxelder_tb;
      int          sink_stall   = 0;
      int          sink_chatter = 0;
      int          sink_symbol  = 0;
@@ -164,7 +164,7 @@ index 94afcdb..18dda7b 100644
  
      always @(posedge clk) begin
          // The last carrier before a clear is held at the output while the
-@@ -305,7 +310,9 @@ module boxelder_tb;
+@@ -307,7 +312,9 @@ module boxelder_tb;
          // buffer alone
          if (!rst_n) begin
              sink_symbol = 0;
@@ -174,7 +174,7 @@ index 94afcdb..18dda7b 100644
              if (dm_start) begin
                  sink_symbol = sink_symbol + 1;
              end
-@@ -331,6 +338,9 @@ module boxelder_tb;
+@@ -333,6 +340,9 @@ module boxelder_tb;
                      sink_chatter = 8 + int'(sink_random[19:14]);
                  end
              end
@@ -184,7 +184,7 @@ index 94afcdb..18dda7b 100644
          end else if (sink_stall > 0) begin
              sink_stall = sink_stall - 1;
              dm_ready <= 1'b0;
-@@ -682,7 +692,8 @@ module boxelder_tb;
+@@ -685,7 +695,8 @@ module boxelder_tb;
                  case_name       = "settings";
                  readback_writes = 1'b1;
              end
@@ -194,7 +194,7 @@ index 94afcdb..18dda7b 100644
                  case_name = test_name;
              end
              default: begin
-@@ -699,15 +710,20 @@ module boxelder_tb;
+@@ -702,15 +713,20 @@ module boxelder_tb;
          folder     = {"tests/cases/", case_name, "/"};
          lengths[0] = '0;
          lengths[1] = '0;
@@ -217,7 +217,7 @@ index 94afcdb..18dda7b 100644
          if (symbols_to_play == 0) begin
              symbols_to_play = case_symbols;
          end
-@@ -721,12 +737,14 @@ module boxelder_tb;
+@@ -724,12 +740,14 @@ module boxelder_tb;
              expected[i] = '1;
          end
          $readmemh({folder, "stimulus.hex"}, stimulus);
@@ -235,7 +235,7 @@ index 94afcdb..18dda7b 100644
          end
  
          if (write_count > 0) begin
-@@ -739,6 +757,16 @@ module boxelder_tb;
+@@ -742,6 +760,16 @@ module boxelder_tb;
              end
          end
  
@@ -252,7 +252,7 @@ index 94afcdb..18dda7b 100644
          // Clears and symbol phases from the writes
          phase = -1;
          for (int symbol = 0; symbol < case_symbols; symbol++) begin
-@@ -917,6 +945,7 @@ module boxelder_tb;
+@@ -933,6 +961,7 @@ module boxelder_tb;
  
      task automatic play_case(input int symbols);
          do_writes(0);
@@ -260,7 +260,7 @@ index 94afcdb..18dda7b 100644
          writes_done = 0;
          request_source(SOURCE_STREAM, symbols);
          for (int symbol = 0; symbol < symbols; symbol++) begin
-@@ -924,16 +953,91 @@ module boxelder_tb;
+@@ -940,16 +969,91 @@ module boxelder_tb;
              run_hook(symbol);
              if (symbol + 1 < symbols) begin
                  do_writes(symbol + 1);
@@ -353,7 +353,7 @@ index 94afcdb..18dda7b 100644
      // Work done while the start of a symbol has been taken and before the
      // next symbol's writes, so that no commit is pending meanwhile
      task automatic run_hook(input int symbol);
-@@ -966,7 +1070,7 @@ module boxelder_tb;
+@@ -990,7 +1094,7 @@ module boxelder_tb;
          expect_register(ADDR_COMMAND, 16'h0000, "reset value");
          expect_register(ADDR_STATUS, 16'h0000, "reset value");
          expect_register(ADDR_SYMBOL_COUNT, 16'h0000, "reset value");
@@ -362,7 +362,7 @@ index 94afcdb..18dda7b 100644
          for (logic [7:0] address = ADDR_TAP_M1_RE; address <= ADDR_TAP_P1_IM; address++) begin
              expect_register(address, 16'h0000, "reset value");
          end
-@@ -996,8 +1100,11 @@ module boxelder_tb;
+@@ -1020,8 +1124,11 @@ module boxelder_tb;
          expect_register(ADDR_IDENT, {IDENT_CODE, 8'(taps)}, "write to IDENT");
          host.write_register(ADDR_SYMBOL_COUNT, 16'hFFFF);
          expect_register(ADDR_SYMBOL_COUNT, 16'h0000, "write to SYMBOL_COUNT");
@@ -376,7 +376,7 @@ index 94afcdb..18dda7b 100644
          expect_register(ADDR_CONTROL, CONTROL_RESET, "after writes elsewhere");
      endtask
  
-@@ -1133,6 +1240,7 @@ module boxelder_tb;
+@@ -1157,6 +1264,7 @@ module boxelder_tb;
          if (during_read) begin
              host.write_register(ADDR_CONTROL, CONTROL_PATTERN);
          end
@@ -384,7 +384,7 @@ index 94afcdb..18dda7b 100644
  
          // Access cut by the reset
          if (during_read) begin
-@@ -1174,6 +1282,7 @@ module boxelder_tb;
+@@ -1198,6 +1306,7 @@ module boxelder_tb;
              end
          end
          expect_register(ADDR_TAP_M1_RE, TAP_PATTERN, "write after a core reset");
@@ -392,7 +392,7 @@ index 94afcdb..18dda7b 100644
          host.read_register(ADDR_CONTROL, value);
          if (value != CONTROL_RESET && (during_read || value != CONTROL_PATTERN)) begin
              fail($sformatf("CONTROL reads %04h after a %s cut by a core reset %0d ring and %0d core clocks in",
-@@ -1239,6 +1348,7 @@ module boxelder_tb;
+@@ -1304,6 +1413,7 @@ module boxelder_tb;
  
          // Bytes dropped by the node in reset leave no frame error
          expect_status(16'h0004, 16'h0000, "after a frame cut by the ring reset");
