@@ -355,9 +355,13 @@ def eco_case_writes(taps):
     # The stall cases decide QPSK and 16-QAM with moved taps, so that the
     # rebuild of every constellation meets the null rule. CSI shift 0 in
     # threshold_start shows the low bits of P at the notch bottoms.
+    # notch gives symbols 5 to 7 phase 0 and plays them back to back, so
+    # that the ECO bench also takes write-backs one advance apart, and
+    # symbols 7 and 8 read what they wrote.
+    repeat_phase = [(symbol, model.ADDRESS_COMMAND, model.COMMAND_LOAD_PHASE) for symbol in (5, 6, 7)]
     return {
-        "notch":           (7, 11, setup(model.QAM64, 1), [(1, 0, 12), (2, 0, 0), (3, 0, 15),
-                                                          (4, 0, 0xFFF7), (5, 0, 10)]),
+        "notch":           (9, 11, setup(model.QAM64, 1) + repeat_phase,
+                            [(1, 0, 12), (2, 0, 0), (3, 0, 15), (4, 0, 0xFFF7), (5, 0, 10)]),
         "tps_null":        (3, 12, setup(model.QAM64, 1), [(1, 0, 8)]),
         "threshold_stall": (3, 13, setup(model.QPSK, 2), [(1, 0, 9), (1, 1526, 0), (1, 5017, 12)]),
         "threshold_start": (3, 14, setup(model.QAM16, 3, 0), [(1, 2, 0)]),
