@@ -69,6 +69,8 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 025   Critical nets 10%, probe (21)      68bc5cd   global route   -5.707      -334.1     -0.310    272    -                -
 026   ECO stage, ECO sign-off run (22)   5ceb0ba   GDS            -4.624      -205.5     +0.019    -      2 (4)            426,876 um2
 025   Full reroute after repair (19)     68bc5cd   global route   -2.851      -85.6      -0.223    384    -                -
+027   Mended RTL, global route (23)      b75f15c   global route   -2.829      -168.8     -0.288    429    -                37,779 synthesized
+027   Mended RTL, detailed route (24)    b75f15c   detail route   -           -          -         429    79 (24)          -
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
@@ -92,6 +94,8 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 (20) The antenna stage (577 diodes), final stage and full sign-off of run 025's detailed route, in the next session (runs/025_detailed_route.rst, section 7); SIGNOFF OPEN with the renewed pending list; hold passes at every corner.
 (21) Probe: the global-route stage's first route with -critical_nets_percentage 10; every figure equals the first route without it (runs/025_detailed_route.rst, section 8).
 (22) The ECO stage with the nets that lose a pin rerouted and the new cells spread over the region, on run 025's final database; timing and DRC count are signoff run signoff/boxelder_eco.toml's (SIGNOFF FAIL); 95 cells added, 0 moved (runs/026_eco_route.rst).
+(23) The flow of 2f7495c on the RTL of b75f15c, from an empty build folder; timing on global-route parasitics after repair and reroute, before the clock nets are routed alone (runs/027_mended_rtl.rst).
+(24) The router's own count after iteration 18; no timing was taken on the detailed route.
 
 2 Records
 =========
@@ -120,7 +124,8 @@ to GDS and sign-off (022), the clean rebuild to the global route with
 the probe of failing-path nets routed alone (023), and the order of
 repair on global-route parasitics (024), and the detailed route of that
 repair with its timing probe, antenna stage and sign-off (025), and the
-ECO stage's reroute of the nets that lose a pin (026).
+ECO stage's reroute of the nets that lose a pin (026), and the layout of
+the RTL mended at b75f15c (027).
 Run 004 is the flow as CI runs it,
 from a clean checkout at eight threads; its figures come from the flow's
 own placement report and the floorplan target script, and need no record

@@ -1,0 +1,120 @@
+==================================================================
+Run 027: Layout of the mended RTL
+==================================================================
+
+1 What ran
+==========
+
+The flow of 2f7495c on the RTL of b75f15c, from synthesis on, in an
+empty build folder: synthesis on five threads, the physical stages on six
+threads to placement, ten for the clock tree and the global route, and
+twelve from the detailed route on. The flow's scripts and settings are
+those of run 025; only the RTL changed. The mends are described in the
+commit message of b75f15c and in the specification, sections 4.1, 5.3
+and 6.2.
+
+2 Function
+==========
+
+The following table gives the function checks on the mended RTL.
+
+================================ ==================================== ==========================
+Check                            Result                               Command
+================================ ==================================== ==========================
+Bench                            12 of 12 runs pass, 18.1 s of        ``make bench``
+                                 simulation
+Mutants                          30 of 30, 19 of 20 control           ``make mutants``
+                                 (``hold_open`` survives, as before)
+Coverage                         99.6% lines, 98.4% branches          ``make coverage``
+Four-state                       passes                               ``make four-state``
+ECO bench                        12 of 12 runs pass                   ``make eco-bench``
+ECO mutants                      30 of 30, 19 of 20 control           ``make eco-mutants``
+Crossings (sign-off)             6 of 6 items pass on the placed      ``signoff run --only
+                                 database                             crossings``
+Size (sign-off)                  37,779 cells, within 1.5 x 37,000    ``signoff run --only size``
+================================ ==================================== ==========================
+
+The crossings check first failed on the new structure (``core_ready``
+into the reset pins of its ring-side synchronizer, no entry), and passes
+with a ``reset`` entry for ``u_stream_input.core_ready``.
+
+Each new bench check fails on the RTL of 2f7495c: the ``boundary`` run
+with ``BENCH FAIL SYMBOL_COUNT reads 1 while the start of symbol 1
+waits, expected 2``, and the ``core_reset`` run with ``BENCH FAIL write
+sampled at ring edge 1 after rst_n fell answered 01``. The write-back
+fault was shown on a copy of the bench without the held starts (symbol
+4, carrier 3 wrong). A gap of two clocks between two phase-0 bursts does
+not fail on the old RTL: the old single entry served takes three
+advances apart.
+
+The worst cases of specification section 5.3 come from a probe
+simulation of the mended RTL outside the repository, which forced each
+burst's phase, ran every pair of phases with gaps of 0 to 10 clocks and
+phase 0 after phase 0 under random output stalls (5, 20 and 50% of the
+clocks), and compared every write with the word and address taken. No
+write was lost, misdirected or overtaken, and no take found both
+entries in use.
+
+3 Synthesis, placement and clock tree
+=====================================
+
+The following table gives the stages up to the clock tree against run
+025, whose stages up to the global route were run in run 024.
+
+======================= ===================== =====================
+Figure                  Run 024/025           Run 027
+======================= ===================== =====================
+Synthesized cells       37,542                37,779
+Placed utilization      40.78%                41.24%
+Placement WNS (ss)      -                     -1.351 ns
+Clock tree WNS (ss)     -                     -1.503 ns
+Clock tree hold         -                     +0.049 ns
+======================= ===================== =====================
+
+The placed picture is ``runs/images/placed_027.png`` (``flow/scripts/layout_image.py``
+on the placement's DEF). The stage times were 61 s for synthesis, 448 s for global placement,
+218 s for the resize stage and 139 s for the clock tree. ``make early``
+and ``make check`` pass on the placed database, and the utilization check
+fails as before (45% within 2 points).
+
+4 Global route
+==============
+
+The first route overflowed by 252 (run 024: 272). Repair on global-route
+parasitics took the estimate from WNS -5.050 ns, TNS -471.5 ns to
+-2.829 ns and -168.8 ns, hold -0.288 ns, with the overflow at 429 (run
+024: -2.510 ns, -51.8 ns, -0.035 ns and 423). The worst endpoint before
+repair was ``u_estimate_memory.wait_re[12]``, the new second entry of the
+write-back, which takes the time filter's output beside the first entry,
+at the end of the estimate read chain that sets the worst path. Repair
+moved the worst endpoint to the canceller (``cancelled_im[4]``, -2.157 ns
+in repair_timing). The stage took 39 minutes.
+
+5 Detailed route
+================
+
+The detailed route ran all 19 iterations (0 to 18) in 1 h 55 min on
+twelve threads. The following table gives its violations against run 025.
+
+========= =========== =========== ========= =========== ===========
+Iteration Run 025     Run 027     Iteration Run 025     Run 027
+========= =========== =========== ========= =========== ===========
+0         35,563      37,598      10        346         453
+1         22,826      23,600      11        229         292
+2         22,382      22,835      12        196         265
+3         7,800       7,789       13        196         225
+4         3,233       3,645       14        147         225
+5         1,928       2,218       15        146         177
+6         1,474       1,861       16        124         158
+7         1,068       1,628       17        143         166
+8         748         1,463       18        124         79
+9         628         1,167
+========= =========== =========== ========= =========== ===========
+
+The 79 violations are 38 met1 and 3 other spacing items, 29 met1 and 8
+met2 shorts, and 1 mcon cut spacing. 63 lie at x 700 to 900 um, y 1,200
+to 1,400 um (the spine below the B/C channel's mouth) and 15 at x 1,100
+to 1,200 um, y 600 to 900 um (the notch's west edge), the places of run
+025. Wire 2,082.4 mm (met1 635 mm, met2 817 mm, met3 391 mm, met4 240 mm;
+run 025: 2,036.2 mm). 217 antenna nets before the antenna stage (run
+025: 195).

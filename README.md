@@ -10,7 +10,7 @@ echo beyond the guard interval leaves from the previous symbol, and returns
 each carrier times the conjugate channel estimate with a CSI value. The
 configuration arrives on an 8-bit register ring on its own clock.
 
-![Routed layout, run 025, metal layers](runs/images/routed_025.png)
+![Routed layout, run 025 (the RTL before the mends of b75f15c), metal layers](runs/images/routed_025.png)
 
 ## Targets and results
 
@@ -19,21 +19,24 @@ targets of the block specification against what has been measured so far.
 Run 025 is the flow of 68bc5cd from the global route to GDS: repair on
 global-route parasitics, a full detailed route, one antenna pass, and one
 full sign-off run on extracted parasitics (`SIGNOFF OPEN`: 22 passed, and
-every miss is on the pending list with its figure). The design is not
-signed off. Rows that cite earlier runs were not measured again in run 025.
+every miss is on the pending list with its figure). Run 025's layout is
+of the RTL before the mends of b75f15c (next section). Run 027 lays out
+the mended RTL with the same flow; it has reached the detailed route so
+far, and the layout figures below are still run 025's. The design is not
+signed off. Rows that cite earlier runs were not measured again since.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | 6,817 clocks per symbol | 6,817 (`bench_symbol_cycles`) | run 021, 5cc98b7 |
 | Latency | at most 32 clocks, constant | 25 (`bench_latency_cycles`, TAPS = 6) with `dm_ready` high; stalls and gaps add to it as the interface specification's section 3.2 states | run 021, 5cc98b7 |
-| Bench runs | every run passes | 12 of 12 pass, on RTL and on the routed netlist (gatesim, 24) | run 025, 68bc5cd |
-| Coverage | 90% lines and branches | 99.6% lines, 98.4% branches | run 021, 5cc98b7 |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 021, 5cc98b7 |
-| Cells | about 37,000 placed | 37,542 synthesized; 426,464 um2 of cells | run 025, 68bc5cd |
+| Bench runs | every run passes | 12 of 12 pass on the mended RTL; gate-level runs (24) last passed on run 025's netlists, before the mends | b75f15c (RTL); run 025, 68bc5cd (gates) |
+| Coverage | 90% lines and branches | 99.6% lines, 98.4% branches | b75f15c |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (ECO revision: the same) | b75f15c, 85aa50a |
+| Cells | about 37,000 placed | 37,779 synthesized (sign-off's size check passes under 1.5 x 37,000); 426,464 um2 of cells in run 025, before the mends | b75f15c; run 025, 68bc5cd |
 | Core clock | 75 MHz at ss_100C_1v60, hold at ff_n40C_1v95 | setup WNS -2.748 ns at ss_100C_1v60 (122 of 9,379 endpoints, 105.5 ns in all); hold passes at every corner (+0.021 ns); removal passes | run 025, 68bc5cd |
-| Utilization | 45% at the start | 40.78% on the placed database (own check, fails: 45% within 2 points) | run 025, 68bc5cd |
+| Utilization | 45% at the start | 41.24% on the placed database (own check, fails: 45% within 2 points) | run 027, b75f15c |
 | Die area | at most 4,330,000 um2 | 4,315,881 um2 (2,368.24 x 1,822.4 um, 1.3:1) | run 025, 68bc5cd |
-| Routing | met1 to met4, no violation | 76 router violations after the antenna pass's route; 60 items in sign-off's check (5 shorts), in the spine below the B/C channel's mouth and at the notch's west edge; 19 antenna nets | run 025, 68bc5cd |
+| Routing | met1 to met4, no violation | Run 027: 79 router violations after the detailed route, at the same two places. Run 025: 76 router violations after the antenna pass's route; 60 items in sign-off's check (5 shorts), in the spine below the B/C channel's mouth and at the notch's west edge; 19 antenna nets | run 025, 68bc5cd |
 | Static IR drop | 3% per rail | 0.25% (4.52 mV), fed at the met5 strap ends | run 025, 68bc5cd |
 | Power | (estimate) | 127.9 mW | run 025, 68bc5cd |
 | DRC, LVS | clean | DRC 25 markers (21 m1.2, 3 m2.2, 1 ct.2); LVS 4 shorts, the router's | run 025, 68bc5cd |
@@ -64,6 +67,26 @@ out of the extraction, which would turn their sums into ripple chains.
 The RTL is unchanged; sign-off's equivalence, gate-level simulation and
 bench pass on the new netlist. With less area in the same outline, the
 placed utilization is 41.8%, under the 45% the outline was sized for.
+
+Three faults found in the frozen RTL after run 026 were mended at
+b75f15c, and every layout from run 027 on is of that RTL:
+
+- Phase 0 followed by phase 0, which a phase load gives, takes positions
+  2272 and 0 one or two advances apart. The single write-back entry lost
+  position 2272's word and wrote position 0's to two banks. A take that
+  finds the write-back busy now waits in a second entry, and the bus
+  names the target bank (specification, section 5.3).
+- A burst's phase, commit, count and `STATUS.PHASE` were fixed when
+  carrier 0 left the input buffer, so writes made during an output stall
+  after carrier 0 was taken applied to that burst. They are now fixed at
+  the transfer of carrier 0 at the port.
+- A ring frame sampled in the first two ring clocks of a core reset was
+  accepted. The core's ready level now clears the ring side's copy of it
+  at once.
+
+The `boundary` and `core_reset` runs hold a check for each fault, and
+each check fails on the RTL of 2f7495c. The mended RTL synthesizes to
+37,779 cells (37,542 before).
 
 ## Status
 
@@ -205,7 +228,18 @@ violations lay in the ECO region (the new cells piled up at one corner);
 with both fixed the ECO revision routed to 28 violations and signed off
 with `SIGNOFF FAIL`.
 
-Open, each with its figure in `signoff/pending` (run 025):
+Open, each with its figure in `signoff/pending` (run 025, the RTL before
+the mends, unless a row names run 027):
+
+- Layout of the mended RTL (run 027, `runs/027_mended_rtl.rst`): the
+  detailed route ended at 79 violations in the two places of run 025, and
+  its antenna stage, final stage, full sign-off, the project's own layout
+  checks, gate-level simulation and equivalence have not run on it yet.
+  The pending rows and the hand-off views are run 025's.
+- ECO revision on the mended RTL: the patch is remade and its bench and
+  mutants pass, but the ECO stage has not run on a routed database of the
+  mended RTL, so its layout, sign-off, scan-shift and clock-skew checks
+  are not run (`eco-scan-shift` and `eco-clock-skew` rows).
 
 - Routing: 60 items in sign-off's routing check (5 shorts), 44 in the
   spine below the B/C channel's mouth by the window gate's clock root and
@@ -221,7 +255,7 @@ Open, each with its figure in `signoff/pending` (run 025):
 - Clocks: clock slew 281.05 ps at tt on 11 pins.
 - Utilization 40.78% against 45% within 2 points (own check), from the
   smaller netlist in the freeze outline.
-- ECO revision (run 026, `SIGNOFF FAIL`, 24 passed): setup -4.624 ns at
+- ECO revision on the RTL before the mends (run 026, `SIGNOFF FAIL`, 24 passed): setup -4.624 ns at
   ss on the register file's read data through the new gates in the ECO
   region, which the stage does not repair; 68 antenna nets; 15 routing
   items and 2 DRC markers. Its pending rows are not written, so it
@@ -274,7 +308,7 @@ the flow's own, at that thread count.
 
 `make signoff` rebuilds every stage from the committed files to GDS, runs
 the full `signoff run` and then the project's own checks, and then the ECO
-revision's bench, mutants, layout and full sign-off. The base revision
+revision's bench, mutants, layout, full sign-off and own checks. The base revision
 alone took about two and a half hours (runs 010 and 012) and runs outside
 CI.
 
@@ -295,6 +329,7 @@ CI.
 | `make eco` | The ECO revision: `eco/eco.patch` applied to a copy of `rtl/` and `tb/` in `build/eco` |
 | `make eco-bench`, `make eco-mutants` | `signoff run --only lock,design,bench`, and the mutants, on the ECO revision |
 | `make eco-layout`, `make eco-frozen`, `make eco-full` | The ECO stage on the base revision's final database, then `signoff run --only frozen,equiv`, or the full run, on the ECO revision |
+| `make eco-own` | The project's own checks on the ECO revision: four-state on its RTL, scan shift and clock skew on its final database, with its sign-off verdict beside them |
 | `make -C flow channels` | The channel table of the placed design (specification, section 8.7) |
 
 The project's own checks cover what the sign-off command does not measure.
@@ -305,7 +340,7 @@ its `--inject` option builds at run time.
 |---|---|---|
 | Four-state | `make four-state` | The RTL in Icarus Verilog with the kit's SRAM and clock gate models. Both resets are held with every input known, then 1,200 clocks run with traffic on both streams and the ring. No control output (`fft_ready`, `dm_valid`, `dm_start`, `dm_pilot`, `ring_dout_valid`) may be unknown after reset, `scan_out` stays 0, and data must be known whenever its valid is high. It tests both resets together only. |
 | Scan shift | `make scan-shift` | The final netlist, traced from each `scan_out` to its `scan_in` through buffers (every flop on exactly one chain of one clock, at most 600 long), then simulated in shift mode with a random pattern 100 bits longer than the longest chain. Every bit must come out after exactly the traced length. No delays, so shift timing is left to sign-off. |
-| Utilization | 45% at the start | 40.78% on the placed database (own check, fails: 45% within 2 points) | run 025, 68bc5cd |
+| Utilization | `make utilization` | The placed database's cell area against the free area, to the specification's 45% within 2 points. |
 | Clock skew | `make clock-skew` | Insertion delay and skew of the clock at the port registers of the final database, at ss_100C_1v60 (late) and ff_n40C_1v95 (early), with the extracted parasitics of the last full sign-off run, and the arrivals of the bank slices, the interpolator and the canceller beside them. A port register more than 300 ps from the mean fails. |
 | Slice netlist | `make slice-netlist` | The synthesized netlist holds every bank slice's macro and every bit of its `chain_out`, each driven by one cell and loading at least one. |
 
