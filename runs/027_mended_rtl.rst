@@ -118,3 +118,23 @@ to 1,200 um, y 600 to 900 um (the notch's west edge), the places of run
 025. Wire 2,082.4 mm (met1 635 mm, met2 817 mm, met3 391 mm, met4 240 mm;
 run 025: 2,036.2 mm). 217 antenna nets before the antenna stage (run
 025: 195).
+
+6 Antenna stage
+===============
+
+The antenna stage's repair put 629 diodes on the nets of 252 violations
+(217 antenna nets before it). Its detailed route, which joins the diodes
+to the wires of the detailed route, stopped in iteration 0 with::
+
+    [ERROR DRT-1231] Pin u_register_file.coeff\[69\]$_DFFE_PN0P_/RESET_B does not have access point
+
+The flop's reset net (``net13578``, 24 reset pins and its buffer) has no
+diode, and no cell near the flop was moved or added by the repair. The
+stop is repeatable from a fresh session on the repaired database, and it
+came again when the stage routed every repaired net anew. With the wire
+of ``net13578`` destroyed as well, a probe's route passed iterations 0
+and 1 (5,040 and 1,117 violations). Which other pins would have stopped
+a longer route was not found, so the stage now routes every signal net
+anew within its guides after the repair (45,952 nets): the same route
+as the detailed-route stage, with the diodes in place. It passed
+iteration 0 at 36,152 violations.

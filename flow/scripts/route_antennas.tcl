@@ -32,6 +32,23 @@ while {$nets > 0 && $passes < $antenna_passes} {
         puts "antenna pass $passes: the repair changed nothing"
         break
     }
+
+    # The repair keeps every wire, and the router then joins the diodes to
+    # them. On run 027 that route stopped in its first iteration with
+    # DRT-1231 on a sink of an untouched net (the reset net of a
+    # register-file flop), also when each repaired net was routed anew, and
+    # went on once that net's wire was gone. Every signal net is therefore
+    # routed anew within its guides.
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    puts "antenna pass $passes: $rerouted nets routed anew"
     detailed_route \
         -droute_end_iter      $route_iterations \
         -output_drc           $reports/route_drc.rpt \
