@@ -142,8 +142,9 @@ asynchronously and released through a reset synchronizer in its own
 domain, and each is bounded to 3.3 ns from the ideal clock edge. A core
 reset alone leaves the ring forwarding frames, and a ring reset alone
 leaves the core streaming. ``fft_ready`` and ``dm_valid`` stay low from the
-assertion of ``rst_n`` until 512 clocks after the internal reset is
-released.
+assertion of ``rst_n`` until the clear after the reset has ended:
+``fft_ready`` is first high in the clock after the 514th ``clk`` edge after
+``rst_n`` rises (interface specification, section 3.4).
 
 The following table gives the modes.
 
