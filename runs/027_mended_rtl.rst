@@ -138,3 +138,11 @@ a longer route was not found, so the stage now routes every signal net
 anew within its guides after the repair (45,952 nets): the same route
 as the detailed-route stage, with the diodes in place. It passed
 iteration 0 at 36,152 violations.
+
+The stage's route ran on fourteen threads. Violations after iterations 0
+to 14: 36,152, 24,238, 23,121, 8,240, 3,534, 2,297, 2,010, 1,797, 1,573,
+1,124, 607, 355, 323, 263 and 256, the later iterations about 15 minutes
+each. The route was still running when this record was written, so the
+stage had written no database, and no final stage, GDS, sign-off run,
+own layout check, gate-level simulation or equivalence check has judged
+the mended RTL's layout.

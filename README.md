@@ -21,8 +21,9 @@ global-route parasitics, a full detailed route, one antenna pass, and one
 full sign-off run on extracted parasitics (`SIGNOFF OPEN`: 22 passed, and
 every miss is on the pending list with its figure). Run 025's layout is
 of the RTL before the mends of b75f15c (next section). Run 027 lays out
-the mended RTL with the same flow; it has reached the detailed route so
-far, and the layout figures below are still run 025's. The design is not
+the mended RTL with the same flow (and the antenna stage of caac9af); it
+has not reached GDS yet, so the layout figures below are still run
+025's. The design is not
 signed off. Rows that cite earlier runs were not measured again since.
 
 | Target | Specification | Measured | Run, commit |
@@ -232,9 +233,12 @@ Open, each with its figure in `signoff/pending` (run 025, the RTL before
 the mends, unless a row names run 027):
 
 - Layout of the mended RTL (run 027, `runs/027_mended_rtl.rst`): the
-  detailed route ended at 79 violations in the two places of run 025, and
-  its antenna stage, final stage, full sign-off, the project's own layout
-  checks, gate-level simulation and equivalence have not run on it yet.
+  detailed route ended at 79 violations in the two places of run 025. The
+  antenna stage's route stopped with DRT-1231 until the stage was made to
+  route every net anew after its repair (caac9af); that route had reached
+  256 violations after 15 of 19 iterations when this was written. The
+  final stage, full sign-off, the project's own layout checks, gate-level
+  simulation and equivalence have not run on it yet.
   The pending rows and the hand-off views are run 025's.
 - ECO revision on the mended RTL: the patch is remade and its bench and
   mutants pass, but the ECO stage has not run on a routed database of the
