@@ -139,10 +139,33 @@ anew within its guides after the repair (45,952 nets): the same route
 as the detailed-route stage, with the diodes in place. It passed
 iteration 0 at 36,152 violations.
 
-The stage's route ran on fourteen threads. Violations after iterations 0
-to 14: 36,152, 24,238, 23,121, 8,240, 3,534, 2,297, 2,010, 1,797, 1,573,
-1,124, 607, 355, 323, 263 and 256, the later iterations about 15 minutes
-each. The route was still running when this record was written, so the
-stage had written no database, and no final stage, GDS, sign-off run,
-own layout check, gate-level simulation or equivalence check has judged
-the mended RTL's layout.
+The stage's route ran all 19 iterations on fourteen threads in 2 h 17 min
+(the whole stage 2 h 17 min). The following table gives its violations.
+
+========= =========== ========= =========== ========= ===========
+Iteration Violations  Iteration Violations  Iteration Violations
+========= =========== ========= =========== ========= ===========
+0         36,152      7         1,797       14        256
+1         24,238      8         1,573       15        236
+2         23,121      9         1,124       16        128
+3         8,240       10        607         17        276
+4         3,534       11        355         18        74
+5         2,297       12        323
+6         2,010       13        263
+========= =========== ========= =========== ========= ===========
+
+The 74 violations are 33 met1, 2 met2 and 2 met4 spacing items, 31 met1,
+4 met2 and 1 met3 shorts, and 1 mcon cut spacing: 62 at x 700 to 800 um,
+y 1,200 to 1,400 um and 10 at x 1,100 to 1,200 um, y 600 to 900 um, the
+places of run 025 and of this run's detailed route. 72 antenna nets are
+left (run 025: 19 after one pass on its own route; here the route after
+the repair is a new one, so the diodes were placed for another route).
+Wire 2,057.5 mm. The final stage took 19 s.
+
+7 Layout checks
+===============
+
+The routed picture is ``runs/images/routed_027.png``
+(``flow/scripts/gds_image.py`` on the final GDS). ``make scan-shift``
+passes on the final database: every chain shifts its traced length (the
+longest 598 bits), with no wrong or unknown bit.

@@ -10,7 +10,7 @@ echo beyond the guard interval leaves from the previous symbol, and returns
 each carrier times the conjugate channel estimate with a CSI value. The
 configuration arrives on an 8-bit register ring on its own clock.
 
-![Routed layout, run 025 (the RTL before the mends of b75f15c), metal layers](runs/images/routed_025.png)
+![Routed layout, run 027 (the mended RTL of b75f15c, flow of caac9af), metal layers](runs/images/routed_027.png)
 
 ## Targets and results
 
@@ -21,8 +21,9 @@ global-route parasitics, a full detailed route, one antenna pass, and one
 full sign-off run on extracted parasitics (`SIGNOFF OPEN`: 22 passed, and
 every miss is on the pending list with its figure). Run 025's layout is
 of the RTL before the mends of b75f15c (next section). Run 027 lays out
-the mended RTL with the same flow (and the antenna stage of caac9af); it
-has not reached GDS yet, so the layout figures below are still run
+the mended RTL with the same flow (and the antenna stage of caac9af) to
+GDS, with 74 router violations and 72 antenna nets left; its sign-off run
+is not recorded here yet, so the layout figures below are still run
 025's. The design is not
 signed off. Rows that cite earlier runs were not measured again since.
 
@@ -235,10 +236,10 @@ the mends, unless a row names run 027):
 - Layout of the mended RTL (run 027, `runs/027_mended_rtl.rst`): the
   detailed route ended at 79 violations in the two places of run 025. The
   antenna stage's route stopped with DRT-1231 until the stage was made to
-  route every net anew after its repair (caac9af); that route had reached
-  256 violations after 15 of 19 iterations when this was written. The
-  final stage, full sign-off, the project's own layout checks, gate-level
-  simulation and equivalence have not run on it yet.
+  route every net anew after its repair (caac9af); it ended at 74
+  violations at the same places, with 72 antenna nets. The scan shift
+  passes on its final database. Its full sign-off run, clock-skew check,
+  gate-level simulation and equivalence are not recorded yet.
   The pending rows and the hand-off views are run 025's.
 - ECO revision on the mended RTL: the patch is remade and its bench and
   mutants pass, but the ECO stage has not run on a routed database of the
