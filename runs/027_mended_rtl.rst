@@ -162,10 +162,54 @@ left (run 025: 19 after one pass on its own route; here the route after
 the repair is a new one, so the diodes were placed for another route).
 Wire 2,057.5 mm. The final stage took 19 s.
 
-7 Layout checks
-===============
+7 Sign-off
+==========
+
+``signoff run signoff/boxelder.toml --record`` (12 jobs, 15 minutes) on
+the final database gave ``SIGNOFF OPEN``, 22 passed. Equivalence,
+gate-level simulation (24 runs), bench, mutants, coverage, crossings,
+power and IR pass. The following table gives the figures against run 025.
+
+================================ ============================== ==============================
+Check                            Run 025 (RTL before the mends) Run 027 (mended RTL)
+================================ ============================== ==============================
+Setup, ss_100C_1v60              -2.748 ns, 122 endpoints,      -2.426 ns, 213 endpoints,
+                                 TNS -105.5 ns                  TNS -173.1 ns
+Hold                             +0.021 ns                      +0.014 ns at ff
+Clock slew                       281.05 ps at tt, 11 pins       225.85 ps at tt, 12 pins
+Port skew                        passes                         passes, 0.286 ns
+Slew / capacitance misses, ss    3,147 / 8                      2,882 / 10
+Routing check                    60 items, 5 shorts             69 items, 13 shorts
+Antenna nets                     19                             72
+DRC markers                      25                             32
+LVS                              4 shorts                       8 shorts
+Power, IR drop                   127.9 mW, 0.25%                128.6 mW, 0.25%
+Cell area                        426,464 um2                    439,582 um2
+================================ ============================== ==============================
+
+The worst setup path runs from ``u_pilot_extractor.position_2`` through
+the estimate read chain to ``u_estimate_memory.wait_re[13]``, the
+write-back's new second entry, which loads the time filter's output
+beside the first entry. 62 of the 69 routing items lie at x 690 to 830
+um, y 1,250 to 1,410 um, 5 at the notch's west edge and 2 on met4 at y
+943.78 um; 30 of the 32 DRC markers and all 8 LVS shorts lie in the same
+spine patch. The pending list was renewed from this run.
+
+8 Own layout checks
+===================
 
 The routed picture is ``runs/images/routed_027.png``
 (``flow/scripts/gds_image.py`` on the final GDS). ``make scan-shift``
 passes on the final database: every chain shifts its traced length (the
-longest 598 bits), with no wrong or unknown bit.
+longest 598 bits), with no wrong or unknown bit. ``make clock-skew``
+fails: at ss_100C_1v60 the ``dm_ready`` port register
+``u_stream_input.out_spare_index[12]`` arrives at 4.573 ns, 0.359 ns from
+the mean of 4.932 ns, against 0.3 ns (run 025: 0.264 ns). The ring
+clock's port registers lie within 0.114 ns. ``make utilization`` fails
+at 41.24%.
+
+9 Not run
+=========
+
+The ECO stage on this database, and with it the ECO revision's layout,
+sign-off and own layout checks. ``make views`` on this database.

@@ -71,7 +71,7 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 025   Full reroute after repair (19)     68bc5cd   global route   -2.851      -85.6      -0.223    384    -                -
 027   Mended RTL, global route (23)      b75f15c   global route   -2.829      -168.8     -0.288    429    -                37,779 synthesized
 027   Mended RTL, detailed route (24)    b75f15c   detail route   -           -          -         429    79 (24)          -
-027   Antenna stage, route anew (25)     caac9af   GDS            -           -          -         429    74 (25)          -
+027   Antenna stage, sign-off run (25)   caac9af   GDS            -2.426      -173.1     +0.014    429    32 (4)           439,582 um2
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
@@ -97,7 +97,7 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 (22) The ECO stage with the nets that lose a pin rerouted and the new cells spread over the region, on run 025's final database; timing and DRC count are signoff run signoff/boxelder_eco.toml's (SIGNOFF FAIL); 95 cells added, 0 moved (runs/026_eco_route.rst).
 (23) The flow of 2f7495c on the RTL of b75f15c, from an empty build folder; timing on global-route parasitics after repair and reroute, before the clock nets are routed alone (runs/027_mended_rtl.rst).
 (24) The router's own count after iteration 18; no timing was taken on the detailed route.
-(25) The antenna stage of caac9af (629 diodes, every net routed anew) and the final stage; the router's own count after iteration 18, 72 antenna nets (runs/027_mended_rtl.rst, section 6).
+(25) The antenna stage of caac9af (629 diodes, every net routed anew), the final stage and a full sign-off run (SIGNOFF OPEN, 22 passed); the router's own count after iteration 18 was 74, with 72 antenna nets (runs/027_mended_rtl.rst, sections 6 and 7).
 
 2 Records
 =========

@@ -2,19 +2,19 @@ name,figure,value
 boxelder,bench_cycles,68195
 boxelder,bench_latency_cycles,25
 boxelder,bench_symbol_cycles,6817
-boxelder,cell_area_um2,426464
+boxelder,cell_area_um2,439582
 boxelder,core_area_um2,4.31559e+06
 boxelder,die_area_um2,4.31588e+06
-boxelder,excepted_endpoints,1408
+boxelder,excepted_endpoints,1412
 boxelder,exceptions,16
-boxelder,hold_slack_ns,0.020757
+boxelder,hold_slack_ns,0.01351
 boxelder,max_delays_ns,16.633
 boxelder,period_ns,13.333
-boxelder,power_mw,127.888
-boxelder,setup_slack_ns,-2.74767
-boxelder,synth_cells,37542
-boxelder,timed_endpoints,19910
-boxelder,wire_length_um,2.00786e+06
+boxelder,power_mw,128.646
+boxelder,setup_slack_ns,-2.42572
+boxelder,synth_cells,37779
+boxelder,timed_endpoints,20092
+boxelder,wire_length_um,2.05745e+06
 boxelder_eco,bench_cycles,68195
 boxelder_eco,bench_latency_cycles,25
 boxelder_eco,bench_symbol_cycles,6817

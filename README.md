@@ -22,28 +22,28 @@ full sign-off run on extracted parasitics (`SIGNOFF OPEN`: 22 passed, and
 every miss is on the pending list with its figure). Run 025's layout is
 of the RTL before the mends of b75f15c (next section). Run 027 lays out
 the mended RTL with the same flow (and the antenna stage of caac9af) to
-GDS, with 74 router violations and 72 antenna nets left; its sign-off run
-is not recorded here yet, so the layout figures below are still run
-025's. The design is not
+GDS and one full sign-off run (`SIGNOFF OPEN`: 22 passed, every miss on
+the pending list with its figure). Layout rows give run 027 and, where it
+helps, run 025 beside it. The design is not
 signed off. Rows that cite earlier runs were not measured again since.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | 6,817 clocks per symbol | 6,817 (`bench_symbol_cycles`) | run 021, 5cc98b7 |
 | Latency | at most 32 clocks, constant | 25 (`bench_latency_cycles`, TAPS = 6) with `dm_ready` high; stalls and gaps add to it as the interface specification's section 3.2 states | run 021, 5cc98b7 |
-| Bench runs | every run passes | 12 of 12 pass on the mended RTL; gate-level runs (24) last passed on run 025's netlists, before the mends | b75f15c (RTL); run 025, 68bc5cd (gates) |
+| Bench runs | every run passes | 12 of 12 pass, on RTL and on the synthesized and routed netlists (gatesim, 24) | run 027, b75f15c |
 | Coverage | 90% lines and branches | 99.6% lines, 98.4% branches | b75f15c |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (ECO revision: the same) | b75f15c, 85aa50a |
-| Cells | about 37,000 placed | 37,779 synthesized (sign-off's size check passes under 1.5 x 37,000); 426,464 um2 of cells in run 025, before the mends | b75f15c; run 025, 68bc5cd |
-| Core clock | 75 MHz at ss_100C_1v60, hold at ff_n40C_1v95 | setup WNS -2.748 ns at ss_100C_1v60 (122 of 9,379 endpoints, 105.5 ns in all); hold passes at every corner (+0.021 ns); removal passes | run 025, 68bc5cd |
+| Cells | about 37,000 placed | 37,779 synthesized (sign-off's size check passes under 1.5 x 37,000); 42,034 placed with taps, buffers and diodes; 439,582 um2 of cells | run 027, b75f15c |
+| Core clock | 75 MHz at ss_100C_1v60, hold at ff_n40C_1v95 | setup WNS -2.426 ns at ss_100C_1v60 (213 of 9,469 endpoints, 173.1 ns in all; run 025: -2.748 ns, 122 endpoints); hold passes at every corner (+0.014 ns at ff) | run 027, b75f15c |
 | Utilization | 45% at the start | 41.24% on the placed database (own check, fails: 45% within 2 points) | run 027, b75f15c |
-| Die area | at most 4,330,000 um2 | 4,315,881 um2 (2,368.24 x 1,822.4 um, 1.3:1) | run 025, 68bc5cd |
-| Routing | met1 to met4, no violation | Run 027: 79 router violations after the detailed route, at the same two places. Run 025: 76 router violations after the antenna pass's route; 60 items in sign-off's check (5 shorts), in the spine below the B/C channel's mouth and at the notch's west edge; 19 antenna nets | run 025, 68bc5cd |
-| Static IR drop | 3% per rail | 0.25% (4.52 mV), fed at the met5 strap ends | run 025, 68bc5cd |
-| Power | (estimate) | 127.9 mW | run 025, 68bc5cd |
-| DRC, LVS | clean | DRC 25 markers (21 m1.2, 3 m2.2, 1 ct.2); LVS 4 shorts, the router's | run 025, 68bc5cd |
-| Clocks | port skew 0.5 ns, clock slew 150 ps | port skew passes; clock slew 281.05 ps at tt on 11 pins; own check passes (clk port registers within 0.264 ns of the mean at ss) | run 025, 68bc5cd |
-| ECO | at most 150 cells added or moved | 95 added, 0 moved, 29 removed on run 025's final database; frozen and equiv pass; ECO revision `SIGNOFF FAIL` (24 passed): setup -4.624 ns on the new read-data path, 28 router violations, DRC 2, LVS clean, 68 antenna nets | run 026, ECO stage of 5ceb0ba |
+| Die area | at most 4,330,000 um2 | 4,315,881 um2 (2,368.24 x 1,822.4 um, 1.3:1) | run 027, b75f15c |
+| Routing | met1 to met4, no violation | 74 router violations after the antenna stage's route; 69 items in sign-off's check (13 shorts), 62 in the spine below the B/C channel's mouth; 72 antenna nets (run 025: 60 items, 19 antenna nets) | run 027, b75f15c |
+| Static IR drop | 3% per rail | 0.25% (4.56 mV), fed at the met5 strap ends | run 027, b75f15c |
+| Power | (estimate) | 128.6 mW | run 027, b75f15c |
+| DRC, LVS | clean | DRC 32 markers (26 m1.2, 2 ct.2, 2 m2.2, 2 m4.2); LVS 8 shorts, the router's (run 025: 25 and 4) | run 027, b75f15c |
+| Clocks | port skew 0.5 ns, clock slew 150 ps | port skew passes (0.286 ns); clock slew 225.85 ps at tt on 12 pins; own check fails (a dm_ready port register 0.359 ns from the clk port registers' mean at ss, limit 0.3) | run 027, b75f15c |
+| ECO | at most 150 cells added or moved | On the RTL before the mends: 95 added, 0 moved, 29 removed on run 025's final database; frozen and equiv pass; ECO revision `SIGNOFF FAIL` (24 passed). Not yet run on the mended RTL | run 026, ECO stage of 5ceb0ba |
 
 ## RTL freeze and the changes after it
 
@@ -230,35 +230,35 @@ violations lay in the ECO region (the new cells piled up at one corner);
 with both fixed the ECO revision routed to 28 violations and signed off
 with `SIGNOFF FAIL`.
 
-Open, each with its figure in `signoff/pending` (run 025, the RTL before
-the mends, unless a row names run 027):
+Open, each with its figure in `signoff/pending` (run 027):
 
-- Layout of the mended RTL (run 027, `runs/027_mended_rtl.rst`): the
-  detailed route ended at 79 violations in the two places of run 025. The
-  antenna stage's route stopped with DRT-1231 until the stage was made to
-  route every net anew after its repair (caac9af); it ended at 74
-  violations at the same places, with 72 antenna nets. The scan shift
-  passes on its final database. Its full sign-off run, clock-skew check,
-  gate-level simulation and equivalence are not recorded yet.
-  The pending rows and the hand-off views are run 025's.
+- Layout of the mended RTL (run 027, `runs/027_mended_rtl.rst`,
+  `SIGNOFF OPEN`, 22 passed; equivalence, gate-level simulation, bench,
+  mutants, coverage, crossings, power and IR pass): the antenna stage's
+  route stopped with DRT-1231 until the stage was made to route every net
+  anew after its repair (caac9af), and it left 74 router violations and
+  72 antenna nets. The own scan-shift check passes; the own clock-skew
+  check fails (0.359 ns against 0.3 ns). The hand-off views are run
+  021's.
 - ECO revision on the mended RTL: the patch is remade and its bench and
   mutants pass, but the ECO stage has not run on a routed database of the
   mended RTL, so its layout, sign-off, scan-shift and clock-skew checks
   are not run (`eco-scan-shift` and `eco-clock-skew` rows).
 
-- Routing: 60 items in sign-off's routing check (5 shorts), 44 in the
-  spine below the B/C channel's mouth by the window gate's clock root and
-  16 at the notch's west edge; the same spots give DRC's 25 markers and
-  LVS's 4 shorts. The last violations were not fixed by a scripted ECO
+- Routing: 69 items in sign-off's routing check (13 shorts), 62 in the
+  spine below the B/C channel's mouth by the window gate's clock root;
+  the same spots give DRC's 32 markers (2 more on met4 at y 943.8 um) and
+  LVS's 8 shorts. The last violations were not fixed by a scripted ECO
   route on the routed database.
-- Antennas: 19 nets after the one antenna pass (195 before it, 577
-  diodes).
-- Timing: setup -2.748 ns at ss (122 endpoints) on the estimate read
-  chain, whose chain nets the global router sends round the macros (a
-  repair buffer's net of 274 um of pins routed in 2,055 um); 3,147 slew
-  and 8 capacitance misses at ss on the same nets. Hold passes.
-- Clocks: clock slew 281.05 ps at tt on 11 pins.
-- Utilization 40.78% against 45% within 2 points (own check), from the
+- Antennas: 72 nets after the one antenna pass (217 before it, 629
+  diodes placed for the wires that the stage then routes anew).
+- Timing: setup -2.426 ns at ss (213 endpoints) on the estimate read
+  chain, whose chain nets the global router sends round the macros; the
+  write-back's new second entry is now the worst endpoint. 2,882 slew
+  and 10 capacitance misses at ss. Hold passes.
+- Clocks: clock slew 225.85 ps at tt on 12 pins; own clock-skew check
+  0.359 ns against 0.3 ns.
+- Utilization 41.24% against 45% within 2 points (own check), from the
   smaller netlist in the freeze outline.
 - ECO revision on the RTL before the mends (run 026, `SIGNOFF FAIL`, 24 passed): setup -4.624 ns at
   ss on the register file's read data through the new gates in the ECO
@@ -266,7 +266,7 @@ the mends, unless a row names run 027):
   items and 2 DRC markers. Its pending rows are not written, so it
   fails rather than stays open.
 - The hand-off views are still those of run 021; `make views` was not run
-  on run 025's or run 026's databases.
+  on the databases of runs 025 to 027.
 - One control mutant survives (`hold_open` in the ring node stuck at 1). It
   could only show with a ring clock faster than `clk`, so no test within the
   specification can see it (Design Review, section 5).
