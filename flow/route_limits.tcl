@@ -30,3 +30,13 @@ set route_overflow_max 500
 # day. Run 021's 19 iterations took 90 minutes and left 11 violations. The
 # markers left are in route_drc.rpt and in sign-off's routing figures.
 set route_iterations 18
+
+# Antenna passes of the detailed-route stage at most, each a repair and a
+# route in the router's session, and the margin under the ratio limit that
+# the repair aims at, in percent. The route after the repair is not a short
+# one: in run 028 it reloaded the design with its wires, started from
+# 15,720 violations and ran all 19 iterations in 2 h 05 min on 14 threads
+# (the first route took 1 h 49 min), taking 217 antenna nets to 42. One
+# pass keeps a run from the floorplan to GDS within a working day.
+set antenna_passes       1
+set antenna_ratio_margin 10

@@ -28,6 +28,34 @@ detailed_route \
     -drc_report_iter_step 5 \
     -verbose 1
 
+# Antenna repair in the router's own session. The repair places diodes, and
+# the router, which still holds its design, routes again with every wire
+# kept and the diodes in place. In run 027 the same repair in a session of
+# its own (the antenna stage) stopped with DRT-1231 on the reset pin of an
+# untouched flop, and only a route of every net anew (2 h 17 min on 14
+# threads) went on, leaving 72 antenna nets because the diodes had been
+# placed for the route before. In run 028 the route in this session ran
+# without that error and left 42. The route before the repair is kept as
+# 5_2_route_unrepaired.odb.
+write_db $run/5_2_route_unrepaired.odb
+set passes 0
+set nets [check_antennas -report_file $reports/antennas_before_repair.rpt]
+puts "antenna nets before repair: $nets"
+while {$nets > 0 && $passes < $antenna_passes} {
+    incr passes
+    set start [clock seconds]
+    if {![repair_antennas -ratio_margin $antenna_ratio_margin]} {
+        puts "antenna pass $passes: the repair changed nothing"
+        break
+    }
+    detailed_route \
+        -droute_end_iter      $iterations \
+        -output_drc           $reports/route_drc.rpt \
+        -drc_report_iter_step 5 \
+        -verbose 1
+    set nets [check_antennas]
+    puts "antenna nets after pass $passes: $nets ([expr {[clock seconds] - $start}] s)"
+}
 check_antennas -report_file $reports/antennas_routed.rpt
 
 write_db $run/5_2_route.odb

@@ -1,7 +1,7 @@
 # ==============================================================================
 # route_antennas.tcl
-# Antenna repair on the detailed route, and the detailed route of what it
-# changed
+# Antenna check after the detailed-route stage, and optional passes of
+# repair and full route in a session of its own
 # ==============================================================================
 
 set input_db 5_3_repair.odb
@@ -10,23 +10,18 @@ source $::env(BOXELDER_ROOT)/flow/route_limits.tcl
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Passes of repair and reroute at most, and the margin under the ratio
-# limit that the repair aims at, in percent. Each pass is a detailed route
-# of about an hour: on a copy of run 021's routed database the first pass
-# took 245 antenna nets to 29 in 62 minutes and the second to 7 in about
-# 90. One pass keeps a run from the floorplan to GDS within a working day.
-set antenna_passes       1
-set antenna_ratio_margin 10
+# The detailed-route stage repairs antennas in the router's own session
+# (detail_route.tcl, antenna_passes in route_limits.tcl). This stage checks
+# the result and, when fresh_passes is above 0, runs further passes in a
+# session of its own: a repair and a route of every signal net anew, about
+# 2 h 17 min each on 14 threads (run 027). It is 0, so the stage checks and
+# passes the database on.
+set fresh_passes 0
 
-# The global-route stage places no diodes (its antenna repair was dropped
-# after run 024), so the detailed route ends with antenna violations. The checker's count
-# before and after each pass is in the log. The repair places diodes and
-# changes the routes of the nets it repairs; the router then routes those
-# nets again within its guides and checks the whole block.
 set passes 0
-set nets [check_antennas -report_file $reports/antennas_before_repair.rpt]
-puts "antenna nets before repair: $nets"
-while {$nets > 0 && $passes < $antenna_passes} {
+set nets [check_antennas -report_file $reports/antennas_stage.rpt]
+puts "antenna nets after the detailed-route stage: $nets"
+while {$nets > 0 && $passes < $fresh_passes} {
     incr passes
     if {![repair_antennas -ratio_margin $antenna_ratio_margin]} {
         puts "antenna pass $passes: the repair changed nothing"
