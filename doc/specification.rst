@@ -1047,46 +1047,47 @@ the table also gives the nets per layer that have a guide box spanning the
 cut line inside the channel. The router's tiles are 6.9 um square, so a
 tile that straddles a channel edge counts as inside.
 
-The following table comes from run 021's placed database, after the bank
-slices were moved under their pins, scan stitching and timing repair, with
-the guides of its global route. In it, gap D0/E4 is g1, D0/D1 is g2, D1/D2
-is g3, gap E2/E3 E0/E1 is the B/C channel and gap E1/E3 E0/E2 is the B/C
-gap.
+The following table comes from the placed database of run 028 (the
+mended RTL of b75f15c, placed as in run 027), after the bank slices were
+moved under their pins, scan stitching and timing repair, with the guides
+of its global route. In it, gap D0/E4 is g1, D0/D1 is g2, D1/D2 is g3, gap
+E2/E3 E0/E1 is the B/C channel and gap E1/E3 E0/E2 is the B/C gap.
 
 ====================== ========== =============== ==== ======================= ====== ==== ================
 Channel                Width (um) Cut (um)        Nets Free/usable tracks      Usable Load Guide nets
 ====================== ========== =============== ==== ======================= ====== ==== ================
-gap D0/E4              31.96      mouth x 692.30  65   met1 71/49, met3 34/32  81     80%  met1 50, met3 35
-gap E2/E3 E0/E1        52.66      mouth x 952.84  95   met1 118/82, met3 76/72 154    62%  met1 76, met3 51
-gap E2/E3 E0/E1        52.66      joint x 1655.94 73   met1 117/81, met3 78/74 155    47%  met1 46, met3 28
-gap D0/D1              59.56      mouth x 692.30  69   met1 132/92, met3 66/62 154    45%  met1 97, met3 40
-gap D1/D2              38.86      mouth x 692.30  84   met1 87/60, met3 42/39  99     85%  met1 71, met3 43
-gap E1/E3 E0/E2        40.00      joint y 1366.08 10   met2 87/78, met4 38/36  114    9%   met2 33, met4 0
-strip north E4         13.45      mouth x 692.30  1    met1 30/21, met3 15/14  35     3%   met1 4, met3 1
-strip north E2 E0      13.45      mouth x 952.84  1    met1 30/21, met3 19/18  39     3%   met1 20, met3 1
-strip north E2 E0      13.45      joint x 1655.94 1    met1 30/21, met3 20/19  40     2%   met1 12, met3 1
-strip south E3 E1      12.01      mouth x 1184.12 18   met1 28/19, met3 16/15  34     53%  met1 20, met3 17
-strip south E3 E1      12.01      joint x 1655.94 1    met1 26/18, met3 17/16  34     3%   met1 9, met3 3
-strip south D2         12.41      mouth x 692.30  1    met1 29/20, met3 14/13  33     3%   met1 5, met3 3
+gap D0/E4              31.96      mouth x 692.30  67   met1 71/49, met3 34/32  81     83%  met1 56, met3 35
+gap E2/E3 E0/E1        52.66      mouth x 952.84  110  met1 118/82, met3 76/72 154    71%  met1 87, met3 54
+gap E2/E3 E0/E1        52.66      joint x 1655.94 75   met1 117/81, met3 78/74 155    48%  met1 55, met3 29
+gap D0/D1              59.56      mouth x 692.30  67   met1 132/92, met3 66/62 154    44%  met1 85, met3 47
+gap D1/D2              38.86      mouth x 692.30  80   met1 87/60, met3 42/39  99     81%  met1 73, met3 43
+gap E1/E3 E0/E2        40.00      joint y 1366.08 9    met2 87/78, met4 38/36  114    8%   met2 42, met4 3
+strip north E4         13.45      mouth x 692.30  1    met1 30/21, met3 15/14  35     3%   met1 2, met3 1
+strip north E2 E0      13.45      mouth x 952.84  1    met1 30/21, met3 19/18  39     3%   met1 19, met3 6
+strip north E2 E0      13.45      joint x 1655.94 1    met1 30/21, met3 20/19  40     2%   met1 12, met3 5
+strip south E3 E1      12.01      mouth x 1184.12 18   met1 28/19, met3 16/15  34     53%  met1 19, met3 17
+strip south E3 E1      12.01      joint x 1655.94 1    met1 26/18, met3 17/16  34     3%   met1 7, met3 6
+strip south D2         12.41      mouth x 692.30  1    met1 29/20, met3 14/13  33     3%   met1 3, met3 2
 strip east E1 E0       9.20       joint y 1366.08 0    met2 20/18, met4 10/9   27     0%   met2 1, met4 0
-strip west D2 D1 D0 E4 9.20       joint y 448.38  0    met2 20/18, met4 10/9   27     0%   met2 26, met4 6
-strip west D2 D1 D0 E4 9.20       joint y 914.13  0    met2 20/18, met4 10/9   27     0%   met2 0, met4 0
-strip west D2 D1 D0 E4 9.20       joint y 1376.43 0    met2 20/18, met4 10/9   27     0%   met2 6, met4 1
+strip west D2 D1 D0 E4 9.20       joint y 448.38  0    met2 20/18, met4 10/9   27     0%   met2 21, met4 6
+strip west D2 D1 D0 E4 9.20       joint y 914.13  0    met2 20/18, met4 10/9   27     0%   met2 3, met4 0
+strip west D2 D1 D0 E4 9.20       joint y 1376.43 0    met2 20/18, met4 10/9   27     0%   met2 3, met4 1
 ====================== ========== =============== ==== ======================= ====== ==== ================
 
-Gap g1 (80%) and gap g3 (85%) are over the 70% line (run 019: 80% and
-83%). Gap g3 carries the D2 slice, the decision bus set to it and the 44
+Gap g1 (83%), gap g3 (81%) and the B/C channel's mouth (71%) are over the
+70% line (run 021, on the RTL before the mends of b75f15c: 80%, 85% and
+62%). Gap g3 carries the D2 slice, the decision bus set to it and the 44
 nets of the FFT stream, ``clk`` and ``rst_n``, gap g1 the estimate bus set
-with its 28-bit read chain in 31.96 um. Gap g2, which carried the FFT
-stream up to run 017, is at 45% (run 015: 78%). The B/C channel's mouth
-carries 95 nets. A probe with D0 moved down and D1 up by 6.9 um (gaps of
-38.86, 45.76 and 45.76 um) put g1 at 66%, g2 at 55% and g3 at 70%, but its
+with its 28-bit read chain in 31.96 um. The B/C channel's mouth carries
+110 nets (run 021: 95); the nets that were added were not listed one by
+one. Gap g2, which carried the FFT stream up to run 017, is at 44% (run
+015: 78%). A probe with D0 moved down and D1 up by 6.9 um (gaps of 38.86,
+45.76 and 45.76 um) put g1 at 66%, g2 at 55% and g3 at 70%, but its
 global route and first detailed-route iterations were no better, so the
-flow keeps the gaps (run 021). The global route of run 021 overflows by
-17 edges in gap g3 and 1 in gap g1. Run 008's table on the frozen
-netlist, with the slices in the spine, counted 265 nets there and 253 at the mouth of gap g1. The demapper pins
-on the notch's north inner edge lie in the strip above the notch, so that
-strip carries 18 nets at its mouth (53%).
+flow keeps the gaps (run 021). Run 008's table on the frozen netlist,
+with the slices in the spine, counted 265 nets there and 253 at the mouth
+of gap g1. The demapper pins on the notch's north inner edge lie in the
+strip above the notch, so that strip carries 18 nets at its mouth (53%).
 
 8.8 Pins and power grid
 -----------------------
