@@ -72,6 +72,8 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 027   Mended RTL, global route (23)      b75f15c   global route   -2.829      -168.8     -0.288    429    -                37,779 synthesized
 027   Mended RTL, detailed route (24)    b75f15c   detail route   -           -          -         429    79 (24)          -
 027   Antenna stage, sign-off run (25)   caac9af   GDS            -2.426      -173.1     +0.014    429    32 (4)           439,582 um2
+028   Antenna in route, sign-off (26)    8906f5b   GDS            -2.250      -164.9     +0.013    429    47 (4)           439,582 um2
+028   ECO stage, ECO sign-off run (27)   8906f5b   GDS            -15.710     -2,374     +0.013    -      39 (4)           439,919 um2
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
@@ -98,6 +100,8 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 (23) The flow of 2f7495c on the RTL of b75f15c, from an empty build folder; timing on global-route parasitics after repair and reroute, before the clock nets are routed alone (runs/027_mended_rtl.rst).
 (24) The router's own count after iteration 18; no timing was taken on the detailed route.
 (25) The antenna stage of caac9af (629 diodes, every net routed anew), the final stage and a full sign-off run (SIGNOFF OPEN, 22 passed); the router's own count after iteration 18 was 74, with 72 antenna nets (runs/027_mended_rtl.rst, sections 6 and 7).
+(26) The flow of 8906f5b on the RTL of b75f15c from an empty build folder on a new machine: the antenna pass (629 diodes) and its route in the detailed-route stage's session, then a full sign-off run (SIGNOFF OPEN, 23 passed); the router's own count after the pass's iteration 18 was 243, with 42 antenna nets (runs/028_antenna_in_route.rst).
+(27) The ECO stage on run 028's final database: 107 cells added, 0 moved, 49 removed; SIGNOFF FAIL, 23 passed, with frozen and equiv passing; the worst path runs through the unbuffered read multiplexer in the ECO region (runs/028_antenna_in_route.rst, section 7).
 
 2 Records
 =========

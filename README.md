@@ -10,7 +10,7 @@ echo beyond the guard interval leaves from the previous symbol, and returns
 each carrier times the conjugate channel estimate with a CSI value. The
 configuration arrives on an 8-bit register ring on its own clock.
 
-![Routed layout, run 027 (the mended RTL of b75f15c, flow of caac9af), metal layers](runs/images/routed_027.png)
+![Routed layout, run 028 (the mended RTL of b75f15c, flow of 8906f5b), metal layers](runs/images/routed_028.png)
 
 ## Targets and results
 
@@ -22,28 +22,30 @@ full sign-off run on extracted parasitics (`SIGNOFF OPEN`: 22 passed, and
 every miss is on the pending list with its figure). Run 025's layout is
 of the RTL before the mends of b75f15c (next section). Run 027 lays out
 the mended RTL with the same flow (and the antenna stage of caac9af) to
-GDS and one full sign-off run (`SIGNOFF OPEN`: 22 passed, every miss on
-the pending list with its figure). Layout rows give run 027 and, where it
-helps, run 025 beside it. The design is not
+GDS and one full sign-off run (`SIGNOFF OPEN`: 22 passed). Run 028 lays
+out the same RTL with the antenna repair moved into the detailed-route
+stage's session (8906f5b) and gives `SIGNOFF OPEN`, 23 passed, every miss
+on the pending list with its figure. Layout rows give run 028 and, where it
+helps, run 027 beside it. The design is not
 signed off. Rows that cite earlier runs were not measured again since.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | 6,817 clocks per symbol | 6,817 (`bench_symbol_cycles`) | run 021, 5cc98b7 |
 | Latency | at most 32 clocks, constant | 25 (`bench_latency_cycles`, TAPS = 6) with `dm_ready` high; stalls and gaps add to it as the interface specification's section 3.2 states | run 021, 5cc98b7 |
-| Bench runs | every run passes | 12 of 12 pass, on RTL and on the synthesized and routed netlists (gatesim, 24) | run 027, b75f15c |
+| Bench runs | every run passes | 12 of 12 pass, on RTL and on the synthesized and routed netlists (gatesim, 24) | run 028, b75f15c |
 | Coverage | 90% lines and branches | 99.6% lines, 98.4% branches | b75f15c |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (ECO revision: the same) | b75f15c, 85aa50a |
-| Cells | about 37,000 placed | 37,779 synthesized (sign-off's size check passes under 1.5 x 37,000); 42,034 placed with taps, buffers and diodes; 439,582 um2 of cells | run 027, b75f15c |
-| Core clock | 75 MHz at ss_100C_1v60, hold at ff_n40C_1v95 | setup WNS -2.426 ns at ss_100C_1v60 (213 of 9,469 endpoints, 173.1 ns in all; run 025: -2.748 ns, 122 endpoints); hold passes at every corner (+0.014 ns at ff) | run 027, b75f15c |
-| Utilization | 45% at the start | 41.24% on the placed database (own check, fails: 45% within 2 points) | run 027, b75f15c |
-| Die area | at most 4,330,000 um2 | 4,315,881 um2 (2,368.24 x 1,822.4 um, 1.3:1) | run 027, b75f15c |
-| Routing | met1 to met4, no violation | 74 router violations after the antenna stage's route; 69 items in sign-off's check (13 shorts), 62 in the spine below the B/C channel's mouth; 72 antenna nets (run 025: 60 items, 19 antenna nets) | run 027, b75f15c |
-| Static IR drop | 3% per rail | 0.25% (4.56 mV), fed at the met5 strap ends | run 027, b75f15c |
-| Power | (estimate) | 128.6 mW | run 027, b75f15c |
-| DRC, LVS | clean | DRC 32 markers (26 m1.2, 2 ct.2, 2 m2.2, 2 m4.2); LVS 8 shorts, the router's (run 025: 25 and 4) | run 027, b75f15c |
-| Clocks | port skew 0.5 ns, clock slew 150 ps | port skew passes (0.286 ns); clock slew 225.85 ps at tt on 12 pins; own check fails (a dm_ready port register 0.359 ns from the clk port registers' mean at ss, limit 0.3) | run 027, b75f15c |
-| ECO | at most 150 cells added or moved | On the RTL before the mends: 95 added, 0 moved, 29 removed on run 025's final database; frozen and equiv pass; ECO revision `SIGNOFF FAIL` (24 passed). Not yet run on the mended RTL | run 026, ECO stage of 5ceb0ba |
+| Cells | about 37,000 placed | 37,779 synthesized (sign-off's size check passes under 1.5 x 37,000); 42,034 placed with taps, buffers and diodes; 439,582 um2 of cells | run 028, b75f15c |
+| Core clock | 75 MHz at ss_100C_1v60, hold at ff_n40C_1v95 | setup WNS -2.250 ns at ss_100C_1v60 (221 of 9,469 endpoints, 164.9 ns in all; run 027: -2.426 ns, 213 endpoints); hold passes at every corner (+0.013 ns at ff) | run 028, 8906f5b |
+| Utilization | 45% at the start | 41.24% on the placed database (own check, fails: 45% within 2 points) | run 028, b75f15c |
+| Die area | at most 4,330,000 um2 | 4,315,881 um2 (2,368.24 x 1,822.4 um, 1.3:1) | run 028, b75f15c |
+| Routing | met1 to met4, no violation | 243 router violations after the antenna pass's route (79 before it); 148 items in sign-off's check (27 shorts), 143 in the spine below the B/C channel's mouth; 42 antenna nets (run 027: 69 items, 72 antenna nets) | run 028, 8906f5b |
+| Static IR drop | 3% per rail | 0.25% (4.56 mV), fed at the met5 strap ends | run 028, 8906f5b |
+| Power | (estimate) | 128.6 mW | run 028, 8906f5b |
+| DRC, LVS | clean | DRC 47 markers (41 m1.2, 2 m1.7, 4 m2.2); LVS 13 shorts, the router's (run 027: 32 and 8) | run 028, 8906f5b |
+| Clocks | port skew 0.5 ns, clock slew 150 ps | port skew passes (0.287 ns); clock slew 229.63 ps at tt on 12 pins; own check fails (a dm_ready port register 0.362 ns from the clk port registers' mean at ss, limit 0.3) | run 028, 8906f5b |
+| ECO | at most 150 cells added or moved | 107 added, 0 moved, 49 removed on run 028's final database (goal passes); frozen and equiv pass; ECO revision `SIGNOFF FAIL` (23 passed): setup -15.710 ns at ss through the unbuffered read multiplexer that the stage places in the ECO region | run 028, ECO stage of 8906f5b |
 
 ## RTL freeze and the changes after it
 
@@ -230,43 +232,47 @@ violations lay in the ECO region (the new cells piled up at one corner);
 with both fixed the ECO revision routed to 28 violations and signed off
 with `SIGNOFF FAIL`.
 
-Open, each with its figure in `signoff/pending` (run 027):
+Run 028 (`runs/028_antenna_in_route.rst`) rebuilt the mended RTL on a new
+machine with the antenna repair in the detailed-route stage's session
+(8906f5b). Its route after the repair ran without DRT-1231 and left 42
+antenna nets (run 027: 72), but 243 router violations against 79 before
+the repair, all but a few in the spine patch that every route since run
+025 has left.
 
-- Layout of the mended RTL (run 027, `runs/027_mended_rtl.rst`,
-  `SIGNOFF OPEN`, 22 passed; equivalence, gate-level simulation, bench,
-  mutants, coverage, crossings, power and IR pass): the antenna stage's
-  route stopped with DRT-1231 until the stage was made to route every net
-  anew after its repair (caac9af), and it left 74 router violations and
-  72 antenna nets. The own scan-shift check passes; the own clock-skew
-  check fails (0.359 ns against 0.3 ns). The hand-off views are run
-  021's.
-- ECO revision on the mended RTL: the patch is remade and its bench and
-  mutants pass, but the ECO stage has not run on a routed database of the
-  mended RTL, so its layout, sign-off, scan-shift and clock-skew checks
-  are not run (`eco-scan-shift` and `eco-clock-skew` rows).
+Open, each with its figure in `signoff/pending` (run 028):
 
-- Routing: 69 items in sign-off's routing check (13 shorts), 62 in the
-  spine below the B/C channel's mouth by the window gate's clock root;
-  the same spots give DRC's 32 markers (2 more on met4 at y 943.8 um) and
-  LVS's 8 shorts. The last violations were not fixed by a scripted ECO
-  route on the routed database.
-- Antennas: 72 nets after the one antenna pass (217 before it, 629
-  diodes placed for the wires that the stage then routes anew).
-- Timing: setup -2.426 ns at ss (213 endpoints) on the estimate read
+- Layout of the mended RTL (run 028, `SIGNOFF OPEN`, 23 passed;
+  equivalence, gate-level simulation, bench, mutants, coverage,
+  crossings, power, IR and record pass). The own scan-shift check passes;
+  the own clock-skew check fails (0.362 ns against 0.3 ns).
+- Routing: 148 items in sign-off's routing check (27 shorts), 143 in the
+  spine below the B/C channel's mouth by the window gate's clock root; the
+  same patch gives 45 of DRC's 47 markers and LVS's 13 shorts. The last
+  violations were not fixed by a scripted ECO route on the routed
+  database.
+- Antennas: 42 nets after the one antenna pass (217 before it, 629
+  diodes).
+- Timing: setup -2.250 ns at ss (221 endpoints) on the estimate read
   chain, whose chain nets the global router sends round the macros; the
-  write-back's new second entry is now the worst endpoint. 2,882 slew
-  and 10 capacitance misses at ss. Hold passes.
-- Clocks: clock slew 225.85 ps at tt on 12 pins; own clock-skew check
-  0.359 ns against 0.3 ns.
+  write-back's second entry is the worst endpoint. 2,835 slew and 13
+  capacitance misses at ss. Hold passes.
+- Clocks: clock slew 229.63 ps at tt on 12 pins; own clock-skew check
+  0.362 ns against 0.3 ns.
 - Utilization 41.24% against 45% within 2 points (own check), from the
   smaller netlist in the freeze outline.
-- ECO revision on the RTL before the mends (run 026, `SIGNOFF FAIL`, 24 passed): setup -4.624 ns at
-  ss on the register file's read data through the new gates in the ECO
-  region, which the stage does not repair; 68 antenna nets; 15 routing
-  items and 2 DRC markers. Its pending rows are not written, so it
-  fails rather than stays open.
-- The hand-off views are still those of run 021; `make views` was not run
-  on the databases of runs 025 to 027.
+- ECO revision on the mended RTL (run 028, `SIGNOFF FAIL`, 23 passed;
+  frozen, equivalence, bench, mutants and gate-level simulation pass):
+  setup -15.710 ns at ss (452 endpoints) and -1.029 ns at tt through the
+  register file's new read multiplexer, which the stage places in the ECO
+  region and wires to the register file without buffers; 3,607 slew and
+  99 capacitance misses, 102 antenna nets. The stage repairs neither
+  timing, electrical rules nor antennas. Its rows are in
+  `signoff/pending` under `boxelder_eco`. Own checks: four-state and scan
+  shift pass, clock skew fails on the base revision's `dm_ready` port
+  register (0.365 ns).
+- The hand-off views, the integration notes' figures and the demapper pin
+  order are still those of run 021; `make views` was not run on the
+  databases of runs 025 to 028.
 - One control mutant survives (`hold_open` in the ring node stuck at 1). It
   could only show with a ring clock faster than `clk`, so no test within the
   specification can see it (Design Review, section 5).
@@ -313,9 +319,11 @@ the flow's own, at that thread count.
 
 `make signoff` rebuilds every stage from the committed files to GDS, runs
 the full `signoff run` and then the project's own checks, and then the ECO
-revision's bench, mutants, layout, full sign-off and own checks. The base revision
-alone took about two and a half hours (runs 010 and 012) and runs outside
-CI.
+revision's bench, mutants, layout, full sign-off and own checks. In run
+028 the base revision's flow took about 4 h 50 min from an empty build
+folder (3 h 55 min of it in the detailed-route stage, with its antenna
+pass, on fourteen threads) and its sign-off about 11 minutes on ten jobs;
+it runs outside CI.
 
 | Command | What it does |
 |---|---|
