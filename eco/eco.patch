@@ -29,7 +29,7 @@ index 708593d..2e598ca 100644
  
      // ------------------------------------------------------------------------
 diff --git a/rtl/register_file.sv b/rtl/register_file.sv
-index 9de6a53..cec6f51 100644
+index 9de6a53..9c27356 100644
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
 @@ -43,7 +43,10 @@ module register_file #(
@@ -85,15 +85,32 @@ index 9de6a53..cec6f51 100644
      assign cancel_en     = control_shadow[0];
      assign constellation = control_shadow[2:1];
      assign filter_shift  = control_shadow[5:3];
-@@ -310,6 +326,8 @@ module register_file #(
-             read_value = {8'd0, current_phase, clear_pending, commit_pending, clearing, frame_error_sync, order_flag, gap_flag};
-         end else if (access_address == ADDR_SYMBOL_COUNT) begin
-             read_value = symbol_count;
-+        end else if (select_threshold) begin
-+            read_value = {12'd0, null_threshold};
-         end else if (access_address == ADDR_IDENT) begin
-             read_value = {BLOCK_CODE, 8'(TAPS)};
-         end else if (select_tap) begin
+@@ -300,6 +316,11 @@ module register_file #(
+ 
+     logic [15:0] read_value;
+ 
++    // The base registers' next read data is kept through synthesis, so that
++    // the layout's existing multiplexer serves it and THRESHOLD is ORed in
++    // after. Every other register reads zero at THRESHOLD's address.
++    (* keep *) logic [15:0] read_next;
++
+     always_comb begin
+         read_value = '0;
+         if (select_control) begin
+@@ -321,10 +342,10 @@ module register_file #(
+ 
+     // The read data takes no reset and loads only while the acknowledge is
+     // low, so the ring node never samples a word that is changing.
++    assign read_next = register_read ? read_value : read_data;
++
+     always_ff @(posedge clk) begin
+-        if (register_read) begin
+-            read_data <= read_value;
+-        end
++        read_data <= read_next | {12'd0, (register_read && select_threshold) ? null_threshold : 4'd0};
+     end
+ 
+ endmodule
 diff --git a/rtl/slicer.sv b/rtl/slicer.sv
 index 1a14e49..3a19aa2 100644
 --- a/rtl/slicer.sv

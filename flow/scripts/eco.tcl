@@ -63,16 +63,7 @@ foreach blockage [$block getBlockages] {
     }
 }
 
-# Fill is taken out of the region alone, so that no other fill cell is
-# renamed or moved.
-set fillers 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $fill_masters && [inside_region [$inst getBBox]]} {
-        odb::dbInst_destroy $inst
-        incr fillers
-    }
-}
-puts "ECO region: $blockages blockages and $fillers fill cells removed"
+puts "ECO region: $blockages blockages removed"
 
 
 # ==============================================================================
@@ -252,28 +243,108 @@ while {[llength $pending]} {
         set leaf_distance $distance
     }
 }
+
+set leaf_x 0
+set leaf_y 0
+set leaf_sinks 0
+foreach iterm [$leaf getITerms] {
+    if {![$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        incr leaf_x $x
+        incr leaf_y $y
+        incr leaf_sinks
+    }
+}
+set leaf_x [expr {$leaf_x / $leaf_sinks}]
+set leaf_y [expr {$leaf_y / $leaf_sinks}]
 foreach inst $new_flops {
     [$inst findITerm CLK] connect $leaf
 }
 puts "clock leaf [$leaf getName], driver [format %.1f [ord::dbu_to_microns $leaf_distance]] um from the ECO region's centre"
 
 # ==============================================================================
+# Cells beside the register file
+# ==============================================================================
+
+# New gates that feed only the register file's read data or the new flops'
+# inputs are placed beside the register file, and the flops go with the
+# slicer's gates into the ECO region. Run 028 put every new cell in the
+# region, about 300 um from the register outputs that its copied read
+# multiplexer took, and the unbuffered wires gave 1,228 fF on one register
+# output and setup -15.7 ns at ss.
+proc new_cone {iterms} {
+    global new_insts new_flops
+    set cone {}
+    while {[llength $iterms]} {
+        set iterm [lindex $iterms 0]
+        set iterms [lrange $iterms 1 end]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach other [$net getITerms] {
+            set driver [$other getInst]
+            if {![$other isOutputSignal] || $driver ni $new_insts || $driver in $new_flops || $driver in $cone} continue
+            lappend cone $driver
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend iterms $input
+                }
+            }
+        }
+    }
+    return $cone
+}
+
+set readback_pattern {u_register_file.*}
+set readback_pins {}
+set region_pins {}
+foreach {name pin reference} $eco_rewires {
+    set iterm [[$block findInst $name] findITerm $pin]
+    if {[string match $readback_pattern $name]} {
+        lappend readback_pins $iterm
+    } else {
+        lappend region_pins $iterm
+    }
+}
+foreach inst $new_flops {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SCD SCE}} {
+            lappend readback_pins $iterm
+        }
+    }
+}
+set region_cells [new_cone $region_pins]
+set beside_cells {}
+foreach inst [new_cone $readback_pins] {
+    if {$inst ni $region_cells} {
+        lappend beside_cells $inst
+    }
+}
+
+puts "new cells: [llength $region_cells] gates and [llength $new_flops] flops in the ECO region,\
+ [llength $beside_cells] gates beside the register file"
+foreach inst $new_insts {
+    if {$inst ni $region_cells && $inst ni $beside_cells} {
+        lappend region_cells $inst
+    }
+}
+
+# ==============================================================================
 # Placement
 # ==============================================================================
 
-# Each new cell aims at the centre of its placed neighbours, and the cells
-# are then spread over the region in that order: sorted by aim into columns
-# by x, and each column by y, one slot each on an even grid held
-# eco_margin um inside the region's edge, because the legalizer takes the
-# nearest free site and that can lie outside. The neighbours lie hundreds of
-# microns away, so with each cell put at its aim clamped into the region the
-# 95 cells of the test on run 025's probe database piled up at one corner of
-# it, and 476 of the 567 router violations left after the ECO's six
-# iterations lay in a 27 by 28 um patch there. Every other cell is locked,
-# so the legalizer moves new cells only.
-set eco_margin [ord::microns_to_dbu 2.0]
-set aims {}
-foreach inst $new_insts {
+# Positions of the cells beside the register file are found by averaging
+# over their neighbours, with placed cells fixed and the region's cells at
+# its centre, so that chains of new gates line up between their ends. With
+# the region's cells left out, run 029's probe e packed them closer and its
+# route left 63 violations among them.
+set position [dict create]
+foreach inst $region_cells {
+    dict set position $inst [list $centre_x $centre_y]
+}
+foreach inst $beside_cells {
+    dict set position $inst [list $leaf_x $leaf_y]
+}
+proc neighbour_centre {inst position} {
     set sum_x 0
     set sum_y 0
     set count 0
@@ -282,19 +353,59 @@ foreach inst $new_insts {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 50} continue
         foreach other [$net getITerms] {
             set peer [$other getInst]
-            if {$peer in $new_insts} continue
-            lassign [$peer getLocation] x y
+            if {$peer eq $inst} continue
+            if {[dict exists $position $peer]} {
+                lassign [dict get $position $peer] x y
+            } else {
+                lassign [$peer getLocation] x y
+            }
             incr sum_x $x
             incr sum_y $y
             incr count
         }
     }
-    set x [expr {($eco_x0 + $eco_x1) / 2}]
-    set y [expr {($eco_y0 + $eco_y1) / 2}]
-    if {$count} {
-        set x [expr {$sum_x / $count}]
-        set y [expr {$sum_y / $count}]
+    if {!$count} {
+        return [dict get $position $inst]
     }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+    foreach inst $beside_cells {
+        dict set position $inst [neighbour_centre $inst $position]
+    }
+}
+
+# Every fill cell is taken out, so that new and repair cells find free
+# sites beside their neighbours, and fill is placed again after the route.
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_masters} {
+        odb::dbInst_destroy $inst
+        incr fillers
+    }
+}
+puts "fill cells removed: $fillers"
+
+foreach inst $beside_cells {
+    lassign [dict get $position $inst] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# The region cells aim at the centre of their placed neighbours and are
+# spread over the region in that order: sorted by aim into columns by x,
+# and each column by y, one slot each on an even grid held eco_margin um
+# inside the region's edge, because the legalizer takes the nearest free
+# site and that can lie outside. The neighbours lie hundreds of microns
+# away, so with each cell put at its aim clamped into the region the 95
+# cells of the test on run 025's probe database piled up at one corner of
+# it, and 476 of the 567 router violations left after the ECO's six
+# iterations lay in a 27 by 28 um patch there. Every other cell is locked,
+# so the legalizer moves new cells only.
+set eco_margin [ord::microns_to_dbu 2.0]
+set aims {}
+foreach inst $region_cells {
+    lassign [neighbour_centre $inst $position] x y
     lappend aims [list $inst $x $y]
 }
 set width  [expr {$eco_x1 - $eco_x0 - 2 * $eco_margin}]
@@ -314,7 +425,7 @@ for {set column 0} {$column < $columns} {incr column} {
         incr slot
     }
 }
-puts "new cells spread on $columns columns of up to $per_column"
+puts "region cells spread on $columns columns of up to $per_column"
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -330,13 +441,20 @@ foreach inst $locked {
 check_placement -verbose
 
 set outside 0
-foreach inst $new_insts {
+foreach inst $region_cells {
     set box [$inst getBBox]
     if {[$box xMin] < $eco_x0 || [$box xMax] > $eco_x1 || [$box yMin] < $eco_y0 || [$box yMax] > $eco_y1} {
         incr outside
     }
 }
-puts "new cells outside the ECO region: $outside"
+set displacement 0
+foreach inst $beside_cells {
+    lassign [dict get $position $inst] x y
+    lassign [$inst getLocation] placed_x placed_y
+    set displacement [expr {max($displacement, abs($placed_x - $x) + abs($placed_y - $y))}]
+}
+puts "region cells outside the ECO region: $outside"
+puts "largest move of a cell beside the register file: [format %.1f [ord::dbu_to_microns $displacement]] um"
 
 # ==============================================================================
 # Scan enable leaf
@@ -444,7 +562,7 @@ for {set index 0} {$index < $scan_chains_core} {incr index} {
     if {[llength $chain] + [llength $new_flops] > $scan_chain_max} continue
     for {set position 0} {$position < [llength $chain] - 1} {incr position} {
         lassign [[lindex $chain $position 0] getLocation] x y
-        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        set distance [expr {abs($x - $flops_x) + abs($y - $flops_y)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
             set best [list $distance $index $position [llength $chain] $chain]
         }
@@ -478,7 +596,115 @@ while {$old_scan_net ne [[$after findITerm Q] getNet] && [llength [$old_scan_net
     set old_scan_net $input
 }
 puts "scan: [llength $new_flops] flops into chain $index after [$after getName] (flop [expr {$position + 1}] of $length),\
- [format %.1f [ord::dbu_to_microns $distance]] um from the region's centre"
+ [format %.1f [ord::dbu_to_microns $distance]] um from the new flops"
+
+# ==============================================================================
+# Repair of the new nets
+# ==============================================================================
+
+# The new gates' nets run between the register file, the ring node and the
+# region. Only nets that touch a new cell are buffered, so every other net
+# is marked dont-touch for the repair. Base cells cannot be marked as well,
+# since a buffer is never put in front of a dont-touch load (RSZ-3006), so
+# any base cell that the repair resizes gets its master back afterwards and
+# keeps its place. Run 028's stage repaired nothing and left 3,607 slew
+# misses.
+source $root/flow/scripts/legalize.tcl
+set repair_nets [dict create]
+set new_names [dict create]
+foreach inst $new_insts {
+    dict set new_names [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && $net ne $leaf} {
+            dict set repair_nets [$net getName] 1
+        }
+    }
+}
+set existing [dict create]
+foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]]} {
+        dict set existing [$inst getName] [$inst getMaster]
+    }
+}
+foreach net [$block getNets] {
+    if {![dict exists $repair_nets [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+
+# The wires of the new nets are routed round the register file's crowded
+# tracks, longer than the placement estimate, so the repair keeps a margin.
+set_dont_use $dont_use
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down \
+    -skip_vt_swap -skip_crit_vt_swap
+
+set repair_cells 0
+set restored {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $existing $name]} {
+        if {[$inst getMaster] ne [dict get $existing $name]} {
+            $inst swapMaster [dict get $existing $name]
+            lappend restored $inst
+        }
+    } elseif {![dict exists $new_names $name]} {
+        lappend new_insts $inst
+        incr repair_cells
+    }
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+
+# A base cell that the repair wanted larger hands its new loads to a buffer
+# beside it instead. In the test without this, a base nor2_4 drove 405 fF
+# of wire to the new gates at ss, with 3.9 ns of slew.
+set isolation_buffer sky130_fd_sc_hd__buf_4
+set isolated 0
+foreach inst $restored {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        set far_loads {}
+        foreach load [$net getITerms] {
+            if {$load ne $iterm && [$load getInst] in $new_insts} {
+                lappend far_loads $load
+            }
+        }
+        if {![llength $far_loads]} continue
+        set buffer [odb::dbInst_create $block [$db findMaster $isolation_buffer] eco_isolation_buffer_$isolated]
+        set buffered [odb::dbNet_create $block eco_isolated_$isolated]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffered
+        foreach load $far_loads {
+            $load disconnect
+            $load connect $buffered
+        }
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend new_insts $buffer
+        incr isolated
+    }
+}
+puts "repair cells added: $repair_cells, base cells given their master back: [llength $restored],\
+ isolation buffers: $isolated, new cells in all: [llength $new_insts]"
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_insts} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+legalize $block $tie_master
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
 # ==============================================================================
 # Incremental route
