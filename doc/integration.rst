@@ -21,13 +21,13 @@ null threshold in the slicer (section 8). Both have the same ports and
 outline.
 
 Every figure in these notes names the run that produced it. The latest
-layout is run 021, at the outline of RTL freeze, and the base revision's
-views and the demapper pin order come from it. Its detailed route ends
-with 11 violations, and it is not signed off (its sign-off verdict was
-``SIGNOFF FAIL``). Figures marked run
-006 come from the first full pass on the trial outline of 2,400 x 1,850 um
-and serve to check the views and these notes; all of them are replaced by
-those of the release run.
+layout is run 028, the RTL of commit b75f15c at the outline of RTL freeze
+(2,368.24 x 1,822.4 um), and the base revision's views and the demapper
+pin order come from it. It is not signed off. Its sign-off verdict is
+``SIGNOFF OPEN``, with setup, routing, DRC, LVS, antenna, slew and clock
+slew items still open. Figures marked run 006 come from the first full
+pass on the trial outline of 2,400 x 1,850 um and serve only to check the
+views; all figures are replaced by those of the release run.
 
 2 Views
 =======
@@ -82,8 +82,8 @@ clock pin (``-reference_pin``), which was chosen at ss_100C_1v60
 
 The abstract's SIZE is the bounding box, because the PDK's technology LEF
 has no OVERLAP layer to describe an L. The obstructions cover the L only,
-from (0, 0) to (1,200, 925) and from (0, 925) to (2,400, 1,850) on run
-006. A placement check at the top that compares bounding boxes will
+from (0, 0) to (1,184.12, 911.2) and from (0, 911.2) to (2,368.24,
+1,822.4) on run 028. A placement check at the top that compares bounding boxes will
 therefore report the deinterleaver's memories as overlapping the block, and
 that report must be waived for the notch alone.
 
@@ -98,10 +98,10 @@ east edge or the notch's west edge. The following table gives the grid.
 Item                         Value
 ============================ ============================================
 met5 straps, horizontal      1.60 um wide, 27.20 um pitch per net
-``VDD`` strap centres        y = 27.2 k um (k = 1 to 67), 8.5, 929.9, 1,844.5
-``VSS`` strap centres        y = 13.6 + 27.2 k um (k = 0 to 67)
+``VDD`` strap centres        y = 27.2 k um (k = 1 to 66), 5.1, 916.3, 1,813.9
+``VSS`` strap centres        y = 13.6 + 27.2 k um (k = 0 to 66), 8.5, 919.7, 1,817.3
 met4 straps, vertical        1.60 um wide, 54.28 um pitch per net
-Feed points, run 021         136 on ``VDD``, 138 on ``VSS``
+Feed points, run 028         136 on ``VDD``, 138 on ``VSS``
 ============================ ============================================
 
 The chip's met5 must meet each strap end on the block's edge. The abstract
@@ -110,14 +110,13 @@ feed points and take no current budget.
 
 The block is held to the specification's static IR-drop limit of 3% per
 rail on its own, counted from the strap ends, with each SRAM taken at 6 mW.
-Run 021 gave 0.27% (4.86 mV) on ``VDD`` and 0.24% (4.24 mV) on ``VSS``
-at tt_025C_1v80 with 127.7 mW in the functional mode, of which the SRAMs
-took 81.3 mW (run 006: 0.30% with 137.6 mW). That power rests on the
-SRAM's typical model and is an estimate. The drops of the chip's grid and
-the block's add, so where the chip holds 3% per rail from its pads to every
-cell, its grid may drop 3% less the block's figure up to the strap ends.
-On run 021 that leaves 2.73%. The release figure is to be filled from the
-release run.
+Run 028 gave 0.25% (4.56 mV) on the worse rail at tt_025C_1v80 with
+128.6 mW in the functional mode, of which the SRAMs took 81.3 mW. That
+power rests on the SRAM's typical model and is an estimate. The drops of
+the chip's grid and the block's add, so where the chip holds 3% per rail
+from its pads to every cell, its grid may drop 3% less the block's figure
+up to the strap ends. On run 028 that leaves 2.75%. The release figure is
+to be filled from the release run.
 
 4 Clocks, resets and modes
 ==========================
@@ -126,10 +125,10 @@ The block has two clocks, which are asynchronous to each other. The
 following table gives them.
 
 ============ ============ ============ =====================================
-Clock        func period  shift period Mean arrival at the registers, run 021
+Clock        func period  shift period Mean arrival at the registers, run 028
 ============ ============ ============ =====================================
-``clk``      13.333 ns    40 ns        5.081 ns ss, 2.807 ns tt, 1.814 ns ff
-``ring_clk`` 80 ns        40 ns        1.812 ns ss, 1.018 ns tt, 0.671 ns ff
+``clk``      13.333 ns    40 ns        4.646 ns ss, 2.569 ns tt, 1.668 ns ff
+``ring_clk`` 80 ns        40 ns        1.711 ns ss, 0.943 ns tt, 0.619 ns ff
 ============ ============ ============ =====================================
 
 The mean arrival is the clock tree's delay from the port to the registers,
@@ -163,8 +162,9 @@ of the port's clock at the block's registers (section 4) and not from the
 clock port. The chip's clock must therefore reach the neighbour's registers
 at the same time as the block's mean arrival. In the SDC files the
 reference is a register clock pin near the mean at ss_100C_1v60
-(``u_estimate_memory.g_bank[1].read_issued$_DFF_PN0_/CLK`` for ``clk`` and
-``u_ring_node.fetch_data[0]$_DFFE_PP_/CLK`` for ``ring_clk`` on run 006).
+(``u_frequency_interpolator.window[0][16]$_DFF_P_/CLK`` for ``clk`` and
+``u_ring_node.u_acknowledge_sync.first_stage$_DFF_PN0_/CLK`` for
+``ring_clk`` on run 028).
 The following table gives the budgets of the functional mode. The minimum
 delay is 0 ns for every port.
 
@@ -185,25 +185,28 @@ Every input is driven by a sky130_fd_sc_hd__buf_2 in the SDC. In the shift
 mode every data and scan port takes 16 ns (40% of 40 ns) each way.
 
 The following table gives the timing models at their ports, the worst
-over each group, with clock-to-output at a 10 fF load. The figures come
-from the views of run 006 and include the block's clock tree. They are
-estimates, because the SRAM has only a typical view and run 006 misses
-setup by 3.162 ns inside the block.
+over each group, with clock-to-output at a 10 fF load, as
+``flow/scripts/liberty_summary.py`` prints them. The figures come from the
+views of run 028 and include the block's clock tree. They are estimates,
+because the SRAM has only a typical view and run 028 misses setup by
+2.250 ns inside the block.
 
 =================================== ============ ============ ============
 Arc                                 ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 =================================== ============ ============ ============
-``clk`` tree, shortest              4.697 ns     2.611 ns     1.724 ns
-``clk`` tree, longest               7.367 ns     4.152 ns     2.708 ns
-``fft_*`` setup                     1.672 ns     0.754 ns     0.370 ns
-``fft_*`` hold                      4.242 ns     2.455 ns     1.654 ns
-``fft_ready`` clock-to-output       8.348 ns     4.628 ns     3.044 ns
-``dm_ready`` setup                  0.331 ns     -0.077 ns    -0.141 ns
-``dm_ready`` hold                   3.981 ns     2.371 ns     1.586 ns
-``dm_*`` clock-to-output            7.915 ns     4.336 ns     2.836 ns
-``ring_din*`` setup                 6.260 ns     3.142 ns     1.928 ns
-``ring_din*`` hold                  1.092 ns     0.706 ns     0.431 ns
-``ring_dout*`` clock-to-output      4.320 ns     2.358 ns     1.472 ns
+``clk`` tree, shortest              3.720 ns     2.116 ns     1.405 ns
+``clk`` tree, longest               4.754 ns     2.646 ns     1.757 ns
+``ring_clk`` tree, shortest         1.387 ns     0.770 ns     0.517 ns
+``ring_clk`` tree, longest          1.684 ns     0.935 ns     0.616 ns
+``fft_*`` setup                     2.727 ns     1.265 ns     0.723 ns
+``fft_*`` hold                      3.580 ns     1.996 ns     1.308 ns
+``fft_ready`` clock-to-output       6.620 ns     3.614 ns     2.363 ns
+``dm_ready`` setup                  0.075 ns     -0.169 ns    -0.176 ns
+``dm_ready`` hold                   3.514 ns     2.027 ns     1.345 ns
+``dm_*`` clock-to-output            5.937 ns     3.237 ns     2.101 ns
+``ring_din*`` setup                 5.105 ns     2.570 ns     1.627 ns
+``ring_din*`` hold                  0.305 ns     0.168 ns     0.101 ns
+``ring_dout*`` clock-to-output      2.979 ns     1.580 ns     1.016 ns
 =================================== ============ ============ ============
 
 The hold figures are large because they contain the clock tree's delay. At
@@ -219,9 +222,9 @@ domain and none needs a lockup latch. No chain ends on the first stage of a
 synchronizer. The following table gives the chains.
 
 ======= ============ =========================== ==========================
-Chain   Clock        Ports                       Length, run 021
+Chain   Clock        Ports                       Length, run 028
 ======= ============ =========================== ==========================
-0 to 7  ``clk``      ``scan_in[0..7]``,          556 (seven), 555 (one)
+0 to 7  ``clk``      ``scan_in[0..7]``,          562 (seven), 558 (one)
                      ``scan_out[0..7]``
 8       ``ring_clk`` ``scan_in[8]``,             65
                      ``scan_out[8]``
@@ -265,19 +268,25 @@ The base revision ships until the customer's single-frequency-network field
 trial approves the ECO. Both revisions have the same ports, outline, pin
 order and cell name (``boxelder``), so the chip takes one of them by
 reading that revision's views folder, and a library must never hold both.
-The ECO revision is not built yet, so its figures in the following table
-are open and will be filled from the release run.
+Neither revision is signed off. The following table gives the base
+revision's figures from run 028 and the ECO revision's from run 029
+(the ECO stage of 97f29ab on run 028's final database).
 
 ================================= ========================== ==========================
 Item                              Base                       ECO
 ================================= ========================== ==========================
 Views folder                      ``build/views/base/``      ``build/views/eco/``
-Cells added or moved              0                          open, at most 150
-Chain lengths                     section 6                  open, up to four flops more
-``THRESHOLD`` register            reserved, reads zero       open
-Setup and hold slack              open                       open
-Static IR drop                    open                       open
-Pin order, abstract pins          Demapper Pin Order         open, expected identical
+Cells added or moved              0                          116 added, 0 moved, at
+                                                             most 150
+Chain lengths                     section 6                  Chain 2 has 566 flops, four
+                                                             more
+``THRESHOLD`` register            reserved, reads zero       8'h04, reset 15
+Setup at ss_100C_1v60             -2.250 ns, 221 endpoints   -5.013 ns, 247 endpoints
+Hold at ff_n40C_1v95              +0.013 ns                  +0.013 ns
+Static IR drop                    0.25%                      0.25%
+Pin order, abstract pins          Demapper Pin Order         Identical (sign-off's
+                                                             frozen check of pins and
+                                                             pin order passes)
 ================================= ========================== ==========================
 
 9 Release
@@ -299,21 +308,32 @@ Views built with ``make views``   to be filled               to be filled
 10 What was run
 ===============
 
-``make views`` was last run on the final database of run 021 (sha256
-1fdc078a..., flow of 5cc98b7, RTL of 5013488). The checks of the following table
-were made on the views of run 006 (sha256 5ad6c5c6..., flow of 478bd04,
-RTL of b83abdc), built with four sessions of one thread at a time in 1
-minute 44 seconds, and were not repeated on the later runs.
+``make views`` was last run on the final database of run 028 (sha256
+3882d2bf..., flow of 8906f5b, RTL of b75f15c), with four sessions of one
+thread at a time in about six minutes. The checks of the following table
+were made on those views.
 
 ======================================================= =======================================
 Check                                                   Result
 ======================================================= =======================================
 SPEF against the sign-off command's parasitics          Same, at every corner, but for the date
-OpenSTA on ``boxelder.v``, the ss SPEF and              Setup -3.162 ns, TNS -66.421 ns, hold
-``boxelder_func.sdc``                                   -0.632 ns, as sign-off
-The same with ``boxelder_shift.sdc``                    Setup +1.838 ns, as sign-off
-``boxelder.lef`` read back with the technology LEF      145 pins, 16 obstruction rectangles,
-                                                        none in the notch
+OpenSTA on ``boxelder.v``, the ss SPEF and              Setup -2.250 ns, TNS -164.862 ns, hold
+``boxelder_func.sdc``                                   +0.388 ns at ss, as sign-off
+``boxelder.lef`` read as text                           145 pins, 16 obstruction rectangles
+                                                        (two on each layer), none in the notch
+``flow/scripts/liberty_summary.py`` on the three        Section 5's table
+timing models
+======================================================= =======================================
+
+The checks of the following table were made on the views of run 006
+(sha256 5ad6c5c6..., flow of 478bd04, RTL of b83abdc) and were not
+repeated on the later runs.
+
+======================================================= =======================================
+Check                                                   Result
+======================================================= =======================================
+OpenSTA on ``boxelder.v``, the ss SPEF and              Setup +1.838 ns, as sign-off
+``boxelder_shift.sdc``
 Timing model at ff_n40C_1v95 with ``EXTRACT=0``         Written, README line names the estimate
 ``make pin-order`` with ``dm_ready`` moved off the      Stops with an error
 notch
@@ -323,9 +343,9 @@ The following was not run. No chip-level flow has used the views, so the
 abstract, the timing models and the SDC have not been tried at a top, and
 the models have not been compared with flat timing there. The GDS is a
 copy and was not checked again, and the netlist with supply pins was not
-compared with the layout (sign-off's LVS of run 021 found one short and
-VDD in 12 pieces). The timing models cover the functional mode only. The ECO
-revision's views were built from the database of the ECO stage on run 021's
-routed database (sha256 905bb77b..., ``make views
-ECO_RESULTS=build/flow/eco/results``), and none of the checks above was
-run on them.
+compared with the layout (sign-off's LVS of run 028 found 13 shorts in
+the spine below the B/C channel's mouth). The timing models cover the
+functional mode only. The ECO revision's views were built from the
+database of the ECO stage of 97f29ab on run 028's final database (sha256
+f4de2446..., ``make views ECO_RESULTS=build/flow/eco/results``), and none
+of the checks above was run on them.

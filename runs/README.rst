@@ -74,6 +74,11 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 027   Antenna stage, sign-off run (25)   caac9af   GDS            -2.426      -173.1     +0.014    429    32 (4)           439,582 um2
 028   Antenna in route, sign-off (26)    8906f5b   GDS            -2.250      -164.9     +0.013    429    47 (4)           439,582 um2
 028   ECO stage, ECO sign-off run (27)   8906f5b   GDS            -15.710     -2,374     +0.013    -      39 (4)           439,919 um2
+029   ECO beside reg. file, probe a (28) e2820a2   GDS            -44.54 (29) -1,483     -         270    292 (30)         -
+029   ECO kept read data, probe b (28)   e2820a2   GDS            -7.874      -1,371     +0.014    63     31 (4)           439,979 um2
+029   ECO new-net repair, probe c (28)   e2820a2   GDS            -4.338      -1,310     +0.014    62     29 (4)           440,420 um2
+029   ECO isolation buffers, probe d     97f29ab   GDS            -5.013      -180.7     +0.013    76     36 (4)           440,534 um2
+029   ECO, region left out, probe e (28) e2820a2   GDS            -3.782 (29) -333.6     -         94     218 (30)         -
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
@@ -102,6 +107,9 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 (25) The antenna stage of caac9af (629 diodes, every net routed anew), the final stage and a full sign-off run (SIGNOFF OPEN, 22 passed); the router's own count after iteration 18 was 74, with 72 antenna nets (runs/027_mended_rtl.rst, sections 6 and 7).
 (26) The flow of 8906f5b on the RTL of b75f15c from an empty build folder on a new machine: the antenna pass (629 diodes) and its route in the detailed-route stage's session, then a full sign-off run (SIGNOFF OPEN, 23 passed); the router's own count after the pass's iteration 18 was 243, with 42 antenna nets (runs/028_antenna_in_route.rst).
 (27) The ECO stage on run 028's final database: 107 cells added, 0 moved, 49 removed; SIGNOFF FAIL, 23 passed, with frozen and equiv passing; the worst path runs through the unbuffered read multiplexer in the ECO region (runs/028_antenna_in_route.rst, section 7).
+(28) Intermediate versions of the ECO stage of 97f29ab, run on run 028's final database and not committed; probe d is the committed stage (runs/029_eco_readback.rst). The overflow column is the global route of the changed nets.
+(29) signoff run --only timing,electrical (probe a) or --only slack,electrical (probe e), whose hold figures were not kept.
+(30) The router's own count after iteration 9, not sign-off's DRC.
 
 2 Records
 =========

@@ -35,7 +35,7 @@ signed off. Rows that cite earlier runs were not measured again since.
 | Latency | at most 32 clocks, constant | 25 (`bench_latency_cycles`, TAPS = 6) with `dm_ready` high; stalls and gaps add to it as the interface specification's section 3.2 states | run 021, 5cc98b7 |
 | Bench runs | every run passes | 12 of 12 pass, on RTL and on the synthesized and routed netlists (gatesim, 24) | run 028, b75f15c |
 | Coverage | 90% lines and branches | 99.6% lines, 98.4% branches | b75f15c |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (ECO revision: the same) | b75f15c, 85aa50a |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (ECO revision: the same) | b75f15c, 97f29ab |
 | Cells | about 37,000 placed | 37,779 synthesized (sign-off's size check passes under 1.5 x 37,000); 42,034 placed with taps, buffers and diodes; 439,582 um2 of cells | run 028, b75f15c |
 | Core clock | 75 MHz at ss_100C_1v60, hold at ff_n40C_1v95 | setup WNS -2.250 ns at ss_100C_1v60 (221 of 9,469 endpoints, 164.9 ns in all; run 027: -2.426 ns, 213 endpoints); hold passes at every corner (+0.013 ns at ff) | run 028, 8906f5b |
 | Utilization | 45% at the start | 41.24% on the placed database (own check, fails: 45% within 2 points) | run 028, b75f15c |
@@ -45,7 +45,7 @@ signed off. Rows that cite earlier runs were not measured again since.
 | Power | (estimate) | 128.6 mW | run 028, 8906f5b |
 | DRC, LVS | clean | DRC 47 markers (41 m1.2, 2 m1.7, 4 m2.2); LVS 13 shorts, the router's (run 027: 32 and 8) | run 028, 8906f5b |
 | Clocks | port skew 0.5 ns, clock slew 150 ps | port skew passes (0.287 ns); clock slew 229.63 ps at tt on 12 pins; own check fails (a dm_ready port register 0.362 ns from the clk port registers' mean at ss, limit 0.3) | run 028, 8906f5b |
-| ECO | at most 150 cells added or moved | 107 added, 0 moved, 49 removed on run 028's final database (goal passes); frozen and equiv pass; ECO revision `SIGNOFF FAIL` (23 passed): setup -15.710 ns at ss through the unbuffered read multiplexer that the stage places in the ECO region | run 028, ECO stage of 8906f5b |
+| ECO | at most 150 cells added or moved | 116 added (4 flops, 64 gates, 48 buffers), 0 moved, 10 removed on run 028's final database (goal passes); frozen and equiv pass; ECO revision `SIGNOFF OPEN` (24 passed, every miss on the pending list): setup -5.013 ns at ss on 247 endpoints (run 028's ECO stage: -15.710 ns on 452) | run 029, ECO stage of 97f29ab |
 
 ## RTL freeze and the changes after it
 
@@ -98,9 +98,9 @@ Closed: the specification, interface and review table (`doc/`), the
 reference model, the RTL with bank slices, the testbench (with the
 `boundary` and `ring_drift` runs), the floorplan at the outline of RTL
 freeze, the flow to GDS, the hand-off views of both revisions (`make
-views`: the base revision from run 021, the ECO revision from the ECO stage
-on run 021's routed database), the integration notes and demapper pin order
-(from run 021), and the ECO revision's patch, bench and sign-off
+views`: the base revision from run 028, the ECO revision from run 029's
+ECO stage on run 028's final database), the integration notes and demapper
+pin order (from run 028), and the ECO revision's patch, bench and sign-off
 configuration.
 
 The stream timing under output stalls and input gaps is given as a model
@@ -239,6 +239,14 @@ antenna nets (run 027: 72), but 243 router violations against 79 before
 the repair, all but a few in the spine patch that every route since run
 025 has left.
 
+Run 029 (`runs/029_eco_readback.rst`) worked on the ECO revision alone.
+Its copied read multiplexer had taken 88 register outputs into the ECO
+region; the patch now keeps the base registers' next read data through
+synthesis and ORs THRESHOLD in after it (64 gates copied against 103),
+the read-back gates sit beside the register file, and the stage repairs
+the new nets before its route (97f29ab). Setup at ss went from -15.710 ns
+on 452 endpoints to -5.013 ns on 247.
+
 Open, each with its figure in `signoff/pending` (run 028):
 
 - Layout of the mended RTL (run 028, `SIGNOFF OPEN`, 23 passed;
@@ -260,19 +268,24 @@ Open, each with its figure in `signoff/pending` (run 028):
   0.362 ns against 0.3 ns.
 - Utilization 41.24% against 45% within 2 points (own check), from the
   smaller netlist in the freeze outline.
-- ECO revision on the mended RTL (run 028, `SIGNOFF FAIL`, 23 passed;
-  frozen, equivalence, bench, mutants and gate-level simulation pass):
-  setup -15.710 ns at ss (452 endpoints) and -1.029 ns at tt through the
-  register file's new read multiplexer, which the stage places in the ECO
-  region and wires to the register file without buffers; 3,607 slew and
-  99 capacitance misses, 102 antenna nets. The stage repairs neither
-  timing, electrical rules nor antennas. Its rows are in
-  `signoff/pending` under `boxelder_eco`. Own checks: four-state and scan
-  shift pass, clock skew fails on the base revision's `dm_ready` port
-  register (0.365 ns).
-- The hand-off views, the integration notes' figures and the demapper pin
-  order are still those of run 021; `make views` was not run on the
-  databases of runs 025 to 028.
+- ECO revision (run 029, the ECO stage of 97f29ab on run 028's final
+  database; frozen, equivalence, bench, mutants, gate-level simulation
+  and the goal pass): setup -5.013 ns at ss on 247 endpoints (the base
+  revision's 221 and 26 more) through new nets beside the register file
+  that the route takes round its full tracks, longer than the placement
+  estimate on which the stage repairs them; 3,000 slew and 20
+  capacitance misses, 53 antenna nets; 138 routing items, 36 DRC markers
+  and 14 LVS shorts, the base revision's spine patch and one base net
+  (`_29662_`) that the ECO route laid over both supply rails. Its rows are
+  in `signoff/pending` under `boxelder_eco`. Own checks: four-state and
+  scan shift pass, clock skew fails on the base revision's `dm_ready`
+  port register (0.367 ns). Next: a repair of the new nets on extracted
+  parasitics after the route, and a route that keeps `_29662_` off the
+  rails.
+- The hand-off views of both revisions, the integration notes' figures
+  and the demapper pin order come from run 028 and run 029's ECO
+  database; the views were checked against sign-off on the base revision
+  only (integration notes, section 10).
 - One control mutant survives (`hold_open` in the ring node stuck at 1). It
   could only show with a ring clock faster than `clk`, so no test within the
   specification can see it (Design Review, section 5).
