@@ -289,7 +289,9 @@ Open, each with its figure in `signoff/pending` (run 028):
 - One control mutant survives (`hold_open` in the ring node stuck at 1). It
   could only show with a ring clock faster than `clk`, so no test within the
   specification can see it (Design Review, section 5).
-- CI passed ceceb4f in 950 s, within the 20 minutes it aims at, and
+- `.ci/run` on a clean clone of 9d737b7 on this machine passed (10 of 10
+  steps) in 1,191 s. CI passed ceceb4f in 950 s, within the 20 minutes it
+  aims at, and
   c3068cc in 1,877 s and 5778317 in 2,202 s on the slower machine of runs
   024 to 026; earlier
   machines took 1,849 to 2,242 s, most of it in global placement. The
