@@ -271,14 +271,21 @@ def case_writes(taps):
         (4, model.ADDRESS_COMMAND, model.COMMAND_CLEAR),
     ])
 
-    # weak
+    # weak, then clears that race a start (RACED_CLEARS)
     weak_output_shift = max(output_shift - 10, 0)
-    cases["weak"] = (3, 6, [
+    clear = (model.ADDRESS_COMMAND, model.COMMAND_CLEAR)
+    cases["weak"] = (9, 6, [
         (0, model.ADDRESS_CONTROL, control_word(1, model.QAM16, 2, weak_output_shift, 0)),
         *tap_writes(0, offset_taps(kernel_taps, 2)),
         (0, *commit),
         (2, model.ADDRESS_CONTROL, control_word(1, model.QAM16, 2, weak_output_shift, 2)),
         (2, *commit),
+        (3, model.ADDRESS_COMMAND, model.COMMAND_CLEAR | model.COMMAND_LOAD_PHASE),
+        (4, *clear),
+        (5, *clear),
+        (6, *clear),
+        (7, *clear),
+        (8, *clear),
     ])
 
     # starts
@@ -317,6 +324,25 @@ def held_start_faults(case):
             faults.append(f"the writes made while the start of symbol {symbol} is held "
                           "read the same one symbol earlier")
     return faults
+
+
+# Clears that the bench writes while no burst is in progress, with the start
+# of that symbol offered about when the write takes effect. A start taken
+# before the clear begins runs with the estimates from before it, and the
+# clear follows its burst. expected_race.hex holds those outputs of each
+# raced symbol, from the same writes without that symbol's clear. The clear
+# of the next symbol makes the rest of the case the same either way.
+RACED_CLEARS = {"weak": (4, 6, 8)}
+
+
+def raced_results(case):
+    results = []
+    for symbol in RACED_CLEARS.get(case["name"], ()):
+        writes = [write for write in case["writes"]
+                  if not (write[0] == symbol and write[1] == model.ADDRESS_COMMAND)]
+        results += model.run_case(case["fft_re"][:symbol + 1], case["fft_im"][:symbol + 1], writes,
+                                  case["taps"])[symbol:]
+    return results
 
 
 # ----------------------------------------------------------------------------
@@ -530,6 +556,16 @@ def main():
                                      arguments.taps, True)
             write_expected(arguments.out / name / "expected_eco.hex", results)
 
+        # A raced start must read otherwise than one behind its clear
+        raced = raced_results(case)
+        if raced:
+            write_expected(arguments.out / name / "expected_race.hex", raced)
+            for symbol, result in zip(RACED_CLEARS[name], raced):
+                if not outputs_differ([case["results"][symbol]], [result]):
+                    print(f"error: {name}: symbol {symbol} reads the same before and after its clear",
+                          file=sys.stderr)
+                    status = 1
+
         size = sum(path.stat().st_size for path in (arguments.out / name).glob("*.hex"))
         total_bytes += size
         print(f"{name:15s} {symbols:3d} symbols {len(writes):3d} writes {size / 1e6:6.2f} MB "
@@ -538,6 +574,7 @@ def main():
         for fault in held_start_faults(case):
             print(f"error: {name}: {fault}", file=sys.stderr)
             status = 1
+
 
         # Decisions against the transmitted points
         if name == "main":
@@ -565,8 +602,8 @@ def main():
             status = 1
 
     print(f"total {total_bytes / 1e6:.2f} MB")
-    if total_bytes > 17e6:
-        print("error: the cases exceed 17 MB", file=sys.stderr)
+    if total_bytes > 18e6:
+        print("error: the cases exceed 18 MB", file=sys.stderr)
         status = 1
     return status
 

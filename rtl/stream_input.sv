@@ -293,7 +293,9 @@ module stream_input (
     logic clear_start;
     logic clearing_next;
 
-    assign drained     = !burst_active && !head_valid && !dm_valid && !busy_estimate && !busy_decision;
+    // A start taken at this edge makes its burst the one in progress, so the
+    // clear waits for its end.
+    assign drained     = !burst_active && !burst_begin && !head_valid && !dm_valid && !busy_estimate && !busy_decision;
     assign clear_start = clear_pending && !clearing && drained;
     assign clear_taken = clear_start;
 

@@ -154,6 +154,21 @@ module boxelder_tb;
     localparam int BOUNDARY_FIRST = 4;
     localparam int BOUNDARY_GAPS  = 6;
 
+    // Clears raced against a start in the weak run. The first clear finds
+    // the clock at which fft_ready falls after its write begins; each raced
+    // clear then offers its symbol's start that many clocks after its own
+    // write begins, moved by its offset. A start taken at its first offer
+    // runs before the clear and is compared with expected_race.hex.
+    localparam int RACE_SETTLE = 64;
+    int     race_calibration    = -1;
+    int     race_symbols [$];
+    int     race_offsets [$];
+    int     race_delay          = -1;
+    bit     race_waited         = 1'b0;
+    int     races_taken_first   = 0;
+    int     races_waited        = 0;
+    logic [47:0] race_expected [3 * CARRIERS];
+
     // Ring accesses of the ring_drift run
     localparam int DRIFT_ACCESSES  = 120;
     localparam int RING_PHASE_BINS = 16;
@@ -407,6 +422,23 @@ module boxelder_tb;
         end
     endfunction
 
+    function automatic void take_raced_start(input int symbol);
+        foreach (race_symbols[race]) begin
+            if (race_symbols[race] == symbol) begin
+                if (race_waited) begin
+                    races_waited = races_waited + 1;
+                end else begin
+                    races_taken_first = races_taken_first + 1;
+                    clear_before[symbol] = 1'b0;
+                    for (int carrier = 0; carrier < CARRIERS; carrier++) begin
+                        expected[symbol * CARRIERS + carrier] = race_expected[race * CARRIERS + carrier];
+                    end
+                end
+            end
+        end
+        race_waited = 1'b0;
+    endfunction
+
     function automatic void check_clear_interval(input int symbol);
         int interval;
 
@@ -526,10 +558,16 @@ module boxelder_tb;
                 model_clock();
             end
 
+            // A raced start that waits follows its clear
+            if (fft_valid && !fft_ready && source_counted && carriers_in % CARRIERS == 0) begin
+                race_waited = 1'b1;
+            end
+
             // Input transfer
             if (fft_valid && fft_ready) begin
                 if (source_counted) begin
                     if (carriers_in % CARRIERS == 0) begin
+                        take_raced_start(carriers_in / CARRIERS);
                         check_clear_interval(carriers_in / CARRIERS);
                         if (carriers_in > 0) begin
                             input_gap[carriers_in / CARRIERS - 1] = cycle - last_input_cycle - 1;
@@ -685,8 +723,14 @@ module boxelder_tb;
                 case_name       = "settings";
                 readback_writes = 1'b1;
             end
-            "saturate", "constellations", "clear", "weak": begin
+            "saturate", "constellations", "clear": begin
                 case_name = test_name;
+            end
+            "weak": begin
+                case_name        = test_name;
+                race_calibration = 3;
+                race_symbols     = '{4, 6, 8};
+                race_offsets     = '{-1, 0, 1};
             end
             default: begin
                 fail($sformatf("unknown test %s", test_name));
@@ -739,6 +783,17 @@ module boxelder_tb;
             $readmemh({folder, "writes.hex"}, writes);
             if (writes[write_count - 1][35:32] != 4'h0) begin
                 fail($sformatf("%swrites.hex has fewer than %0d lines", folder, write_count));
+            end
+        end
+
+        if (race_symbols.size() > 0) begin
+            for (int i = 0; i < race_symbols.size() * CARRIERS; i++) begin
+                race_expected[i] = '1;
+            end
+            $readmemh({folder, "expected_race.hex"}, race_expected);
+            if (race_expected[race_symbols.size() * CARRIERS - 1][47:45] != 3'b000) begin
+                fail($sformatf("%sexpected_race.hex has fewer than %0d lines", folder,
+                               race_symbols.size() * CARRIERS));
             end
         end
 
@@ -931,6 +986,46 @@ module boxelder_tb;
         end
     endtask
 
+    // The clear is written once the block is idle, from a ring clock edge so
+    // that every write reaches the core after the same number of clocks.
+    // Times are taken at the falling edge, where fft_ready is settled, and
+    // the source offers a start in the clock after the one in which
+    // writes_done reaches its symbol.
+    task automatic race_writes(input int symbol);
+        int start_cycle;
+        int offset;
+
+        wait (carriers_out == symbol * CARRIERS);
+        repeat (RACE_SETTLE) @(negedge clk);
+        offset = 0;
+        foreach (race_symbols[race]) begin
+            if (race_symbols[race] == symbol) begin
+                offset = race_offsets[race];
+            end
+        end
+        @(posedge ring_clk);
+        @(negedge clk);
+        start_cycle = cycle;
+        fork
+            for (int w = 0; w < write_count; w++) begin
+                if (int'(writes[w][31:24]) == symbol) begin
+                    host.write_register(writes[w][23:16], writes[w][15:0]);
+                end
+            end
+            if (symbol == race_calibration) begin
+                do @(negedge clk); while (fft_ready);
+                race_delay = cycle - start_cycle;
+            end else begin
+                if (race_delay < 0) begin
+                    fail($sformatf("clear before symbol %0d raced with no calibration", symbol));
+                end
+                while (cycle < start_cycle + race_delay - 2 + offset) @(negedge clk);
+                writes_done = symbol;
+            end
+        join
+        writes_done = symbol;
+    endtask
+
     task automatic play_case(input int symbols);
         do_writes(0);
         writes_done = 0;
@@ -938,7 +1033,9 @@ module boxelder_tb;
         for (int symbol = 0; symbol < symbols; symbol++) begin
             wait (carriers_in > symbol * CARRIERS);
             run_hook(symbol);
-            if (symbol + 1 < symbols) begin
+            if (symbol + 1 < symbols && (symbol + 1 == race_calibration || (symbol + 1) inside {race_symbols})) begin
+                race_writes(symbol + 1);
+            end else if (symbol + 1 < symbols) begin
                 do_writes(symbol + 1);
                 writes_done = symbol + 1;
                 if (clear_before[symbol + 1]) begin
@@ -1571,6 +1668,13 @@ module boxelder_tb;
         if (clear_interval_min < (1 << 30)) begin
             $display("run %s: fft_ready low for at least %0d clocks around a clear", test_name,
                      clear_interval_min - 1);
+        end
+        if (race_symbols.size() > 0) begin
+            $display("run %s: raced clears, fft_ready low %0d clocks after the write began, %0d starts taken first, %0d waited",
+                     test_name, race_delay, races_taken_first, races_waited);
+            if (races_taken_first == 0 || races_waited == 0) begin
+                fail("the raced clears did not fall on both sides of the clear's start");
+            end
         end
         if (random_traffic) begin
             $display("run %s: dm_ready low for %0d clocks with dm_valid high, fft_ready low for %0d clocks with a carrier offered",
