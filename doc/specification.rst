@@ -318,7 +318,8 @@ A clear sets every estimate to zero and every decision to the null point. It
 takes 512 clocks, during which ``fft_ready`` is low and ``CLEARING`` is set.
 A core reset starts a clear. A clear requested through ``COMMAND`` waits for
 a symbol boundary. The block finishes the burst in progress and takes no
-carrier after its last one. The clear starts when the output buffer is empty
+carrier after its last one. A burst whose carrier 0 is taken at the edge at
+which the clear would start is in progress, so the clear waits for its end. The clear starts when the output buffer is empty
 and the burst's last decision word is written (section 5.4.5), at the clock
 given in the interface specification, section 3.4. The registers are not
 changed by a clear, and the ring can reach them while it runs.

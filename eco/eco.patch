@@ -155,7 +155,7 @@ index 1a14e49..3a19aa2 100644
          class_code[7] <= class_code[6];
          class_code[8] <= class_code[7];
 diff --git a/tb/boxelder_tb.sv b/tb/boxelder_tb.sv
-index 9d26f6a..48ce094 100644
+index e23970a..e363c1e 100644
 --- a/tb/boxelder_tb.sv
 +++ b/tb/boxelder_tb.sv
 @@ -124,9 +124,11 @@ module boxelder_tb;
@@ -171,7 +171,7 @@ index 9d26f6a..48ce094 100644
      bit          clear_before [MAX_SYMBOLS];
      int          phase_of     [MAX_SYMBOLS];
  
-@@ -300,6 +302,9 @@ module boxelder_tb;
+@@ -315,6 +317,9 @@ module boxelder_tb;
      int          sink_stall   = 0;
      int          sink_chatter = 0;
      int          sink_symbol  = 0;
@@ -181,7 +181,7 @@ index 9d26f6a..48ce094 100644
  
      always @(posedge clk) begin
          // The last carrier before a clear is held at the output while the
-@@ -307,7 +312,9 @@ module boxelder_tb;
+@@ -322,7 +327,9 @@ module boxelder_tb;
          // buffer alone
          if (!rst_n) begin
              sink_symbol = 0;
@@ -191,7 +191,7 @@ index 9d26f6a..48ce094 100644
              if (dm_start) begin
                  sink_symbol = sink_symbol + 1;
              end
-@@ -333,6 +340,9 @@ module boxelder_tb;
+@@ -348,6 +355,9 @@ module boxelder_tb;
                      sink_chatter = 8 + int'(sink_random[19:14]);
                  end
              end
@@ -201,17 +201,17 @@ index 9d26f6a..48ce094 100644
          end else if (sink_stall > 0) begin
              sink_stall = sink_stall - 1;
              dm_ready <= 1'b0;
-@@ -685,7 +695,8 @@ module boxelder_tb;
+@@ -723,7 +733,8 @@ module boxelder_tb;
                  case_name       = "settings";
                  readback_writes = 1'b1;
              end
--            "saturate", "constellations", "clear", "weak": begin
-+            "saturate", "constellations", "clear", "weak", "notch", "tps_null", "threshold_stall",
+-            "saturate", "constellations", "clear": begin
++            "saturate", "constellations", "clear", "notch", "tps_null", "threshold_stall",
 +            "threshold_start": begin
                  case_name = test_name;
              end
-             default: begin
-@@ -702,15 +713,20 @@ module boxelder_tb;
+             "weak": begin
+@@ -746,15 +757,20 @@ module boxelder_tb;
          folder     = {"tests/cases/", case_name, "/"};
          lengths[0] = '0;
          lengths[1] = '0;
@@ -234,7 +234,7 @@ index 9d26f6a..48ce094 100644
          if (symbols_to_play == 0) begin
              symbols_to_play = case_symbols;
          end
-@@ -724,12 +740,14 @@ module boxelder_tb;
+@@ -768,12 +784,14 @@ module boxelder_tb;
              expected[i] = '1;
          end
          $readmemh({folder, "stimulus.hex"}, stimulus);
@@ -252,7 +252,7 @@ index 9d26f6a..48ce094 100644
          end
  
          if (write_count > 0) begin
-@@ -742,6 +760,16 @@ module boxelder_tb;
+@@ -797,6 +815,16 @@ module boxelder_tb;
              end
          end
  
@@ -269,7 +269,7 @@ index 9d26f6a..48ce094 100644
          // Clears and symbol phases from the writes
          phase = -1;
          for (int symbol = 0; symbol < case_symbols; symbol++) begin
-@@ -933,6 +961,7 @@ module boxelder_tb;
+@@ -1028,6 +1056,7 @@ module boxelder_tb;
  
      task automatic play_case(input int symbols);
          do_writes(0);
@@ -277,9 +277,9 @@ index 9d26f6a..48ce094 100644
          writes_done = 0;
          request_source(SOURCE_STREAM, symbols);
          for (int symbol = 0; symbol < symbols; symbol++) begin
-@@ -940,16 +969,91 @@ module boxelder_tb;
-             run_hook(symbol);
-             if (symbol + 1 < symbols) begin
+@@ -1037,16 +1066,91 @@ module boxelder_tb;
+                 race_writes(symbol + 1);
+             end else if (symbol + 1 < symbols) begin
                  do_writes(symbol + 1);
 -                writes_done = symbol + 1;
 +                if (drained_write_before(symbol + 1)) begin
@@ -370,7 +370,7 @@ index 9d26f6a..48ce094 100644
      // Work done while the start of a symbol has been taken and before the
      // next symbol's writes, so that no commit is pending meanwhile
      task automatic run_hook(input int symbol);
-@@ -990,7 +1094,7 @@ module boxelder_tb;
+@@ -1087,7 +1191,7 @@ module boxelder_tb;
          expect_register(ADDR_COMMAND, 16'h0000, "reset value");
          expect_register(ADDR_STATUS, 16'h0000, "reset value");
          expect_register(ADDR_SYMBOL_COUNT, 16'h0000, "reset value");
@@ -379,7 +379,7 @@ index 9d26f6a..48ce094 100644
          for (logic [7:0] address = ADDR_TAP_M1_RE; address <= ADDR_TAP_P1_IM; address++) begin
              expect_register(address, 16'h0000, "reset value");
          end
-@@ -1020,8 +1124,11 @@ module boxelder_tb;
+@@ -1117,8 +1221,11 @@ module boxelder_tb;
          expect_register(ADDR_IDENT, {IDENT_CODE, 8'(taps)}, "write to IDENT");
          host.write_register(ADDR_SYMBOL_COUNT, 16'hFFFF);
          expect_register(ADDR_SYMBOL_COUNT, 16'h0000, "write to SYMBOL_COUNT");
@@ -393,7 +393,7 @@ index 9d26f6a..48ce094 100644
          expect_register(ADDR_CONTROL, CONTROL_RESET, "after writes elsewhere");
      endtask
  
-@@ -1157,6 +1264,7 @@ module boxelder_tb;
+@@ -1254,6 +1361,7 @@ module boxelder_tb;
          if (during_read) begin
              host.write_register(ADDR_CONTROL, CONTROL_PATTERN);
          end
@@ -401,7 +401,7 @@ index 9d26f6a..48ce094 100644
  
          // Access cut by the reset
          if (during_read) begin
-@@ -1198,6 +1306,7 @@ module boxelder_tb;
+@@ -1295,6 +1403,7 @@ module boxelder_tb;
              end
          end
          expect_register(ADDR_TAP_M1_RE, TAP_PATTERN, "write after a core reset");
@@ -409,7 +409,7 @@ index 9d26f6a..48ce094 100644
          host.read_register(ADDR_CONTROL, value);
          if (value != CONTROL_RESET && (during_read || value != CONTROL_PATTERN)) begin
              fail($sformatf("CONTROL reads %04h after a %s cut by a core reset %0d ring and %0d core clocks in",
-@@ -1304,6 +1413,7 @@ module boxelder_tb;
+@@ -1401,6 +1510,7 @@ module boxelder_tb;
  
          // Bytes dropped by the node in reset leave no frame error
          expect_status(16'h0004, 16'h0000, "after a frame cut by the ring reset");

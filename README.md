@@ -33,9 +33,9 @@ signed off. Rows that cite earlier runs were not measured again since.
 |---|---|---|---|
 | Throughput | 6,817 clocks per symbol | 6,817 (`bench_symbol_cycles`) | run 021, 5cc98b7 |
 | Latency | at most 32 clocks, constant | 25 (`bench_latency_cycles`, TAPS = 6) with `dm_ready` high; stalls and gaps add to it as the interface specification's section 3.2 states | run 021, 5cc98b7 |
-| Bench runs | every run passes | 12 of 12 pass, on RTL and on the synthesized and routed netlists (gatesim, 24) | run 028, b75f15c |
-| Coverage | 90% lines and branches | 99.6% lines, 98.4% branches | b75f15c |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (ECO revision: the same) | b75f15c, 97f29ab |
+| Bench runs | every run passes | 12 of 12 pass on the RTL of 271a712 (ECO revision 12 of 12); on the synthesized and routed netlists of b75f15c (gatesim, 24) | 271a712; run 028, b75f15c |
+| Coverage | 90% lines and branches | 99.6% lines, 98.4% branches | 271a712 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (ECO revision: the same, with its patch made again on 271a712) | 271a712 |
 | Cells | about 37,000 placed | 37,779 synthesized (sign-off's size check passes under 1.5 x 37,000); 42,034 placed with taps, buffers and diodes; 439,582 um2 of cells | run 028, b75f15c |
 | Core clock | 75 MHz at ss_100C_1v60, hold at ff_n40C_1v95 | setup WNS -2.250 ns at ss_100C_1v60 (221 of 9,469 endpoints, 164.9 ns in all; run 027: -2.426 ns, 213 endpoints); hold passes at every corner (+0.013 ns at ff) | run 028, 8906f5b |
 | Utilization | 45% at the start | 41.24% on the placed database (own check, fails: 45% within 2 points) | run 028, b75f15c |
@@ -91,6 +91,17 @@ b75f15c, and every layout from run 027 on is of that RTL:
 The `boundary` and `core_reset` runs hold a check for each fault, and
 each check fails on the RTL of 2f7495c. The mended RTL synthesizes to
 37,779 cells (37,542 before).
+
+One more fault was mended at 271a712, after run 028: a clear that reached
+the core in the clock before a burst's carrier 0 was taken started at the
+same edge as that burst, which then read a stale word at position 0. The
+clear now waits while a start is taken, so the burst runs whole and the
+clear follows it (specification, section 4.4). The `weak` run races three
+clears against a start and fails on the RTL of 9d737b7 (Test Cases,
+section 4). No layout of this RTL exists yet: runs 028 and 029,
+their sign-off figures and the hand-off views are of the RTL of b75f15c,
+and the base revision's `equiv` and `rtl` checks would compare them with
+the newer RTL.
 
 ## Status
 
@@ -308,6 +319,15 @@ Open, each with its figure in `signoff/pending` (run 028):
   nets are routed alone, in which the signal nets are not on global-route
   parasitics; it stays until that stage's script changes for another
   reason, since any change reruns it and every later stage.
+- A layout of the RTL of 271a712 for both revisions. Six targets of run
+  028 miss by more than before the mends of b75f15c, and the next layout
+  must come back to at least the earlier figure: the ECO revision's setup
+  (-4.624 ns on 310 endpoints in run 026; -5.013 ns on 247 in run 029),
+  the own clock-skew check (0.264 ns in run 025; 0.362 ns), LVS (4 shorts;
+  13), DRC (25 markers; 47), the routing check (60 items, 5 shorts; 148,
+  27) and antennas (19 nets; 42). All but the first come from the spine
+  patch below the B/C channel's mouth, which the placement packs to 81%
+  cell density (x 700 to 820 um, y 1,240 to 1,410 um).
 - Release 1.0 is not made.
 
 The block is flat, so flat timing across a hierarchy does not apply.
