@@ -300,8 +300,8 @@ Open, each with its figure in `signoff/pending` (run 028):
 - One control mutant survives (`hold_open` in the ring node stuck at 1). It
   could only show with a ring clock faster than `clk`, so no test within the
   specification can see it (Design Review, section 5).
-- `.ci/run` on a clean clone of 9d737b7 on this machine passed (10 of 10
-  steps) in 1,191 s. CI passed ceceb4f in 950 s, within the 20 minutes it
+- `.ci/run` on a clean clone of 17baa53 on this machine passed (10 of 10
+  steps) in 1,119 s (9d737b7: 1,191 s). CI passed ceceb4f in 950 s, within the 20 minutes it
   aims at, and
   c3068cc in 1,877 s and 5778317 in 2,202 s on the slower machine of runs
   024 to 026; earlier
