@@ -707,7 +707,11 @@ Each clock has one tree. The tree builder lays a tree out as an H-tree
 over its sinks' bounding box, which here covers macros and the notch, and
 moves each buffer that falls on a macro to the macro's edge; in run 012
 the buffers stood a median of 430 um from their loads, many in the strips
-at the die's edges. After the builder, every buffer of the tree is moved
+at the die's edges. A register that the builder leaves on a trunk net,
+beside two or more of its buffers, joins the leaf below that trunk whose
+driver lies nearest to it, so that it is not clocked a level or more
+early; in run 028 such a dm_ready port register arrived 0.362 ns before
+the port registers' mean. After the builder, every buffer of the tree is moved
 to the centre of the loads it drives, leaves first and each level above
 them next, and the builder's delay chains, sized for its own layout, are
 removed. The branches are then balanced again from measured arrivals: a
@@ -974,6 +978,17 @@ overflowing edges had lain in run 011. It overflowed by 23,963 against
 the spine's vertical overflow stayed where it was, so run 013 took the band
 out again.
 
+The detailed placement screens the spine below the B/C channel's mouth,
+x = 690 to 830 um, y = 1,230 to 1,420 um, among the interpolator's window
+registers: where the cells of a 20 um square cover more than 75% of its
+rows, each of them keeps one free site on either side, and the legalizer
+spreads the rest into the neighbouring squares (``screen_box`` and the
+settings after it, ``density_screen`` in ``flow/scripts/legalize.tcl``).
+The global route does not overflow there, but the detailed route of run
+028 left 143 of sign-off's 148 routing items in that box, on met1 and
+met2. The same screen over the whole die raised the global-route
+overflow from 222 to 331 at 75% and 350 at 85% (run 030).
+
 The LEF leaves a 0.62 um ring of met1 and met2 inside each macro edge
 without obstruction, so met1 and met2 are obstructed over the whole macro
 to keep the router off that ring. Every SRAM pin is on met3 or met4.
@@ -1145,13 +1160,13 @@ obstruct met1 to met4, so every net runs in the channels of section 8.5.
    nets among them: in run 021 the interpolator's advance-clock root took a
    3.9 mm guide for 0.9 mm of pins' half perimeter, and that net and one of
    the ring clock set the hold, removal, clock-slew and port-skew misses.
-   At an overflow of at most 300 (``flow/route_limits.tcl``)
+   At an overflow of at most 400 (``flow/route_limits.tcl``)
    repair_design, then setup and hold repair run on global-route
    parasitics with the router outside its incremental mode; after each,
    the legalizer places the new and resized cells and the router reroutes
    the nets that moved, incrementally and with its congestion allowance
-   on. Diodes follow. In run 024 this took the estimate from WNS -5.707 ns
-   to -2.510 ns and the overflow from 272 to 423.
+   on. In run 024 this took the estimate from WNS -5.707 ns to -2.510 ns
+   and the overflow from 272 to 423.
 2. The clock nets are then routed alone, and each clock net whose guide is
    more than 100 um shorter that way takes that guide
    (``flow/scripts/merge_guides.py``). Routed alone, no clock net of run
@@ -1159,18 +1174,18 @@ obstruct met1 to met4, so every net runs in the channels of section 8.5.
    against 12 nets over 500 um in the route of all nets. The detailed
    router then makes room for the clock nets where they cross
    congested tiles.
-3. Detailed route, bounded at 19 iterations (``flow/route_limits.tcl``).
-4. Routed repair (``flow/scripts/route_repair.tcl``). Each corner's
-   parasitics are extracted with the kit's rules and via resistances, in a
-   session of their own, and read back; repair_design, setup repair and
-   hold repair (with ``scan_en`` released, as in the clock-tree stage) run
-   on them. New and resized cells are legalized with every other cell
-   locked. Each net that is new, whose pins changed, or whose cells moved or
-   changed master loses its wires, a global route of the routed database
-   routes those nets alone, and a detailed route finishes them. The repair
-   of the global-route stage (step 1) first ran in run 024.
-5. Antenna repair and one more detailed route (``route_antennas.tcl``), one
-   pass.
+3. Detailed route, bounded at 19 iterations (``flow/route_limits.tcl``),
+   then one antenna pass in the router's own session: the repair places
+   diodes and the router routes again with every wire kept
+   (``antenna_passes``).
+4. Routed repair (``flow/scripts/route_repair.tcl``), switched off: the
+   stage passes the detailed route on. Switched on, it extracts each
+   corner's parasitics in a session of their own, runs repair_design,
+   setup and hold repair on them, legalizes the new and resized cells with
+   every other cell locked, and routes again each net that is new, whose
+   pins changed, or whose cells moved or changed master. Its reroute in
+   run 022 pushed 2,203 changed nets over the macros.
+5. Antenna check (``route_antennas.tcl``), which passes the database on.
 6. Final: the hard blockages of one row or less are removed, then fill,
    supply connection and GDS.
 

@@ -270,7 +270,7 @@ ECO_RUN            := $(ECO_BUILD)/$(ARRANGEMENT)
 # violations, 91 of them the base route's own and 1 in the ECO region.
 ECO_ROUTE_ITER     ?= 9
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_START) $(ECO_NETLIST) $(SYNTH_NETLIST) $(SCRIPTS)/eco.tcl $(SCRIPTS)/reroute.tcl $(SCRIPTS)/eco_patch.py $(COMMON)
+$(ECO_RESULTS)/6_final.odb: $(ECO_START) $(ECO_NETLIST) $(SYNTH_NETLIST) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_repair.tcl $(SCRIPTS)/views_parasitics.tcl $(SCRIPTS)/reroute.tcl $(SCRIPTS)/eco_patch.py $(COMMON)
 	@mkdir -p $(ECO_RUN)/logs $(ECO_RESULTS)
 	cd $(ECO_RUN) && BOXELDER_RUN=$(ECO_RUN) BOXELDER_ECO_START=$(abspath $(ECO_START)) \
 	    BOXELDER_ECO_SYNTH=$(ECO_NETLIST) BOXELDER_ECO_RESULTS=$(ECO_RESULTS) \

@@ -13,8 +13,12 @@
 # for 30 minutes and its incremental reroute stopped with GRT-0232, because
 # the -start_incremental call had switched the router's congestion
 # allowance off. The stage now passes -allow_congestion to every call and
-# repairs outside the incremental mode (run 024).
-set route_repair_overflow_max 300
+# repairs outside the incremental mode (run 024). Run 028's repair started
+# at 252 and went through 307 and 429 without a stop, and run 030's global
+# route, of a placement that differed from a probe's only in 555 cells of
+# the spine, overflowed by 317 where the probe's had 222, most of the
+# difference by gap g3's mouth, far from the change; the limit is 400.
+set route_repair_overflow_max 400
 
 # Largest global-route overflow at which the detailed route runs all its
 # iterations. Of run 018's 408 with the layer settings of run 019, about

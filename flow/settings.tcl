@@ -132,6 +132,15 @@ set fence_net_limit    30
 # only met1 to met4. Cells left in blocked areas are rescued by legalize.tcl.
 set place_overflow     0.10
 
+# Density screen of the detailed placement (legalize.tcl): in screen_box
+# {x0 y0 x1 y1}, the spine below the B/C channel's mouth, cells in a square
+# of screen_bin um whose cells cover more than screen_limit of its rows get
+# screen_padding free sites on each side.
+set screen_box         {690.0 1230.0 830.0 1420.0}
+set screen_bin         20.0
+set screen_limit       0.75
+set screen_padding     1
+
 # Region kept below 35% density for the functional ECO, in the spine beside
 # the slicer's packing register and the decision write bus to gap g3. Two of
 # every three rows in it are blocked.

@@ -45,6 +45,75 @@ clock_tree_synthesis \
     -obstruction_aware \
     -repair_clock_nets
 
+# The builder can leave a register on a trunk net of the tree, beside two
+# or more of its buffers, where it is clocked one or more levels early. In
+# run 028 u_stream_input.out_spare_index[12], a dm_ready port register, hung
+# on clknet_3_5__leaf_clk_regs with seven buffers and arrived 0.362 ns
+# before the port registers' mean at ss (limit 0.300 ns). Such a register
+# joins the leaf below that trunk, through the builder's non-inverting
+# buffers, whose driver lies nearest to it, so its clock and gating stay
+# the same.
+proc tree_buffer {inst} {
+    return [string match clkbuf_* [$inst getName]]
+}
+proc leaves_below {net} {
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set below 0
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [tree_buffer $inst]} {
+                lappend pending [[$inst findITerm X] getNet]
+                incr below
+            }
+        }
+        if {!$below && $current ne $net} {
+            lappend leaves $current
+        }
+    }
+    return $leaves
+}
+set trunk_sinks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[tree_buffer $inst]} {
+            incr buffers
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {__s?df} [[$inst getMaster] getName]]} {
+            lappend registers $iterm
+        }
+    }
+    if {$buffers < 2 || ![llength $registers]} continue
+    set leaves [leaves_below $net]
+    if {![llength $leaves]} {
+        error "no leaf below the trunk net [$net getName]"
+    }
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        foreach leaf $leaves {
+            lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $nearest} {
+                set best $leaf
+                set nearest $distance
+            }
+        }
+        $iterm disconnect
+        $iterm connect $best
+        puts "trunk sink [[$iterm getInst] getName] from [$net getName] ($buffers tree buffers) to [$best getName]"
+        incr trunk_sinks
+    }
+}
+puts "registers moved from a trunk net to a leaf: $trunk_sinks"
+
 # The builder's buffers stand where its H-tree put them, off the macros at
 # the die's edges; they move to their loads, and the trees are balanced
 # again by delay cells at the branch inputs (clock_embed.tcl). The SRAM

@@ -9,6 +9,7 @@ read_sdc $root/constraints/func.sdc
 source $platform/setRC.tcl
 source $::env(BOXELDER_ROOT)/flow/scripts/legalize.tcl
 
+density_screen $block
 legalize $block $tie_master
 optimize_mirroring
 check_placement -verbose

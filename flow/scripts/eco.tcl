@@ -7,6 +7,10 @@ source $::env(BOXELDER_ROOT)/flow/scripts/load.tcl
 source $::env(BOXELDER_ROOT)/flow/scripts/reroute.tcl
 read_db $::env(BOXELDER_ECO_START)
 set block [ord::get_db_block]
+# The start database holds the clock trees, so the clocks are propagated and
+# the port budgets count from the mean arrival, as at sign-off, and the
+# repair times the new paths with the trees' skew.
+set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
 source $platform/setRC.tcl
 
@@ -693,17 +697,10 @@ foreach inst $restored {
 puts "repair cells added: $repair_cells, base cells given their master back: [llength $restored],\
  isolation buffers: $isolated, new cells in all: [llength $new_insts]"
 
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_insts} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
+proc eco_base_cell {new_insts inst} {
+    return [expr {$inst ni $new_insts}]
 }
-legalize $block $tie_master
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalize_only $block $tie_master [list eco_base_cell $new_insts]
 check_placement -verbose
 
 # ==============================================================================
@@ -763,6 +760,7 @@ if {$routed} {
         -droute_end_iter $::env(BOXELDER_ECO_ROUTE_ITERATIONS) \
         -output_drc      $reports/eco_route_drc.rpt \
         -verbose 1
+    source $root/flow/scripts/eco_repair.tcl
     filler_placement -prefix ECO_FILL_ $fill_masters
     global_connect
 } else {

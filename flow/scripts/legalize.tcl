@@ -68,3 +68,56 @@ proc centre_of {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# Density screen of the detailed placement. In the box screen_box, a cell
+# whose square of screen_bin um holds cells over more than screen_limit of
+# its row area is given screen_padding free sites on each side, so that the
+# legalizer leaves the router room between the cells there and spreads the
+# densest squares into their neighbours. In run 028, 143 of the 148 items of
+# sign-off's routing check, 45 of its 47 DRC markers and its 13 LVS shorts
+# lay in that box, on met1 and met2 among the interpolator's window
+# registers, where the cells covered 81% of the area; the global route did
+# not overflow there. Over the whole die, a screen at 75% or 85% raised the
+# global-route overflow from 222 to 331 or 350 (run 030), in the south-west
+# strip by gap g3's mouth.
+proc density_screen {block} {
+    global screen_box screen_bin screen_limit screen_padding
+    lassign [lmap value $screen_box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    set bin [ord::microns_to_dbu $screen_bin]
+    set rows [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
+        set left [$box xMin]
+        while {$left < [$box xMax]} {
+            set right [expr {min([$box xMax], ($left / $bin + 1) * $bin)}]
+            dict incr rows "[expr {$left / $bin}],$y" [expr {($right - $left) * [$box dy]}]
+            set left $right
+        }
+    }
+    set cells [dict create]
+    set area [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} continue
+        set key "[expr {$x / $bin}],[expr {$y / $bin}]"
+        dict lappend cells $key $inst
+        dict incr area $key [expr {[$master getWidth] * [$master getHeight]}]
+    }
+    set padded 0
+    set squares 0
+    dict for {key used} $area {
+        if {![dict exists $rows $key] || $used <= $screen_limit * [dict get $rows $key]} continue
+        incr squares
+        foreach inst [dict get $cells $key] {
+            if {[$inst isFixed]} continue
+            dpl::set_padding_inst $inst $screen_padding $screen_padding
+            incr padded
+        }
+    }
+    puts "density screen: $squares squares over [expr {round(100 * $screen_limit)}]% of their rows, $padded cells padded"
+}

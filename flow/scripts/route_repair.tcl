@@ -69,25 +69,8 @@ timing_report $reports route_extracted
 
 # What each cell and net was before the repair, so that the nets it
 # touches can be found afterwards
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set nets_before [$net getName] [net_pins $net]
-}
+set before [snapshot $block]
+set cells_before [lindex $before 0]
 
 # The functional constraints hold scan_en at 0, which hides the short paths
 # from each flop to the scan input of the next; it is released for hold
@@ -102,22 +85,14 @@ set_case_analysis 0 [get_ports scan_en]
 timing_report $reports route_repaired
 
 # New and resized cells are legalized; every other cell is locked
-set locked {}
 set new_cells 0
 set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells_before $name]} {
         incr new_cells
-        continue
-    }
-    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
         incr resized
-        continue
-    }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
     }
 }
 set removed 0
@@ -126,35 +101,15 @@ dict for {name state} $cells_before {
         incr removed
     }
 }
-set_placement_padding -masters $tie_master -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+proc unchanged_cell {cells_before inst} {
+    set name [$inst getName]
+    return [expr {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]}]
 }
+legalize_only $block $tie_master [list unchanged_cell $cells_before]
 check_placement -verbose
 puts "routed repair: $new_cells cells added, $resized resized, $removed removed"
 
-# A net is routed again when it is new, when its pins changed, or when one
-# of its cells moved or changed master
-set changed {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-    if {!$touched} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-            if {$state ne [dict get $cells_before [$inst getName]]} {
-                set touched 1
-                break
-            }
-        }
-    }
-    if {$touched} {
-        lappend changed $net
-    }
-}
+set changed [changed_since $block $before]
 puts "routed repair: [llength $changed] nets to route again"
 
 global_connect

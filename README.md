@@ -179,7 +179,7 @@ most tiles, and its short nets detoured over D0 and E3 (912). With a
 tenth of met2 held back by the global router instead of a fifth, and
 clock nets on met1 to met4 instead of met3 and met4, run 019 overflowed
 by 398, most of it in the tiles that straddle the upward-facing port-0
-edges of E1, E3 and D2. The flow repairs on routed parasitics only at 300
+edges of E1, E3 and D2. The flow repairs on routed parasitics only at 400
 overflow or less (and then also inserted diodes, until run 024), and runs
 a full detailed route at 500 or less (`flow/route_limits.tcl`). Run 019's detailed route went from
 36,974 violations after its first pass to 392 after twelve iterations,
