@@ -978,16 +978,14 @@ overflowing edges had lain in run 011. It overflowed by 23,963 against
 the spine's vertical overflow stayed where it was, so run 013 took the band
 out again.
 
-The detailed placement screens the spine below the B/C channel's mouth,
-x = 690 to 830 um, y = 1,230 to 1,420 um, among the interpolator's window
-registers: where the cells of a 20 um square cover more than 75% of its
-rows, each of them keeps one free site on either side, and the legalizer
-spreads the rest into the neighbouring squares (``screen_box`` and the
-settings after it, ``density_screen`` in ``flow/scripts/legalize.tcl``).
-The global route does not overflow there, but the detailed route of run
-028 left 143 of sign-off's 148 routing items in that box, on met1 and
-met2. The same screen over the whole die raised the global-route
-overflow from 222 to 331 at 75% and 350 at 85% (run 030).
+The detailed placement has a density screen (``screen_box`` and the
+settings after it, ``density_screen`` in ``flow/scripts/legalize.tcl``):
+where the cells of a 20 um square cover more than 75% of its rows, each
+keeps one free site on either side. It is off. Over the whole die it
+raised the global-route overflow from 222 to 331 at 75% and 350 at 85%,
+and in a box over the spine below the B/C channel's mouth, where run 028
+left 143 of sign-off's 148 routing items, the first detailed route left
+375 violations in the box (run 030).
 
 The LEF leaves a 0.62 um ring of met1 and met2 inside each macro edge
 without obstruction, so met1 and met2 are obstructed over the whole macro

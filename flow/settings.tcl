@@ -133,10 +133,14 @@ set fence_net_limit    30
 set place_overflow     0.10
 
 # Density screen of the detailed placement (legalize.tcl): in screen_box
-# {x0 y0 x1 y1}, the spine below the B/C channel's mouth, cells in a square
-# of screen_bin um whose cells cover more than screen_limit of its rows get
-# screen_padding free sites on each side.
-set screen_box         {690.0 1230.0 830.0 1420.0}
+# {x0 y0 x1 y1}, cells in a square of screen_bin um whose cells cover more
+# than screen_limit of its rows get screen_padding free sites on each side.
+# It is off (an empty box). In run 030 it screened the spine below the B/C
+# channel's mouth, {690.0 1230.0 830.0 1420.0} (20 squares, 555 cells), and
+# the first detailed route left 375 violations there against run 028's 79
+# in all; that run's global-route repair also started from a higher
+# overflow (317 against 252), so the two causes are not told apart.
+set screen_box         {}
 set screen_bin         20.0
 set screen_limit       0.75
 set screen_padding     1

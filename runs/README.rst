@@ -79,6 +79,12 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 029   ECO new-net repair, probe c (28)   e2820a2   GDS            -4.338      -1,310     +0.014    62     29 (4)           440,420 um2
 029   ECO isolation buffers, probe d     97f29ab   GDS            -5.013      -180.7     +0.013    76     36 (4)           440,534 um2
 029   ECO, region left out, probe e (28) e2820a2   GDS            -3.782 (29) -333.6     -         94     218 (30)         -
+030   Mended RTL, probe V0 (31)          f442c40   global route   -0.074 (32) -0.074     +0.051    222    -                37,822 synthesized
+030   Screen 85%, whole die, W1 (31)     fcaa61e   global route   -0.068 (32) -0.111     +0.050    350    -                -
+030   Screen 75%, whole die, W2 (31)     fcaa61e   global route   -0.066 (32) -0.079     +0.051    331    -                -
+030   Box screen, global route (33)      fcaa61e   global route   -3.454      -173.2     -0.033    469    -                37,822 synthesized
+030   Box screen, first detailed route   fcaa61e   detail route   -           -          -         469    392 (34)         -
+030   ECO repair on the route, test (35) fcaa61e   GDS            -2.798      -176.9     -         146    -                -
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
@@ -110,6 +116,11 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 (28) Intermediate versions of the ECO stage of 97f29ab, run on run 028's final database and not committed; probe d is the committed stage (runs/029_eco_readback.rst). The overflow column is the global route of the changed nets.
 (29) signoff run --only timing,electrical (probe a) or --only slack,electrical (probe e), whose hold figures were not kept.
 (30) The router's own count after iteration 9, not sign-off's DRC.
+(31) Scratch copies of the flow with one change, on the netlist of 271a712, from the floorplan to the clock tree on four or five threads, then a global route of all nets alone without repair (runs/030_density_screen.rst, section 2).
+(32) Clock-tree database, placement parasitics.
+(33) The flow of fcaa61e (screen in the box below the B/C channel's mouth, repair up to overflow 400); timing after repair and reroute on global-route parasitics; first route 317, 339 after repair_design.
+(34) The router's own count after the first route's iteration 18, 375 of them in the screened box; the antenna pass (700 diodes) and its route followed (runs/030_density_screen.rst).
+(35) The ECO stage's repair on the routed database (flow/scripts/eco_repair.tcl) run on run 029's ECO database; WNS and TNS by the stage's own extraction at ss_100C_1v60 with propagated clocks (-5.013 ns before it), not by sign-off; the overflow column holds the router's count after its route.
 
 2 Records
 =========
@@ -139,7 +150,10 @@ the probe of failing-path nets routed alone (023), and the order of
 repair on global-route parasitics (024), and the detailed route of that
 repair with its timing probe, antenna stage and sign-off (025), and the
 ECO stage's reroute of the nets that lose a pin (026), and the layout of
-the RTL mended at b75f15c (027).
+the RTL mended at b75f15c (027), the antenna pass in the detailed-route
+stage (028), the ECO read-back beside the register file (029), and the
+placement probes, density screen and ECO repair on the routed database
+with the first layout of the RTL of 271a712 (030).
 Run 004 is the flow as CI runs it,
 from a clean checkout at eight threads; its figures come from the flow's
 own placement report and the floorplan target script, and need no record

@@ -79,9 +79,14 @@ proc centre_of {inst} {
 # registers, where the cells covered 81% of the area; the global route did
 # not overflow there. Over the whole die, a screen at 75% or 85% raised the
 # global-route overflow from 222 to 331 or 350 (run 030), in the south-west
-# strip by gap g3's mouth.
+# strip by gap g3's mouth. Inside the box it did not clear the patch
+# either (run 030), so it is switched off in the settings.
 proc density_screen {block} {
     global screen_box screen_bin screen_limit screen_padding
+    if {![llength $screen_box]} {
+        puts "density screen: off"
+        return
+    }
     lassign [lmap value $screen_box {ord::microns_to_dbu $value}] x0 y0 x1 y1
     set bin [ord::microns_to_dbu $screen_bin]
     set rows [dict create]
