@@ -144,6 +144,9 @@ Open, each with its figure and cause in `signoff/pending` (run 028 and 029):
   parasitics; it is not quoted as one.
 - Release 1.0 is not made.
 
+`.ci/run` on a clean clone of 69e92d4 on this machine passed its 10 steps
+in 1,058 s (fcaa61e: 1,214 s), within the 20 minutes it aims at.
+
 No script or patch of an earlier ECO or metal change is kept: the ECO
 revision's patch (`eco/eco.patch`) is the functional ECO itself and is
 made again on each layout.
