@@ -151,7 +151,7 @@ $(eval $(call stage_rules,3_place,detail_place,$(RUN)/3_3_resize.odb,$(TIMED) $(
 $(eval $(call stage_rules,4_cts,clock_tree,$(RUN)/3_place.odb,$(TIMED) $(SCRIPTS)/legalize.tcl $(SCRIPTS)/repair.tcl $(SCRIPTS)/clock_embed.tcl))
 $(eval $(call stage_rules,5_1_global_route,global_route,$(RUN)/4_cts.odb,$(TIMED) $(SCRIPTS)/legalize.tcl $(SCRIPTS)/repair.tcl $(SCRIPTS)/overflow.tcl $(SCRIPTS)/merge_guides.py $(FLOW)/route_limits.tcl))
 $(eval $(call stage_rules,5_2_route,detail_route,$(RUN)/5_1_global_route.odb,$(SCRIPTS)/overflow.tcl $(FLOW)/route_limits.tcl))
-$(eval $(call stage_rules,5_3_repair,route_repair,$(RUN)/5_2_route.odb,$(TIMED) $(SCRIPTS)/views_parasitics.tcl $(SCRIPTS)/reroute.tcl $(FLOW)/route_limits.tcl))
+$(eval $(call stage_rules,5_3_repair,route_repair,$(RUN)/5_2_route.odb,$(TIMED) $(SCRIPTS)/views_parasitics.tcl $(SCRIPTS)/reroute.tcl $(SCRIPTS)/legalize.tcl $(FLOW)/route_limits.tcl))
 $(eval $(call stage_rules,5_4_antenna,route_antennas,$(RUN)/5_3_repair.odb,$(FLOW)/route_limits.tcl))
 $(eval $(call stage_rules,6_final,final,$(RUN)/5_4_antenna.odb,$(TIMED)))
 

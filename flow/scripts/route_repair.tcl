@@ -25,6 +25,7 @@ if {!$route_repair} {
 }
 source $::env(BOXELDER_ROOT)/flow/scripts/timing_report.tcl
 source $::env(BOXELDER_ROOT)/flow/scripts/reroute.tcl
+source $::env(BOXELDER_ROOT)/flow/scripts/legalize.tcl
 source $::env(BOXELDER_ROOT)/flow/route_limits.tcl
 set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
