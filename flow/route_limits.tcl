@@ -24,8 +24,10 @@ set route_repair_overflow_max 400
 # iterations. Of run 018's 408 with the layer settings of run 019, about
 # 250 lie in the tiles that straddle the port-0 edges of E1, E3 and D2,
 # which keep one to three vertical tracks while the channel above them is
-# open.
-set route_overflow_max 500
+# open. The antenna repair at the end of the global-route stage adds its
+# diodes' reroute to the overflow (in run 031's first attempt 2,098 to
+# 2,419), so the limit stands above the repair limit by more than that.
+set route_overflow_max 700
 
 # Last iteration of a full detailed route; the router counts from 0, so
 # this is 19 iterations. The router's own limit is 64, but run 019's
@@ -37,10 +39,12 @@ set route_iterations 18
 
 # Antenna passes of the detailed-route stage at most, each a repair and a
 # route in the router's session, and the margin under the ratio limit that
-# the repair aims at, in percent. The route after the repair is not a short
-# one: in run 028 it reloaded the design with its wires, started from
-# 15,720 violations and ran all 19 iterations in 2 h 05 min on 14 threads
-# (the first route took 1 h 49 min), taking 217 antenna nets to 42. One
-# pass keeps a run from the floorplan to GDS within a working day.
-set antenna_passes       1
+# each antenna repair aims at, in percent. The global-route stage repairs
+# antennas on the guides before the detailed route (global_route.tcl), so
+# the detailed-route stage makes no pass of its own. A pass there is not a
+# short one: the router starts again from a rip-up of every net, and in
+# run 028 it started from 15,720 violations and ran all 19 iterations in
+# 2 h 05 min on 14 threads (the first route took 1 h 49 min), taking 217
+# antenna nets to 42.
+set antenna_passes       0
 set antenna_ratio_margin 10

@@ -28,15 +28,12 @@ detailed_route \
     -drc_report_iter_step 5 \
     -verbose 1
 
-# Antenna repair in the router's own session. The repair places diodes, and
-# the router, which still holds its design, routes again with every wire
-# kept and the diodes in place. In run 027 the same repair in a session of
-# its own (the antenna stage) stopped with DRT-1231 on the reset pin of an
-# untouched flop, and only a route of every net anew (2 h 17 min on 14
-# threads) went on, leaving 72 antenna nets because the diodes had been
-# placed for the route before. In run 028 the route in this session ran
-# without that error and left 42. The route before the repair is kept as
-# 5_2_route_unrepaired.odb.
+# Antennas are repaired on the global route (global_route.tcl). A further
+# repair here places diodes and has the router, which still holds its
+# design, route again with every wire kept and the diodes in place, for
+# antenna_passes passes (route_limits.tcl). That route starts again from a
+# rip-up of every net; antenna_passes is 0. The route before any such
+# pass is kept as 5_2_route_unrepaired.odb.
 write_db $run/5_2_route_unrepaired.odb
 set passes 0
 set nets [check_antennas -report_file $reports/antennas_before_repair.rpt]

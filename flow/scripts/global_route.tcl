@@ -104,10 +104,22 @@ if {$overflow <= $route_repair_overflow_max} {
     puts "global route overflow over $route_repair_overflow_max: routed repair skipped"
 }
 
-# No antenna repair here: in run 024, with an overflow of 423 after repair,
-# repair_antennas inserted 905 diodes and then spent over 40 minutes in the
-# router's maze route of those nets. The antenna stage after the detailed
-# route (route_antennas.tcl) places the diodes.
+# Antenna repair on the global route, so that the one detailed route
+# places its wires with the diodes in place. The repair after the detailed
+# route restarts the router from a rip-up of every net: in run 028 that
+# second route took 2 h 05 min on fourteen threads after a first one of
+# 1 h 49 min. The repair checks the guides' wires, places a diode beside
+# each sink that it protects and reroutes those nets incrementally, through
+# the overflow (run 024, at an overflow of 423, placed 905 diodes and spent
+# over 40 minutes in that reroute). The diodes are then legalized with the
+# repaired cells' rules and their nets rerouted once more.
+set diodes_before [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *diode*]]
+check_antennas -report_file $reports/antennas_global_before_repair.rpt
+set start [clock seconds]
+repair_antennas -ratio_margin $antenna_ratio_margin -allow_congestion
+set diodes_after [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *diode*]]
+puts "antenna repair on the global route: [expr {$diodes_after - $diodes_before}] diodes in [expr {[clock seconds] - $start}] s"
+legalize_and_reroute route_after_antennas
 check_antennas -report_file $reports/antennas_global.rpt
 
 # ==============================================================================
