@@ -1,7 +1,8 @@
 # ==============================================================================
 # route_antennas.tcl
-# Antenna check after the detailed-route stage, and optional passes of
-# repair and full route in a session of its own
+# Further detailed-route iterations, the antenna check after the
+# detailed-route stage, and optional passes of repair and full route in a
+# session of its own
 # ==============================================================================
 
 set input_db 5_3_repair.odb
@@ -9,6 +10,44 @@ source $::env(BOXELDER_ROOT)/flow/scripts/load.tcl
 source $::env(BOXELDER_ROOT)/flow/route_limits.tcl
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Further iterations of the detailed route, in this session, when the
+# detailed-route stage left violations. The router reads the routed
+# database with its wires and works on what is unrouted or in violation;
+# it does not start from a rip-up of every net (the ECO stage's route of
+# run 029 began at 1,410 violations on a routed database). The stage's
+# first report is kept as route_drc_first.rpt.
+proc route_violations {report} {
+    if {![file exists $report]} {
+        error "no detailed-route report $report"
+    }
+    set count 0
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $file
+    return $count
+}
+# Iterations added when the detailed-route stage left violations. In run
+# 030 the first route's last iterations went 372, 371, 370, 361, 358, 295,
+# 253, 1,033 and 392, nearly all in the spine below the B/C channel's
+# mouth, where the router was still making progress when it stopped.
+set route_more_iterations 20
+set violations [route_violations $reports/route_drc.rpt]
+puts "router violations after the detailed-route stage: $violations"
+file copy -force $reports/route_drc.rpt $reports/route_drc_first.rpt
+if {$violations > 0 && $route_more_iterations > 0} {
+    set start [clock seconds]
+    detailed_route \
+        -droute_end_iter      [expr {$route_more_iterations - 1}] \
+        -output_drc           $reports/route_drc.rpt \
+        -drc_report_iter_step 5 \
+        -verbose 1
+    puts "router violations after [expr {$route_more_iterations}] more iterations: [route_violations $reports/route_drc.rpt] ([expr {[clock seconds] - $start}] s)"
+}
 
 # The detailed-route stage repairs antennas in the router's own session
 # (detail_route.tcl, antenna_passes in route_limits.tcl). This stage checks
