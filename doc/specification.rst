@@ -1164,7 +1164,10 @@ obstruct met1 to met4, so every net runs in the channels of section 8.5.
    the legalizer places the new and resized cells and the router reroutes
    the nets that moved, incrementally and with its congestion allowance
    on. In run 024 this took the estimate from WNS -5.707 ns to -2.510 ns
-   and the overflow from 272 to 423.
+   and the overflow from 272 to 423. Antennas are then repaired on the
+   guides' wires: diodes beside the sinks and jumpers on a higher layer,
+   legalized and rerouted in the same way (run 031: 706 diodes and 97
+   jumpers; overflow 456 before, 604 after).
 2. The clock nets are then routed alone, and each clock net whose guide is
    more than 100 um shorter that way takes that guide
    (``flow/scripts/merge_guides.py``). Routed alone, no clock net of run
@@ -1172,18 +1175,23 @@ obstruct met1 to met4, so every net runs in the channels of section 8.5.
    against 12 nets over 500 um in the route of all nets. The detailed
    router then makes room for the clock nets where they cross
    congested tiles.
-3. Detailed route, bounded at 19 iterations (``flow/route_limits.tcl``),
-   then one antenna pass in the router's own session: the repair places
-   diodes and the router routes again with every wire kept
-   (``antenna_passes``).
-4. Routed repair (``flow/scripts/route_repair.tcl``), switched off: the
-   stage passes the detailed route on. Switched on, it extracts each
-   corner's parasitics in a session of their own, runs repair_design,
-   setup and hold repair on them, legalizes the new and resized cells with
-   every other cell locked, and routes again each net that is new, whose
-   pins changed, or whose cells moved or changed master. Its reroute in
-   run 022 pushed 2,203 changed nets over the macros.
-5. Antenna check (``route_antennas.tcl``), which passes the database on.
+3. Detailed route, bounded at 19 iterations (``flow/route_limits.tcl``).
+   It makes no antenna pass of its own (``antenna_passes`` is 0): a
+   route after a repair in that session starts again from a rip-up of
+   every net (2 h 05 min in run 028).
+4. Routed repair (``flow/scripts/route_repair.tcl``). The slow and fast
+   corners are extracted, each in a session of its own; setup is
+   repaired by sizing gates alone, and hold with delay buffers, with
+   scan_en released. The new and resized cells are legalized with every
+   other cell locked, each net that is new, whose pins changed, or whose
+   cells moved or changed master is routed again globally, and the
+   detailed route runs from the database's wires. No buffer tree is
+   built: run 022's full repair (repair_design too) changed 2,203 nets,
+   and their reroute pushed nets over the macros.
+5. Antenna stage (``flow/scripts/route_antennas.tcl``): the repair
+   places diodes on the detailed route with every wire kept, and one
+   detailed route of up to 20 iterations, in that session and from the
+   wires, joins them and works on the violations left.
 6. Final: the hard blockages of one row or less are removed, then fill,
    supply connection and GDS.
 

@@ -1,6 +1,6 @@
 # ==============================================================================
 # route_repair.tcl
-# Electrical, setup and hold repair on extracted parasitics of the detailed
+# Setup sizing and hold repair on extracted parasitics of the detailed
 # route, and the detailed route of what it changed
 # ==============================================================================
 
@@ -8,16 +8,19 @@ set input_db     5_2_route.odb
 set both_corners 1
 source $::env(BOXELDER_ROOT)/flow/scripts/load.tcl
 
-# The repair is switched off, and the stage passes the detailed route on.
-# In run 022 it took setup from -4.662 to -2.257 ns and hold from -0.041
-# to +0.051 ns on its own estimate, but its global route of the 2,203
-# changed nets, with every other net's wires counted as used, overflowed by
-# 1,636 and put 322 guide boxes of 38 nets over the macros and 38 of 6 nets
-# into the notch; its detailed route ended at 414 violations, 205 of them
-# shorts with the macros and 130 with obstructions (24 before the repair).
-# A repair whose nets have room to route needs the neighbours' wires freed
-# as well, or a new global and detailed route of every net.
-set route_repair 0
+# The repair sizes gates for setup and places hold buffers; it builds no
+# buffer tree. In run 022 the full repair (repair_design, setup and hold)
+# took setup from -4.662 to -2.257 ns and hold from -0.041 to +0.051 ns on
+# its own estimate, but its global route of the 2,203 changed nets, with
+# every other net's wires counted as used, overflowed by 1,636 and put 322
+# guide boxes of 38 nets over the macros and 38 of 6 nets into the notch;
+# its detailed route ended at 414 violations, 205 of them shorts with the
+# macros and 130 with obstructions (24 before the repair). Sizing and hold
+# buffers change few nets, and the detailed route that follows starts
+# from the routed database's wires. Run 031's detailed route, judged by
+# sign-off, missed hold at ff_n40C_1v95 by 0.010 ns on three scan inputs
+# of the estimate slices, and setup at ss_100C_1v60 by 3.087 ns.
+set route_repair 1
 if {!$route_repair} {
     puts "routed repair switched off: the detailed route is passed on"
     write_db $run/5_3_repair.odb
@@ -73,11 +76,17 @@ timing_report $reports route_extracted
 set before [snapshot $block]
 set cells_before [lindex $before 0]
 
+# The resizer's moves call the global router's callbacks, which need a
+# route in this session: without one the first sizing move stopped with
+# signal 11 in GlobalRouter::addDirtyNet. A global route of a database
+# whose nets all hold wires routes none of them.
+reroute_changed {} $reports/congestion_route_repair_start.rpt
+
 # The functional constraints hold scan_en at 0, which hides the short paths
 # from each flop to the scan input of the next; it is released for hold
 # repair, as in the clock-tree stage.
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_size_down -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
 set_case_analysis 0 [get_ports scan_en]
