@@ -88,7 +88,11 @@ reroute_changed {} $reports/congestion_route_repair_start.rpt
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_size_down -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+# The stage's extraction gave run 031's route the hold slack that sign-off
+# gave (-0.010 ns), so a small margin serves; at hold_margin (0.05 ns) the
+# repair placed 25 buffers, each with two nets to route globally.
+set route_hold_margin 0.02
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0.0
 set_case_analysis 0 [get_ports scan_en]
 # Extracted parasitics on the nets that the repair left alone, and the
 # resizer's estimate on those it changed
@@ -122,8 +126,36 @@ puts "routed repair: $new_cells cells added, $resized resized, $removed removed"
 set changed [changed_since $block $before]
 puts "routed repair: [llength $changed] nets to route again"
 
+# A global route on the routed database counts every other net's wires as
+# used tracks and sends the nets it routes far round: on run 031's route
+# one net that a sizing move touched went from 21 guide boxes to 80 when
+# routed alone, and in the reroute of all 804 changed nets, net12844 (229
+# um of pins' half perimeter) went from 690 um of guides to 10,175 um and
+# 993 fF, which set a setup miss of -8.231 ns. A net whose pins are the
+# same as before (its cells were sized or moved) therefore keeps its
+# guides and loses only its wires, and the detailed route takes it within
+# them. Only the nets that the hold buffers made or split are routed
+# globally.
 global_connect
-reroute_changed $changed $reports/congestion_route_repair.rpt
+set kept_nets {}
+set routed_nets {}
+lassign $before cells_before nets_before
+foreach net $changed {
+    set name [$net getName]
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]
+        && [llength [$net getGuides]] > 0} {
+        lappend kept_nets $net
+    } else {
+        lappend routed_nets $net
+    }
+}
+puts "routed repair: [llength $kept_nets] nets kept in their guides, [llength $routed_nets] routed globally"
+reroute_changed $routed_nets $reports/congestion_route_repair.rpt
+foreach net $kept_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 
 # On a copy of run 021's routed database the detailed route stopped in its
 # second iteration with DRT-1231 (pin _66603_/B without an access point), on
