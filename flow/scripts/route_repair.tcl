@@ -1,6 +1,6 @@
 # ==============================================================================
 # route_repair.tcl
-# Setup sizing and hold repair on extracted parasitics of the detailed
+# Hold repair on extracted parasitics of the detailed
 # route, and the detailed route of what it changed
 # ==============================================================================
 
@@ -8,16 +8,16 @@ set input_db     5_2_route.odb
 set both_corners 1
 source $::env(BOXELDER_ROOT)/flow/scripts/load.tcl
 
-# The repair sizes gates for setup and places hold buffers; it builds no
-# buffer tree. In run 022 the full repair (repair_design, setup and hold)
+# The repair places hold buffers; it sizes no gate and builds no buffer
+# tree. In run 022 the full repair (repair_design, setup and hold)
 # took setup from -4.662 to -2.257 ns and hold from -0.041 to +0.051 ns on
 # its own estimate, but its global route of the 2,203 changed nets, with
 # every other net's wires counted as used, overflowed by 1,636 and put 322
 # guide boxes of 38 nets over the macros and 38 of 6 nets into the notch;
 # its detailed route ended at 414 violations, 205 of them shorts with the
-# macros and 130 with obstructions (24 before the repair). Sizing and hold
-# buffers change few nets, and the detailed route that follows starts
-# from the routed database's wires. Run 031's detailed route, judged by
+# macros and 130 with obstructions (24 before the repair). Hold buffers
+# change few nets, and the detailed route that follows starts from the
+# routed database's wires. Run 031's detailed route, judged by
 # sign-off, missed hold at ff_n40C_1v95 by 0.010 ns on three scan inputs
 # of the estimate slices, and setup at ss_100C_1v60 by 3.087 ns.
 set route_repair 1
@@ -85,8 +85,12 @@ reroute_changed {} $reports/congestion_route_repair_start.rpt
 # The functional constraints hold scan_en at 0, which hides the short paths
 # from each flop to the scan input of the next; it is released for hold
 # repair, as in the clock-tree stage.
-repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -skip_size_down -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp
+# Setup is not repaired here. Sizing alone took run 031's route from
+# -3.087 ns to -2.022 ns by the resizer's estimate (371 gates), but each
+# move marks its nets for the global router, whose next call routes them
+# again round the other nets' wires: net12844 (229 um of pins' half
+# perimeter) went from 690 um of guide boxes to 8,974 um even with the
+# sized nets' guides otherwise kept, and sign-off gave -9.208 ns.
 unset_case_analysis [get_ports scan_en]
 # The stage's extraction gave run 031's route the hold slack that sign-off
 # gave (-0.010 ns), so a small margin serves; at hold_margin (0.05 ns) the
@@ -132,10 +136,9 @@ puts "routed repair: [llength $changed] nets to route again"
 # routed alone, and in the reroute of all 804 changed nets, net12844 (229
 # um of pins' half perimeter) went from 690 um of guides to 10,175 um and
 # 993 fF, which set a setup miss of -8.231 ns. A net whose pins are the
-# same as before (its cells were sized or moved) therefore keeps its
-# guides and loses only its wires, and the detailed route takes it within
-# them. Only the nets that the hold buffers made or split are routed
-# globally.
+# same as before (a cell of it moved) therefore keeps its guides and
+# loses only its wires, and the detailed route takes it within them. Only
+# the nets that the hold buffers made or split are routed globally.
 global_connect
 set kept_nets {}
 set routed_nets {}
