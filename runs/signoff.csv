@@ -7,11 +7,11 @@ boxelder,core_area_um2,4.31559e+06
 boxelder,die_area_um2,4.31588e+06
 boxelder,excepted_endpoints,1412
 boxelder,exceptions,16
-boxelder,hold_slack_ns,0.01351
+boxelder,hold_slack_ns,0.021356
 boxelder,max_delays_ns,16.633
 boxelder,period_ns,13.333
 boxelder,power_mw,128.646
-boxelder,setup_slack_ns,-2.42572
+boxelder,setup_slack_ns,-3.05394
 boxelder,synth_cells,37779
 boxelder,timed_endpoints,20092
 boxelder,wire_length_um,2.05745e+06
