@@ -1180,14 +1180,16 @@ obstruct met1 to met4, so every net runs in the channels of section 8.5.
    route after a repair in that session starts again from a rip-up of
    every net (2 h 05 min in run 028).
 4. Routed repair (``flow/scripts/route_repair.tcl``). The slow and fast
-   corners are extracted, each in a session of its own; setup is
-   repaired by sizing gates alone, and hold with delay buffers, with
-   scan_en released. The new and resized cells are legalized with every
-   other cell locked, each net that is new, whose pins changed, or whose
-   cells moved or changed master is routed again globally, and the
-   detailed route runs from the database's wires. No buffer tree is
-   built: run 022's full repair (repair_design too) changed 2,203 nets,
-   and their reroute pushed nets over the macros.
+   corners are extracted, each in a session of its own, and hold is
+   repaired with delay buffers at a margin of 0.02 ns, with scan_en
+   released. The new cells are legalized with every other cell locked,
+   the nets that the buffers made or split are routed globally, and the
+   detailed route runs from the database's wires. No gate is sized and no
+   buffer tree is built: a resizer move marks its nets for the global
+   router, whose next route of the routed database sends them round every
+   other net's wires (run 031: sizing reached -2.022 ns by its own
+   estimate, and sign-off gave -8.231 ns and -9.208 ns), and run 022's
+   full repair changed 2,203 nets whose reroute crossed the macros.
 5. Antenna stage (``flow/scripts/route_antennas.tcl``): the repair
    places diodes on the detailed route with every wire kept, and one
    detailed route of up to 20 iterations, in that session and from the

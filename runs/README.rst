@@ -85,6 +85,14 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 030   Box screen, global route (33)      fcaa61e   global route   -3.454      -173.2     -0.033    469    -                37,822 synthesized
 030   Box screen, first detailed route   fcaa61e   detail route   -           -          -         469    392 (34)         -
 030   ECO repair on the route, test (35) fcaa61e   GDS            -2.798      -176.9     -         146    -                -
+031   Hot box held back, first route(36) 0a980ff   global route   -           -          -         2,098  -                -
+031   Antennas on the guides (37)        0a980ff   global route   -1.972      -231.9     -0.307    604    -                37,822 synthesized
+031   Detailed route, sign-off (38)      0d15e2f   GDS            -3.087      -283.0     -0.010    604    0 (4)            432,023 um2
+031   a221oi_4 left out, probe (39)      0a980ff   global route   -3.034      -178.0     +0.043    453    -                -
+031   Routed sizing and hold (40)        2659274   GDS            -8.231      -882.4     +0.049    553    0 (4)            435,003 um2
+031   Sized nets in their guides (40)    da1982f   GDS            -9.208      -942.4     pass (41) -      -                -
+031   Hold buffers alone, sign-off (42)  7561855   GDS            -3.054      -280.3     +0.021    604    2 (4)            433,169 um2
+031   ECO stage, ECO sign-off (43)       7561855   GDS            -3.093      -304.7     +0.021    -      2 (4)            434,229 um2
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
@@ -121,6 +129,14 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 (33) The flow of fcaa61e (screen in the box below the B/C channel's mouth, repair up to overflow 400); timing after repair and reroute on global-route parasitics; first route 317, 339 after repair_design.
 (34) The router's own count after the first route's iteration 18, 375 of them in the screened box; the antenna pass (700 diodes) and its route followed (runs/030_density_screen.rst).
 (35) The ECO stage's repair on the routed database (flow/scripts/eco_repair.tcl) run on run 029's ECO database; WNS and TNS by the stage's own extraction at ss_100C_1v60 with propagated clocks (-5.013 ns before it), not by sign-off; the overflow column holds the router's count after its route.
+(36) The flow of fcaa61e with the screen off and part of met1 and met2 held back in the spine patch below the B/C channel's mouth; the first route's overflow, at which the repair was skipped; stopped in the detailed route (runs/031_route_repair.rst, section 3).
+(37) The flow of 0a980ff from an empty build folder on a new machine: antenna repair on the global route after the repair (706 diodes, 97 jumpers); timing on global-route parasitics after the antenna repair's reroute, before the clock nets are routed alone; 456 and -1.881 ns before the antenna repair.
+(38) The first detailed route (12 violations after iteration 18) and 20 more iterations in the antenna stage of 0d15e2f (9), then a full sign-off run (SIGNOFF FAIL, 22 passed); hold at ff_n40C_1v95; 85 antenna nets, routing 5 items with 1 short, LVS 1 short.
+(39) A scratch copy of 0a980ff with a221oi_4 on the dont-use list, to the global route's antenna repair; timing after the repair on global-route parasitics (runs/031_route_repair.rst, section 5).
+(40) The routed repair stage switched on with sizing for setup and hold buffers, on the same detailed route as (38); full sign-off runs, the second stopped before DRC and LVS; the overflow column is the global route of the 804 changed nets (runs/031_route_repair.rst, section 6).
+(41) Hold passed; the run was stopped before it wrote its figures.
+(42) The flow of 7561855: hold buffers alone on the route (10 buffers), then the antenna stage (418 diodes), final stage and a full sign-off run (SIGNOFF FAIL, 22 passed: every miss on the pending list, the record check failed on run 028's setup figure and was renewed with --record); 9 router violations, 7 antenna nets, routing 5 items with 1 short, LVS 1 short; own clock-skew check passes at 0.207 ns.
+(43) The ECO stage on run 031's final database (134 new cells, 28 base gates swept; its repair on the routed database sized 12 ECO cells and routed 25 nets again), then signoff run signoff/boxelder_eco.toml (SIGNOFF FAIL, 23 passed: every miss on the pending list, the record check failed on run 029's figures and was renewed with --record); the worst path is a base path (runs/031_route_repair.rst, section 7).
 
 2 Records
 =========
@@ -153,7 +169,9 @@ ECO stage's reroute of the nets that lose a pin (026), and the layout of
 the RTL mended at b75f15c (027), the antenna pass in the detailed-route
 stage (028), the ECO read-back beside the register file (029), and the
 placement probes, density screen and ECO repair on the routed database
-with the first layout of the RTL of 271a712 (030).
+with the first layout of the RTL of 271a712 (030), and that RTL's layout
+to GDS with antennas repaired on the guides and on the route, the
+repair on the detailed route and both revisions' sign-off (031).
 Run 004 is the flow as CI runs it,
 from a clean checkout at eight threads; its figures come from the flow's
 own placement report and the floorplan target script, and need no record
