@@ -143,8 +143,9 @@ violations and 7 antenna nets (813 s).
 Base revision, ``signoff run signoff/boxelder.toml`` (eight jobs, 8
 minutes) on the final database of 7561855: ``SIGNOFF FAIL``, 22 passed.
 The one check that failed outright was the record: runs/signoff.csv
-still held run 028's setup figure (-2.426 ns), and ``--only slack
---record`` renewed it. Every other miss is on the pending list:
+still held the setup figure of run 027 (-2.426 ns), and ``--only slack
+--record`` renewed it, and a second full run (five jobs) gave
+``SIGNOFF OPEN``, 23 passed. Every other miss is on the pending list:
 
 - setup -3.054 ns at ss_100C_1v60, 321 of 9,469 endpoints, 280.3 ns in
   all, from ``u_estimate_memory.bank_2[1]`` to ``write_part[5]`` through
@@ -188,7 +189,8 @@ again, and the route after it ended at 48 violations.
 ``signoff run signoff/boxelder_eco.toml`` (eight jobs): ``SIGNOFF
 FAIL``, 23 passed. The record check failed on run 029's figures (setup
 -5.013 ns, 116 cells changed); ``--only slack,goals --record`` and
-``--only frozen,goals --record`` renewed them. Every other miss is on
+``--only frozen,goals --record`` renewed them, and a second full run
+(five jobs) gave ``SIGNOFF OPEN``, 24 passed. Every other miss is on
 the pending list: setup -3.093 ns at ss on 342 endpoints, 304.7 ns in
 all, on the base revision's read-chain path (run 029: -5.013 ns on 247,
 through the ECO's new nets; run 026, before the mends: -4.624 ns on
@@ -218,6 +220,8 @@ registers' mean of 4.955 ns at ss; the four THRESHOLD flops found).
   DRC 2 markers (25), routing 5 items and 1 short (60 and 5), antennas
   7 nets (19).
 - Two figures of the base revision are worse than run 028's: setup
-  -3.054 ns against -2.250 ns, and clock slew 264.19 ps on 24 pins
-  against 229.63 ps on 12. Both stay open in the pending list with their
+  -3.054 ns against -2.250 ns (run 025, before the mends: -2.748 ns), and
+  clock slew 264.19 ps on 24 pins against 229.63 ps on 12 (run 025:
+  281.05 ps on 11). The setup figure is also worse than its figure from
+  before the mends. Both stay open in the pending list with their
   causes.

@@ -135,8 +135,8 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 (39) A scratch copy of 0a980ff with a221oi_4 on the dont-use list, to the global route's antenna repair; timing after the repair on global-route parasitics (runs/031_route_repair.rst, section 5).
 (40) The routed repair stage switched on with sizing for setup and hold buffers, on the same detailed route as (38); full sign-off runs, the second stopped before DRC and LVS; the overflow column is the global route of the 804 changed nets (runs/031_route_repair.rst, section 6).
 (41) Hold passed; the run was stopped before it wrote its figures.
-(42) The flow of 7561855: hold buffers alone on the route (10 buffers), then the antenna stage (418 diodes), final stage and a full sign-off run (SIGNOFF FAIL, 22 passed: every miss on the pending list, the record check failed on run 028's setup figure and was renewed with --record); 9 router violations, 7 antenna nets, routing 5 items with 1 short, LVS 1 short; own clock-skew check passes at 0.207 ns.
-(43) The ECO stage on run 031's final database (134 new cells, 28 base gates swept; its repair on the routed database sized 12 ECO cells and routed 25 nets again), then signoff run signoff/boxelder_eco.toml (SIGNOFF FAIL, 23 passed: every miss on the pending list, the record check failed on run 029's figures and was renewed with --record); the worst path is a base path (runs/031_route_repair.rst, section 7).
+(42) The flow of 7561855: hold buffers alone on the route (10 buffers), then the antenna stage (418 diodes), final stage and a full sign-off run (SIGNOFF FAIL, 22 passed, the record check alone failing on the recorded setup figure of run 027 (-2.426 ns); after --record a second run gave SIGNOFF OPEN, 23 passed); 9 router violations, 7 antenna nets, routing 5 items with 1 short, LVS 1 short; own clock-skew check passes at 0.207 ns.
+(43) The ECO stage on run 031's final database (134 new cells, 28 base gates swept; its repair on the routed database sized 12 ECO cells and routed 25 nets again), then signoff run signoff/boxelder_eco.toml (SIGNOFF FAIL, 23 passed, the record check alone failing on run 029's figures; after --record a second run gave SIGNOFF OPEN, 24 passed); the worst path is a base path (runs/031_route_repair.rst, section 7).
 
 2 Records
 =========

@@ -17,10 +17,11 @@ configuration arrives on an 8-bit register ring on its own clock.
 Each figure names the run and the commit it comes from. The table lists the
 targets of the block specification against what has been measured so far.
 The layout of record is run 031: the flow of 7561855 on the RTL of record,
-271a712, to GDS and one full sign-off run on extracted parasitics
-(`SIGNOFF FAIL`, 22 passed: every miss is on the pending list with its
-figure, and the record check failed only on the setup figure of run 028,
-renewed since with `--record`). The design is not signed off.
+271a712, to GDS and full sign-off on extracted parasitics. The first run
+failed only its record check, which compared it with the recorded
+setup figure of run 027; after `--record` a second full run gave `SIGNOFF OPEN` (23
+passed), every miss on the pending list with its figure. The design is
+not signed off.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -38,7 +39,7 @@ renewed since with `--record`). The design is not signed off.
 | Power | (estimate) | 128.8 mW | run 031, 7561855 |
 | DRC, LVS | clean | DRC 2 markers (m1.1) and LVS 1 short, both at the router's one short (run 028: 47 markers, 13 shorts) | run 031, 7561855 |
 | Clocks | port skew 0.5 ns, clock slew 150 ps | port skew passes (0.211 ns); own check passes (largest deviation 0.207 ns from the clk port registers' mean at ss, limit 0.3); clock slew 264.19 ps at tt on 24 pins, worse than run 028's 229.63 ps on 12 (Status) | run 031, 7561855 |
-| ECO | at most 150 cells added or moved | 134 new cells on run 031's final database (4 flops and 74 gates of the patch, 30 repair cells, 26 isolation buffers) and 28 base gates swept; sign-off counts 134 cells changed (goal passes); frozen and equiv pass; ECO revision `SIGNOFF FAIL` on the record check alone (figures renewed), 23 passed: setup -3.093 ns at ss on 342 endpoints, a base path (run 029: -5.013 ns on 247); own checks pass | run 031, 7561855 |
+| ECO | at most 150 cells added or moved | 134 new cells on run 031's final database (4 flops and 74 gates of the patch, 30 repair cells, 26 isolation buffers) and 28 base gates swept; sign-off counts 134 cells changed (goal passes); frozen and equiv pass; ECO revision `SIGNOFF OPEN`, 24 passed: setup -3.093 ns at ss on 342 endpoints, a base path (run 029: -5.013 ns on 247); own checks pass | run 031, 7561855 |
 
 ## RTL freeze and the changes after it
 
@@ -91,29 +92,29 @@ is in the runs table and records (`runs/README.rst`).
 
 Open, each with its figure and cause in `signoff/pending` (run 031):
 
-- Base revision (`SIGNOFF FAIL` with 22 passed; each miss is on the
-  pending list, and the one check that failed outright, the record,
-  compared the run with run 028's setup figure and was renewed with
-  `--record`). Setup misses by 3.054 ns at ss on 321 endpoints, on the
+- Base revision (`SIGNOFF OPEN`, 23 passed). Setup misses by 3.054 ns at
+  ss on 321 endpoints, on the
   estimate read chain, whose chain nets the global router sends round the
-  macros. That is worse than run 028's -2.250 ns on 221. Sizing on the
+  macros. That is worse than run 028's -2.250 ns on 221 and than the
+  -2.748 ns of run 025, before the mends of b75f15c. Sizing on the
   routed database reached -2.022 ns by the resizer's own estimate, but
   the global route that follows a resizer move sent the moved nets round
   every other net's wires (sign-off -8.231 ns and -9.208 ns), so the
-  flow's routed repair places hold buffers alone (runs/031, section 6).
-  Clock slew is 264.19 ps at tt on 24 pins, worse than run 028's 229.63
-  ps on 12: a leaf net of the ring clock's tree runs from its buffer at
-  y 982 um to the ring_dout registers at the north edge, 884 um of pins
-  in y. Also open: 3,558 slew and 12 capacitance misses at ss; routing 5
-  items (1 short), DRC 2 markers and LVS 1 short, all but the four
+  flow's routed repair places hold buffers alone
+  (`runs/031_route_repair.rst`, section 6). Clock slew is 264.19 ps at tt on 24 pins, worse than run 028's 229.63
+  ps on 12 (run 025, before the mends: 281.05 ps on 11): a leaf net of
+  the ring clock's tree runs from its buffer at y 982 um to the
+  ring_dout registers at the north edge, 884 um of pins in y. Also
+  open: 3,558 slew and 12 capacitance misses at ss; routing 5 items (1
+  short), DRC 2 markers and LVS 1 short, all but the four
   spacing items at the router's one short in the spine below the B/C
   channel's mouth; 7 antenna nets; utilization 41.05% against 45% within
   2 points (own check), from the smaller netlist in the freeze outline.
   Hold passes at every corner.
 - ECO revision (the ECO stage of 7561855 on run 031's final database,
-  `SIGNOFF FAIL` with 23 passed, the record check alone failing before
-  its figures were renewed; frozen, equivalence, bench, mutants, coverage,
-  gate-level simulation and the goal pass): setup -3.093 ns at ss on 342
+  `SIGNOFF OPEN`, 24 passed after its record was renewed; frozen,
+  equivalence, bench, mutants, coverage, gate-level simulation and the
+  goal pass): setup -3.093 ns at ss on 342
   endpoints, the base revision's read-chain path; 3,677 slew and 18
   capacitance misses; 24 antenna nets (the stage repairs none); the base
   revision's routing items, DRC markers, LVS short and clock slew. Own
