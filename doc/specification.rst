@@ -1152,6 +1152,11 @@ gate area of a small cell and is not taken from the SRAM layout.
 
 Signal and clock nets route on met1 to met4 (section 8.8); the macros
 obstruct met1 to met4, so every net runs in the channels of section 8.5.
+Every physical stage runs at twelve threads and the ECO stage at three,
+whatever the environment sets: the stages after global placement give
+other results at another count (first global-route overflow 325 in run
+031 at fourteen threads, 329 in run 032 at twelve, from the same files
+up to that stage).
 
 1. Global route of all nets (``flow/scripts/global_route.tcl``). To keep
    its overflow low the router sends some nets far round the macros, clock
@@ -1181,8 +1186,12 @@ obstruct met1 to met4, so every net runs in the channels of section 8.5.
    every net (2 h 05 min in run 028).
 4. Routed repair (``flow/scripts/route_repair.tcl``). The slow and fast
    corners are extracted, each in a session of its own, and hold is
-   repaired with delay buffers at a margin of 0.02 ns, with scan_en
-   released. The new cells are legalized with every other cell locked,
+   repaired with delay buffers at the flow's hold margin of 0.05 ns, with
+   scan_en released. The resizer takes back a buffer after which its
+   driver's slew rises by more than a fifth, so each endpoint still under
+   the margin whose setup slack is at least 2 ns then gets a
+   ``dlygate4sd3_1`` in front of it (run 032: write_part[13]/SCD of the
+   estimate memory, -0.002 ns before). The new cells are legalized with every other cell locked,
    the nets that the buffers made or split are routed globally, and the
    detailed route runs from the database's wires. No gate is sized and no
    buffer tree is built: a resizer move marks its nets for the global

@@ -15,7 +15,10 @@ FLOW_HOME   ?= /opt/orfs/flow
 PDK_ROOT    ?= /opt/pdk
 PYTHON_EXE  ?= python3
 OPENROAD    ?= openroad
-NUM_CORES   ?= 12
+# The physical stages give other results at another thread count, so each
+# runs at this count, whatever the environment or the command line says,
+# and the count is part of each stage's stamp.
+override NUM_CORES := 12
 
 ARRANGEMENT ?= sliced
 RUN         := $(BUILD)/$(ARRANGEMENT)
@@ -132,7 +135,7 @@ endef
 # $(1) stage, $(2) script, $(3) input, $(4) other files that the stage reads
 define stage_rules
 $(RUN_STAMPS)/$(1): $(3) FORCE
-	$$(call stamp,$(COMMON) $(SCRIPTS)/$(2).tcl $(3) $(4),$(ARRANGEMENT))
+	$$(call stamp,$(COMMON) $(SCRIPTS)/$(2).tcl $(3) $(4),$(ARRANGEMENT) threads=$(NUM_CORES))
 $(RUN)/$(1).odb: $(RUN_STAMPS)/$(1)
 	$$(call run_stage,$(1),$(2))
 endef
@@ -244,7 +247,8 @@ ECO_ORFS_MAKE  := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(F
                   WORK_HOME=$(ECO_ORFS_WORK) NUM_CORES=$(SYNTH_CORES) BOXELDER_VERILOG="$(ECO_VERILOG)"
 ECO_NETLIST    := $(ECO_BUILD)/synth/boxelder.v
 ECO_START      ?= $(RESULTS)/6_final.odb
-ECO_THREADS    ?= 3
+# Pinned for the same reason as NUM_CORES
+override ECO_THREADS := 3
 
 .PHONY: eco-synth eco
 

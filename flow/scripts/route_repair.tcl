@@ -92,11 +92,49 @@ reroute_changed {} $reports/congestion_route_repair_start.rpt
 # perimeter) went from 690 um of guide boxes to 8,974 um even with the
 # sized nets' guides otherwise kept, and sign-off gave -9.208 ns.
 unset_case_analysis [get_ports scan_en]
-# The stage's extraction gave run 031's route the hold slack that sign-off
-# gave (-0.010 ns), so a small margin serves; at hold_margin (0.05 ns) the
-# repair placed 25 buffers, each with two nets to route globally.
-set route_hold_margin 0.02
+# The margin, the flow's hold_margin, covers what the antenna stage's
+# diodes and route, and the resizer's estimate on the nets that the repair
+# changes, take from hold after this repair.
+set route_hold_margin $hold_margin
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0.0
+
+# The resizer takes back a hold buffer after which its driver's slew rises
+# by more than a fifth. A flop whose output drives a scan input in the next
+# row has a few femtofarads of extracted wire, and the new net's estimate
+# doubles it: the interpolator's middle_rows[26] to write_part[13]/SCD of
+# the estimate memory kept -0.002 ns that way (slew 0.048 ns, 0.082 ns with
+# the buffer). Each endpoint still under the margin with setup slack to
+# spare gets a delay cell in front of it here; one with too little setup
+# slack is left and printed.
+set hold_cell      sky130_fd_sc_hd__dlygate4sd3_1
+set hold_setup_min 2.0
+set hold_fixed     0
+# Names and slacks first: a timing update frees the path objects
+set hold_left {}
+foreach path [find_timing_paths -path_delay min -slack_max $route_hold_margin \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    lappend hold_left [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach {name slack} $hold_left {
+    if {[llength [get_ports -quiet $name]]} {
+        puts "hold left at port $name: $slack ns"
+        continue
+    }
+    set load  [get_pins $name]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -to $load] 0] slack]
+    if {$setup eq "" || $setup < $hold_setup_min} {
+        puts "hold left at $name: $slack ns, setup slack $setup ns"
+        continue
+    }
+    set inst [[sta::sta_to_db_pin $load] getInst]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $load] -load_pins $load \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name hold_cell
+    puts "hold cell before $name: $slack ns, setup slack $setup ns"
+    incr hold_fixed
+}
+puts "routed repair: $hold_fixed delay cells placed after the resizer's repair"
 set_case_analysis 0 [get_ports scan_en]
 # Extracted parasitics on the nets that the repair left alone, and the
 # resizer's estimate on those it changed
