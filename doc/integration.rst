@@ -21,12 +21,12 @@ null threshold in the slicer (section 8). Both have the same ports and
 outline.
 
 Every figure in these notes names the run that produced it. The latest
-layout is run 031, the RTL of commit 271a712 at the outline of RTL freeze
-(2,368.24 x 1,822.4 um), with the sign-off verdict ``SIGNOFF FAIL`` (every
-miss on the pending list: setup, routing, DRC, LVS, antenna, slew and clock
-slew). The views, the demapper pin order and the figures of these notes
-come from run 028, the RTL of commit b75f15c, and were not made again from
-run 031. Neither is signed off. Figures marked run 006 come from the first full
+layout is run 032, the RTL of commit 271a712 at the outline of RTL freeze
+(2,368.24 x 1,822.4 um), with the sign-off verdict ``SIGNOFF OPEN`` (every
+miss on the pending list: setup, routing, antenna, slew and clock slew).
+The views, the demapper pin order and the figures of these notes come from
+run 028, the RTL of commit b75f15c, and were not made again from run 032.
+Neither is signed off. Figures marked run 006 come from the first full
 pass on the trial outline of 2,400 x 1,850 um and serve only to check the
 views; all figures are replaced by those of the release run.
 

@@ -10,35 +10,37 @@ echo beyond the guard interval leaves from the previous symbol, and returns
 each carrier times the conjugate channel estimate with a CSI value. The
 configuration arrives on an 8-bit register ring on its own clock.
 
-![Routed layout, run 031 (the RTL of 271a712, flow of 7561855), metal layers](runs/images/routed_031.png)
+![Routed layout, run 032 (the RTL of 271a712, flow of 436a86a), metal layers](runs/images/routed_032.png)
 
 ## Targets and results
 
 Each figure names the run and the commit it comes from. The table lists the
 targets of the block specification against what has been measured so far.
-The layout of record is run 031: the flow of 7561855 on the RTL of record,
-271a712, to GDS and full sign-off on extracted parasitics. The first run
-failed only its record check, which compared it with the recorded
-setup figure of run 027; after `--record` a second full run gave `SIGNOFF OPEN` (23
-passed), every miss on the pending list with its figure. The design is
-not signed off.
+The layout of record is run 032: the flow of 436a86a on the RTL of record,
+271a712, to GDS and full sign-off on extracted parasitics, every physical
+stage at the pinned twelve threads. The first sign-off run failed on its
+record check, which held run 031's figures (made at fourteen threads),
+and on the DRC and LVS rows of the pending list, under which nothing
+failed any more; after `--record` and with those rows removed a second
+full run gave `SIGNOFF OPEN` (25 passed), every miss on the pending
+list with its figure. The design is not signed off.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | 6,817 clocks per symbol | 6,817 (`bench_symbol_cycles`) | run 021, 5cc98b7 |
 | Latency | at most 32 clocks, constant | 25 (`bench_latency_cycles`, TAPS = 6) with `dm_ready` high; stalls and gaps add to it as the interface specification's section 3.2 states | run 021, 5cc98b7 |
-| Bench runs | every run passes | 12 of 12 pass on the RTL of 271a712 (ECO revision 12 of 12); on its synthesized and routed netlists (gatesim, 24) | run 031, 7561855 |
-| Coverage | 90% lines and branches | 99.6% lines, 98.4% branches | run 031, 271a712 |
+| Bench runs | every run passes | 12 of 12 pass on the RTL of 271a712 (ECO revision 12 of 12); on its synthesized and routed netlists (gatesim, 24) | run 032, 436a86a |
+| Coverage | 90% lines and branches | 99.6% lines, 98.4% branches | run 032, 271a712 |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (ECO revision: the same) | run 031, 271a712 |
-| Cells | about 37,000 placed | 37,822 synthesized (sign-off's size check passes: 35,572 logic cells under 1.5 x 37,000); 42,063 placed with taps, buffers and diodes; 433,169 um2 of cells | run 031, 7561855 |
-| Core clock | 75 MHz at ss_100C_1v60, hold at ff_n40C_1v95 | setup WNS -3.054 ns at ss_100C_1v60 (321 of 9,469 endpoints, 280.3 ns in all), worse than run 028's -2.250 ns on 221 (Status); hold passes at every corner (+0.021 ns at ff) | run 031, 7561855 |
-| Utilization | 45% at the start | 41.05% on the placed database (own check, fails: 45% within 2 points) | run 031, 7561855 |
-| Die area | at most 4,330,000 um2 | 4,315,881 um2 (2,368.24 x 1,822.4 um, 1.3:1) | run 031, 7561855 |
-| Routing | met1 to met4, no violation | 9 router violations after the antenna stage; 5 items in sign-off's check (1 short, in the spine below the B/C channel's mouth; 4 met1 spacing at the notch's west edge); 7 antenna nets (run 028: 148 items, 27 shorts, 42 antenna nets) | run 031, 7561855 |
-| Static IR drop | 3% per rail | 0.25% (4.55 mV), fed at the met5 strap ends | run 031, 7561855 |
-| Power | (estimate) | 128.8 mW | run 031, 7561855 |
-| DRC, LVS | clean | DRC 2 markers (m1.1) and LVS 1 short, both at the router's one short (run 028: 47 markers, 13 shorts) | run 031, 7561855 |
-| Clocks | port skew 0.5 ns, clock slew 150 ps | port skew passes (0.211 ns); own check passes (largest deviation 0.207 ns from the clk port registers' mean at ss, limit 0.3); clock slew 264.19 ps at tt on 24 pins, worse than run 028's 229.63 ps on 12 (Status) | run 031, 7561855 |
+| Cells | about 37,000 placed | 37,822 synthesized (sign-off's size check passes: 35,572 logic cells under 1.5 x 37,000); 41,844 placed with taps, buffers and diodes; 432,570 um2 of cells | run 032, 436a86a |
+| Core clock | 75 MHz at ss_100C_1v60, hold at ff_n40C_1v95 | setup WNS -3.875 ns at ss_100C_1v60 (485 of 9,470 endpoints, 516 ns in all) on the estimate read chain (Status); hold passes at every corner (+0.052 ns at ff) | run 032, 436a86a |
+| Utilization | 45% at the start | 41.05% on the placed database (own check, fails: 45% within 2 points) | run 032, 436a86a |
+| Die area | at most 4,330,000 um2 | 4,315,881 um2 (2,368.24 x 1,822.4 um, 1.3:1) | run 032, 436a86a |
+| Routing | met1 to met4, no violation | 8 router violations after the antenna stage; 4 items in sign-off's check, all met1 spacing at the notch's west edge, no short; 10 antenna nets | run 032, 436a86a |
+| Static IR drop | 3% per rail | 0.25% (4.55 mV), fed at the met5 strap ends | run 032, 436a86a |
+| Power | (estimate) | 128.9 mW | run 032, 436a86a |
+| DRC, LVS | clean | DRC 0 markers; LVS clean (SRAMs as black boxes) | run 032, 436a86a |
+| Clocks | port skew 0.5 ns, clock slew 150 ps | port skew passes (0.200 ns); own check passes (largest deviation 0.197 ns from the clk port registers' mean at ss, limit 0.3); clock slew 271.93 ps at tt on 24 pins (Status) | run 032, 436a86a |
 | ECO | at most 150 cells added or moved | 134 new cells on run 031's final database (4 flops and 74 gates of the patch, 30 repair cells, 26 isolation buffers) and 28 base gates swept; sign-off counts 134 cells changed (goal passes); frozen and equiv pass; ECO revision `SIGNOFF OPEN`, 24 passed: setup -3.093 ns at ss on 342 endpoints, a base path (run 029: -5.013 ns on 247); own checks pass | run 031, 7561855 |
 
 ## RTL freeze and the changes after it
@@ -70,7 +72,7 @@ Changes after the freeze:
   follows it (section 4.4). The `weak` run checks it.
 
 The RTL of record is that of 271a712: 37,822 cells synthesized. Its
-layout is run 031, whose sign-off ran the bench, mutants, coverage,
+layout is run 032, whose sign-off ran the bench, mutants, coverage,
 equivalence and gate-level simulation on it.
 
 ## Status
@@ -90,27 +92,24 @@ The flow's stages are described in the specification, section 8.10, and
 the ECO stage in `eco/README.rst`, section 6. How each setting came to be
 is in the runs table and records (`runs/README.rst`).
 
-Open, each with its figure and cause in `signoff/pending` (run 031):
+Open, each with its figure and cause in `signoff/pending` (run 032):
 
-- Base revision (`SIGNOFF OPEN`, 23 passed). Setup misses by 3.054 ns at
-  ss on 321 endpoints, on the
-  estimate read chain, whose chain nets the global router sends round the
-  macros. That is worse than run 028's -2.250 ns on 221 and than the
-  -2.748 ns of run 025, before the mends of b75f15c. Sizing on the
-  routed database reached -2.022 ns by the resizer's own estimate, but
-  the global route that follows a resizer move sent the moved nets round
-  every other net's wires (sign-off -8.231 ns and -9.208 ns), so the
-  flow's routed repair places hold buffers alone
-  (`runs/031_route_repair.rst`, section 6). Clock slew is 264.19 ps at tt on 24 pins, worse than run 028's 229.63
-  ps on 12 (run 025, before the mends: 281.05 ps on 11): a leaf net of
-  the ring clock's tree runs from its buffer at y 982 um to the
-  ring_dout registers at the north edge, 884 um of pins in y. Also
-  open: 3,558 slew and 12 capacitance misses at ss; routing 5 items (1
-  short), DRC 2 markers and LVS 1 short, all but the four
-  spacing items at the router's one short in the spine below the B/C
-  channel's mouth; 7 antenna nets; utilization 41.05% against 45% within
-  2 points (own check), from the smaller netlist in the freeze outline.
-  Hold passes at every corner.
+- Base revision (`SIGNOFF OPEN`, 25 passed). Setup misses by 3.875 ns at
+  ss on 485 endpoints, on the estimate read chain, whose chain nets the
+  global router sends round the macros; bank 3's chain buffer drives 591
+  fF. Sizing on the routed database reached -2.022 ns by the resizer's
+  own estimate in run 031, but the global route that follows a resizer
+  move sent the moved nets round every other net's wires (sign-off
+  -8.231 ns and -9.208 ns), so the flow's routed repair places hold
+  buffers and delay cells alone (`runs/031_route_repair.rst`, section
+  6). Clock slew is 271.93 ps at tt on 24 pins: a leaf net of the ring
+  clock's tree runs from its buffer at y 982 um to the ring_dout
+  registers at the north edge, 884 um of pins in y. Also open: 3,340
+  slew and 15 capacitance misses at ss (83 and 4 at tt, 35 and 1 at
+  ff); routing 4 items, all met1 spacing at the notch's west edge; 10
+  antenna nets; utilization 41.05% against 45% within 2 points (own
+  check), from the smaller netlist in the freeze outline. Hold passes at
+  every corner; DRC and LVS are clean.
 - ECO revision (the ECO stage of 7561855 on run 031's final database,
   `SIGNOFF OPEN`, 24 passed after its record was renewed; frozen,
   equivalence, bench, mutants, coverage, gate-level simulation and the
@@ -122,7 +121,7 @@ Open, each with its figure and cause in `signoff/pending` (run 031):
   0.195 ns at ss). Its rows are in `signoff/pending` under `boxelder_eco`.
 - The hand-off views (`make views`) and the integration notes' sign-off
   comparison are of run 028's layout (the RTL of b75f15c); they were not
-  made again from run 031.
+  made again from run 032.
 - One control mutant survives (`hold_open` in the ring node stuck at 1). It
   could only show with a ring clock faster than `clk`, so no test within the
   specification can see it (Design Review, section 5).
@@ -163,10 +162,10 @@ the flow's own, at that thread count.
 `make signoff` rebuilds every stage from the committed files to GDS, runs
 the full `signoff run` and then the project's own checks, and then the ECO
 revision's bench, mutants, layout, full sign-off and own checks. In run
-031 the stages of the base revision's flow took about 1 h 50 min in all
-on fourteen threads (global route 18 min, detailed route 52 min,
-routed repair 13 min, antenna stage 14 min) and its sign-off about 9
-minutes on eight jobs; it runs outside CI.
+032 the stages of the base revision's flow took about 2 h 27 min in all
+on twelve threads (global route 23 min, detailed route 69 min, routed
+repair 20 min, antenna stage 24 min) and its sign-off about 13 minutes
+on eight jobs; it runs outside CI.
 
 | Command | What it does |
 |---|---|
