@@ -98,7 +98,40 @@ constraints, exceptions, DRC, LVS and goals.
 ns at ss; ring clock 0.070 ns); utilization fails at 41.05%, as in run
 031 (the placement is the same).
 
-5 What the run decided
+5 ECO revision
+==============
+
+``make eco-layout``: the ECO stage of 436a86a, on three threads (the
+count that the flow Makefile now pins), on run 032's final database. The
+patch added 4 registers and 74 gates and swept 28 base gates; the stage
+added 30 repair cells and 26 isolation buffers and gave 37 base cells
+their master back: 134 new cells. Its first route of the 234 changed
+nets ended iteration 9 at 8 violations. On that route, extracted at ss,
+the worst setup slack was -3.952 ns; the repair on the route sized 11 ECO
+cells and routed 21 nets again, and the route after it ended at 16
+violations.
+
+``signoff run signoff/boxelder_eco.toml`` (twelve jobs): ``SIGNOFF
+FAIL``, 23 passed. The record check failed on run 031's figures (setup
+-3.093 ns, 1,428 excepted endpoints), and the DRC and LVS rows of the
+pending list had nothing under them and were removed; ``--only
+slack,exceptions,constrained,size,placement,routing,power,frozen,goals
+--record`` renewed the figures, and a second full run gave ``SIGNOFF
+OPEN``, 26 passed. Open, each on the pending list: setup -3.951 ns at
+ss on 506 endpoints, 564.7 ns in all, on the base revision's read-chain
+path; 3,548 slew and 22 capacitance misses at ss (worst at the ECO's
+``_63231_/C``, 3.689 ns), 158 and 5 at tt, 57 and 2 at ff; 30 antenna
+nets (the stage repairs none); the base revision's 4 routing items and
+clock slew (271.88 ps). Passed: frozen, equivalence (4,561 registers),
+the bench, coverage (99.5% lines, 98.2% branches), mutants (30 of 30, 19
+of 20 control), gate-level simulation, crossings, placement (41,950
+cells), power (128.7 mW), IR (0.25%), port skew (0.189 ns), DRC, LVS
+and the goals (134 cells changed, at most 150); hold +0.056 ns at ff.
+
+``make eco-own``: four-state, scan shift and clock skew pass (largest
+deviation 0.187 ns from the clk port registers' mean of 4.973 ns at ss).
+
+6 What the run decided
 ======================
 
 - The physical stages run at a pinned thread count, part of each stage's

@@ -93,6 +93,8 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 031   Sized nets in their guides (40)    da1982f   GDS            -9.208      -942.4     pass (41) -      -                -
 031   Hold buffers alone, sign-off (42)  7561855   GDS            -3.054      -280.3     +0.021    604    2 (4)            433,169 um2
 031   ECO stage, ECO sign-off (43)       7561855   GDS            -3.093      -304.7     +0.021    -      2 (4)            434,229 um2
+032   Twelve threads, sign-off (44)      436a86a   GDS            -3.875      -516.0     +0.052    489    0 (4)            432,570 um2
+032   ECO stage, ECO sign-off (45)       436a86a   GDS            -3.951      -564.7     +0.056    -      0 (4)            433,625 um2
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
@@ -137,6 +139,8 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 (41) Hold passed; the run was stopped before it wrote its figures.
 (42) The flow of 7561855: hold buffers alone on the route (10 buffers), then the antenna stage (418 diodes), final stage and a full sign-off run (SIGNOFF FAIL, 22 passed, the record check alone failing on the recorded setup figure of run 027 (-2.426 ns); after --record a second run gave SIGNOFF OPEN, 23 passed); 9 router violations, 7 antenna nets, routing 5 items with 1 short, LVS 1 short; own clock-skew check passes at 0.207 ns.
 (43) The ECO stage on run 031's final database (134 new cells, 28 base gates swept; its repair on the routed database sized 12 ECO cells and routed 25 nets again), then signoff run signoff/boxelder_eco.toml (SIGNOFF FAIL, 23 passed, the record check alone failing on run 029's figures; after --record a second run gave SIGNOFF OPEN, 24 passed); the worst path is a base path (runs/031_route_repair.rst, section 7).
+(44) The flow of 436a86a from an empty build folder on a new machine, every physical stage at twelve threads (run 031: fourteen): 113 violations after the first detailed route, 22 hold buffers and 1 delay cell on the route, 321 diodes in the antenna stage, 8 router violations after it; full sign-off (SIGNOFF FAIL, 22 passed: the record check on run 031's figures and the DRC and LVS pending rows with nothing under them; after --record and without those rows a second run gave SIGNOFF OPEN, 25 passed); routing 4 items, no short; 10 antenna nets; own clock-skew check passes at 0.197 ns (runs/032_pinned_threads.rst).
+(45) The ECO stage of 436a86a (three threads) on run 032's final database (134 new cells, 28 base gates swept; its repair on the routed database sized 11 ECO cells and routed 21 nets again; 16 router violations after its last route), then signoff run signoff/boxelder_eco.toml (SIGNOFF FAIL, 23 passed: the record check on run 031's figures and the DRC and LVS pending rows with nothing under them; after --record and without those rows a second run gave SIGNOFF OPEN, 26 passed); 30 antenna nets; the worst path is a base path (runs/032_pinned_threads.rst, section 5).
 
 2 Records
 =========
@@ -171,7 +175,9 @@ stage (028), the ECO read-back beside the register file (029), and the
 placement probes, density screen and ECO repair on the routed database
 with the first layout of the RTL of 271a712 (030), and that RTL's layout
 to GDS with antennas repaired on the guides and on the route, the
-repair on the detailed route and both revisions' sign-off (031).
+repair on the detailed route and both revisions' sign-off (031), and the
+same layout at a pinned twelve threads with delay cells after the routed
+hold repair, both revisions signed off (032).
 Run 004 is the flow as CI runs it,
 from a clean checkout at eight threads; its figures come from the flow's
 own placement report and the floorplan target script, and need no record

@@ -31,7 +31,7 @@ list with its figure. The design is not signed off.
 | Latency | at most 32 clocks, constant | 25 (`bench_latency_cycles`, TAPS = 6) with `dm_ready` high; stalls and gaps add to it as the interface specification's section 3.2 states | run 021, 5cc98b7 |
 | Bench runs | every run passes | 12 of 12 pass on the RTL of 271a712 (ECO revision 12 of 12); on its synthesized and routed netlists (gatesim, 24) | run 032, 436a86a |
 | Coverage | 90% lines and branches | 99.6% lines, 98.4% branches | run 032, 271a712 |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (ECO revision: the same) | run 031, 271a712 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (ECO revision: the same) | run 032, 271a712 |
 | Cells | about 37,000 placed | 37,822 synthesized (sign-off's size check passes: 35,572 logic cells under 1.5 x 37,000); 41,844 placed with taps, buffers and diodes; 432,570 um2 of cells | run 032, 436a86a |
 | Core clock | 75 MHz at ss_100C_1v60, hold at ff_n40C_1v95 | setup WNS -3.875 ns at ss_100C_1v60 (485 of 9,470 endpoints, 516 ns in all) on the estimate read chain (Status); hold passes at every corner (+0.052 ns at ff) | run 032, 436a86a |
 | Utilization | 45% at the start | 41.05% on the placed database (own check, fails: 45% within 2 points) | run 032, 436a86a |
@@ -41,7 +41,7 @@ list with its figure. The design is not signed off.
 | Power | (estimate) | 128.9 mW | run 032, 436a86a |
 | DRC, LVS | clean | DRC 0 markers; LVS clean (SRAMs as black boxes) | run 032, 436a86a |
 | Clocks | port skew 0.5 ns, clock slew 150 ps | port skew passes (0.200 ns); own check passes (largest deviation 0.197 ns from the clk port registers' mean at ss, limit 0.3); clock slew 271.93 ps at tt on 24 pins (Status) | run 032, 436a86a |
-| ECO | at most 150 cells added or moved | 134 new cells on run 031's final database (4 flops and 74 gates of the patch, 30 repair cells, 26 isolation buffers) and 28 base gates swept; sign-off counts 134 cells changed (goal passes); frozen and equiv pass; ECO revision `SIGNOFF OPEN`, 24 passed: setup -3.093 ns at ss on 342 endpoints, a base path (run 029: -5.013 ns on 247); own checks pass | run 031, 7561855 |
+| ECO | at most 150 cells added or moved | 134 new cells on run 032's final database (4 flops and 74 gates of the patch, 30 repair cells, 26 isolation buffers) and 28 base gates swept; sign-off counts 134 cells changed (goal passes); frozen and equiv pass; ECO revision `SIGNOFF OPEN`, 26 passed: setup -3.951 ns at ss on 506 endpoints, a base path; hold +0.056 ns at ff; DRC and LVS clean; own checks pass | run 032, 436a86a |
 
 ## RTL freeze and the changes after it
 
@@ -110,15 +110,15 @@ Open, each with its figure and cause in `signoff/pending` (run 032):
   antenna nets; utilization 41.05% against 45% within 2 points (own
   check), from the smaller netlist in the freeze outline. Hold passes at
   every corner; DRC and LVS are clean.
-- ECO revision (the ECO stage of 7561855 on run 031's final database,
-  `SIGNOFF OPEN`, 24 passed after its record was renewed; frozen,
-  equivalence, bench, mutants, coverage, gate-level simulation and the
-  goal pass): setup -3.093 ns at ss on 342
-  endpoints, the base revision's read-chain path; 3,677 slew and 18
-  capacitance misses; 24 antenna nets (the stage repairs none); the base
-  revision's routing items, DRC markers, LVS short and clock slew. Own
-  checks: four-state, scan shift and clock skew pass (largest deviation
-  0.195 ns at ss). Its rows are in `signoff/pending` under `boxelder_eco`.
+- ECO revision (the ECO stage of 436a86a on run 032's final database,
+  `SIGNOFF OPEN`, 26 passed after its record was renewed; frozen,
+  equivalence, bench, mutants, coverage, gate-level simulation, DRC, LVS
+  and the goal pass): setup -3.951 ns at ss on 506 endpoints, the base
+  revision's read-chain path; 3,548 slew and 22 capacitance misses at ss;
+  30 antenna nets (the stage repairs none); the base revision's routing
+  items and clock slew. Own checks: four-state, scan shift and clock skew
+  pass (largest deviation 0.187 ns at ss). Its rows are in
+  `signoff/pending` under `boxelder_eco`.
 - The hand-off views (`make views`) and the integration notes' sign-off
   comparison are of run 028's layout (the RTL of b75f15c); they were not
   made again from run 032.
@@ -130,8 +130,10 @@ Open, each with its figure and cause in `signoff/pending` (run 032):
   parasitics; it is not quoted as one.
 - Release 1.0 is not made.
 
-`.ci/run` on a clean clone of 7602c6f on this machine passed its 10 steps
-in 1,043 s, within the 20 minutes it aims at.
+`.ci/run` on a clean clone of d81653b on this machine, with an empty
+HOME, passed its 10 steps in 1,447 s, with the ECO stage running beside
+it on three threads; alone, on a clean clone of 7602c6f, it took 1,043
+s, within the 20 minutes it aims at.
 
 No script or patch of an earlier ECO or metal change is kept: the ECO
 revision's patch (`eco/eco.patch`) is the functional ECO itself and is
