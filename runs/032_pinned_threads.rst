@@ -14,9 +14,9 @@ Makefile's default of twelve threads did not give run 031's figures: its
 sign-off gave setup -3.727 ns at ss (recorded -3.054 ns), 1,414 excepted
 endpoints (recorded 1,412) and a hold miss of 0.0007 ns at ff on
 ``u_estimate_memory.write_part[13]/SCD`` from
-``u_frequency_interpolator.middle_rows[26]``. Those figures come from
-that build's sign-off report; this run did not make the 0.02 ns variant
-again to the end.
+``u_frequency_interpolator.middle_rows[26]``. Those figures are the ones
+given with that build's sign-off output; this run did not repeat that
+build to the end.
 
 The global placement equals runs 030 and 031 to the last byte (sha256
 c4ff56a5...). Stage times: global placement 374 s, resize 185 s, clock
@@ -43,12 +43,13 @@ Detailed route (19 iterations): 34,831, 23,265, 21,681, 7,084, 2,768,
 Extracted at both corners, the route gave setup -3.877 ns and hold
 -0.006 ns (23 endpoints under the margin of 0.05 ns, most of them scan
 inputs of the estimate slices). The resizer placed 22 hold buffers and
-stopped at -0.002 ns on ``write_part[13]/SCD``: each buffer that it put
-between ``middle_rows[26]/Q`` and that scan input raised the flop's output
-slew from 0.048 ns to 0.082 ns by the stage's estimate, more than the
-fifth that the resizer allows, and was taken back. A run of the stage
-with ``-allow_setup_violations`` ended the same way, since that rule
-does not depend on the option. The stage of 436a86a
+stopped at -0.002 ns on ``write_part[13]/SCD``. Its debug trace shows a
+buffer put between ``middle_rows[26]/Q`` and that scan input and taken
+back; in a debug session the same cell inserted there by hand raised the
+flop's output slew from 0.048 ns to 0.082 ns by the stage's estimate,
+more than the fifth that the resizer allows. A run of the stage with
+``-allow_setup_violations`` ended the same way, since that rule does not
+depend on the option. The stage of 436a86a
 then places a ``dlygate4sd3_1`` before each endpoint left under the
 margin whose setup slack is at least 2 ns: one cell, before
 ``write_part[13]/SCD``, which took it to +0.384 ns and the design's worst
@@ -69,7 +70,8 @@ so their pending rows failed as rows with nothing under them and were
 removed; the record check failed on run 031's figures (setup -3.054 ns,
 1,412 excepted endpoints), and ``--only
 slack,exceptions,constrained,size,placement,routing,power --record``
-renewed them. Open, each on the pending list:
+renewed them. A second full run (eight jobs) gave ``SIGNOFF OPEN``, 25
+passed, with the same figures. Open, each on the pending list:
 
 - setup -3.875 ns at ss_100C_1v60, 485 of 9,470 endpoints, 516 ns in
   all, from ``u_pilot_extractor.position_2`` to
@@ -96,7 +98,7 @@ constraints, exceptions, DRC, LVS and goals.
 ``make own``: four-state, scan shift, slice netlist and clock skew pass
 (largest deviation 0.197 ns from the clk port registers' mean of 4.948
 ns at ss; ring clock 0.070 ns); utilization fails at 41.05%, as in run
-031 (the placement is the same).
+031.
 
 5 ECO revision
 ==============
@@ -135,7 +137,9 @@ deviation 0.187 ns from the clk port registers' mean of 4.973 ns at ss).
 ======================
 
 - The physical stages run at a pinned thread count, part of each stage's
-  stamp, so that a clean checkout gives the recorded figures.
+  stamp, so that a build from a clean checkout runs at the count of the
+  recorded run whatever its environment sets. This run was not repeated
+  on a second machine.
 - The routed repair ends with delay cells where the resizer leaves hold
   under the margin.
 - Setup is worse than run 031's by 0.82 ns, on the same read chain.
