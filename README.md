@@ -130,10 +130,10 @@ Open, each with its figure and cause in `signoff/pending` (run 032):
   parasitics; it is not quoted as one.
 - Release 1.0 is not made.
 
-`.ci/run` on a clean clone of d81653b on this machine, with an empty
-HOME, passed its 10 steps in 1,447 s, with the ECO stage running beside
-it on three threads; alone, on a clean clone of 7602c6f, it took 1,043
-s, within the 20 minutes it aims at.
+`.ci/run` on a clean clone of f050460 on this machine, with an empty
+HOME and nothing else running, passed its 10 steps in 1,025 s, within the
+20 minutes it aims at (on d81653b, with the ECO stage running beside it
+on three threads, 1,447 s).
 
 No script or patch of an earlier ECO or metal change is kept: the ECO
 revision's patch (`eco/eco.patch`) is the functional ECO itself and is
