@@ -8,18 +8,17 @@ set input_db     5_2_route.odb
 set both_corners 1
 source $::env(BOXELDER_ROOT)/flow/scripts/load.tcl
 
-# The repair places hold buffers; it sizes no gate and builds no buffer
-# tree. In run 022 the full repair (repair_design, setup and hold)
-# took setup from -4.662 to -2.257 ns and hold from -0.041 to +0.051 ns on
-# its own estimate, but its global route of the 2,203 changed nets, with
-# every other net's wires counted as used, overflowed by 1,636 and put 322
-# guide boxes of 38 nets over the macros and 38 of 6 nets into the notch;
-# its detailed route ended at 414 violations, 205 of them shorts with the
-# macros and 130 with obstructions (24 before the repair). Hold buffers
-# change few nets, and the detailed route that follows starts from the
-# routed database's wires. Run 031's detailed route, judged by
-# sign-off, missed hold at ff_n40C_1v95 by 0.010 ns on three scan inputs
-# of the estimate slices, and setup at ss_100C_1v60 by 3.087 ns.
+# The repair sizes gates up for setup and places hold buffers; it builds
+# no buffer tree. In run 022 the full repair (repair_design, setup and
+# hold) took setup from -4.662 to -2.257 ns and hold from -0.041 to
+# +0.051 ns on its own estimate, but its global route of the 2,203 changed
+# nets, with every other net's wires counted as used, overflowed by 1,636
+# and put 322 guide boxes of 38 nets over the macros and 38 of 6 nets into
+# the notch; its detailed route ended at 414 violations, 205 of them
+# shorts with the macros and 130 with obstructions (24 before the repair).
+# Sizing keeps every net's pins, and hold buffers change few nets, so the
+# detailed route that follows starts from the routed database's wires and
+# keeps each net whose pins are unchanged within its old guides.
 set route_repair 1
 if {!$route_repair} {
     puts "routed repair switched off: the detailed route is passed on"
@@ -82,15 +81,27 @@ set cells_before [lindex $before 0]
 # whose nets all hold wires routes none of them.
 reroute_changed {} $reports/congestion_route_repair_start.rpt
 
+# Setup is repaired by sizing gates up alone, on the extracted
+# parasitics: no buffer, pin swap, clone or removal, so every net keeps
+# its pins and its guides (below). Each sizing move marks the gate's nets
+# for the global router, whose next call routes them again round the other
+# nets' wires: in run 031, with no guide kept back, net12844 (229 um of
+# pins' half perimeter) went from 690 um of guide boxes to 8,974 um and
+# sign-off gave -9.208 ns. The detours that set the setup miss come from
+# the global-route stage, where each repair's incremental reroute sends
+# nets whose cells moved round the channels that the first route had
+# filled: in run 032 E3's chain net chain_out[9] had 552 um of guides in
+# the first route and 3,257 um after the repairs, and 34 nets were routed
+# more than 1 mm longer than their pins' half perimeter, most of them
+# estimate read-chain nets. Sizing here gives their drivers the strength
+# for the wires they have.
+repair_timing -setup -setup_margin $setup_margin -sequence sizeup \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp
+timing_report $reports route_sized
+
 # The functional constraints hold scan_en at 0, which hides the short paths
 # from each flop to the scan input of the next; it is released for hold
 # repair, as in the clock-tree stage.
-# Setup is not repaired here. Sizing alone took run 031's route from
-# -3.087 ns to -2.022 ns by the resizer's estimate (371 gates), but each
-# move marks its nets for the global router, whose next call routes them
-# again round the other nets' wires: net12844 (229 um of pins' half
-# perimeter) went from 690 um of guide boxes to 8,974 um even with the
-# sized nets' guides otherwise kept, and sign-off gave -9.208 ns.
 unset_case_analysis [get_ports scan_en]
 # The margin, the flow's hold_margin, covers what the antenna stage's
 # diodes and route, and the resizer's estimate on the nets that the repair
@@ -164,6 +175,18 @@ proc unchanged_cell {cells_before inst} {
 legalize_only $block $tie_master [list unchanged_cell $cells_before]
 check_placement -verbose
 puts "routed repair: $new_cells cells added, $resized resized, $removed removed"
+set moves {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    lassign [dict get $cells_before $name] master x y
+    lassign [$inst getLocation] new_x new_y
+    set moved [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
+    if {$moved > 0} {
+        lappend moves $moved
+    }
+}
+puts "routed repair: [llength $moves] cells moved by the legalizer, at most [lindex [lsort -real -decreasing [concat $moves 0]] 0] um"
 
 set changed [changed_since $block $before]
 puts "routed repair: [llength $changed] nets to route again"
@@ -174,9 +197,16 @@ puts "routed repair: [llength $changed] nets to route again"
 # routed alone, and in the reroute of all 804 changed nets, net12844 (229
 # um of pins' half perimeter) went from 690 um of guides to 10,175 um and
 # 993 fF, which set a setup miss of -8.231 ns. A net whose pins are the
-# same as before (a cell of it moved) therefore keeps its guides and
-# loses only its wires, and the detailed route takes it within them. Only
-# the nets that the hold buffers made or split are routed globally.
+# same as before (a gate of it was sized or moved) therefore keeps its
+# guides and loses only its wires, and the detailed route takes it within
+# them. Only the nets that the hold buffers made or split are routed
+# globally. The router also routes again every net that the resizer
+# marked, including the nets of sizing moves that it tried and took back,
+# and writes their guides; in a trial of this stage on run 032's route,
+# E2's chain net chain_out[15], whose cells the repair left as they were,
+# went from 48 um of pins' half perimeter to 2,400 um of detailed route.
+# So every net's guides are saved before the global route, and each net
+# other than those it was given gets them back after it.
 global_connect
 set kept_nets {}
 set routed_nets {}
@@ -191,7 +221,41 @@ foreach net $changed {
     }
 }
 puts "routed repair: [llength $kept_nets] nets kept in their guides, [llength $routed_nets] routed globally"
+proc guide_list {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    return $guides
+}
+set all_guides [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set all_guides [$net getName] [guide_list $net]
+}
 reroute_changed $routed_nets $reports/congestion_route_repair.rpt
+set routed_names [lmap net $routed_nets {$net getName}]
+set put_back 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $all_guides $name] || $name in $routed_names} continue
+    set saved [dict get $all_guides $name]
+    if {[guide_list $net] eq $saved} continue
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    foreach entry $saved {
+        lassign $entry layer via_layer x0 y0 x1 y1 congested jumper to_term
+        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $to_term
+    }
+    incr put_back
+}
+puts "routed repair: guides of $put_back nets put back"
 foreach net $kept_nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
