@@ -1204,8 +1204,9 @@ up to that stage).
    legalized with every other cell locked, and only the nets that the
    buffers made or split are routed globally. The global router also
    routes again every net that a resizer move marked, tried moves that
-   were taken back among them, so every net's guides are saved before
-   that route and each other net gets them back after it (in a trial on
+   were taken back among them, so every other net's guides are saved
+   before that route and put back after it (``flow/scripts/reroute.tcl``,
+   which the ECO stage uses too; in a trial on
    run 032's route without this, E2's chain net ``chain_out[15]``, whose
    cells the repair left as they were, went from 48 um of pins' half
    perimeter to 2,400 um of detailed route, and the extracted setup slack

@@ -5,24 +5,69 @@
 
 # Each changed net loses its wires. A global route of a database that holds
 # detailed wires routes only the nets without wires and counts the others'
-# wires as used tracks, so the changed nets get new guides and nothing else
-# moves: on run 021's routed database it routed the two nets of a test edit
-# and left the rest as they were. The incremental mode, started on the routed
-# database, took up no existing net and rerouted only new ones, so a changed
-# net kept its old guide.
+# wires as used tracks, so the changed nets get new guides: on run 021's
+# routed database it routed the two nets of a test edit and left the rest
+# as they were. The incremental mode, started on the routed database, took
+# up no existing net and rerouted only new ones, so a changed net kept its
+# old guide. The router also routes again every net that a resizer move
+# in the session marked, moves that were tried and taken back among them,
+# and writes their guides: in a trial of the routed repair on run 032's
+# route, E2's chain net chain_out[15], whose cells the repair left as
+# they were, went from 48 um of pins' half perimeter to 2,400 um of
+# detailed route. So every other net that has guides keeps them: they are
+# saved before the route and put back after it, and the detailed route
+# takes each such net, if it lost its wires, within its old guides.
 proc reroute_changed {nets report} {
-    global signal_layers clock_layers layer_adjustment
+    global block signal_layers clock_layers layer_adjustment
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     foreach {layer adjustment} $layer_adjustment {
         set_global_routing_layer_adjustment $layer $adjustment
     }
+    set routed [dict create]
     foreach net $nets {
+        dict set routed [$net getName] 1
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    set saved [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $routed [$net getName]]} continue
+        set guides [guide_list $net]
+        if {[llength $guides]} {
+            dict set saved [$net getName] $guides
+        }
+    }
     global_route -congestion_iterations 100 -allow_congestion -verbose \
         -congestion_report_file $report
+    set put_back 0
+    dict for {name guides} $saved {
+        set net [$block findNet $name]
+        if {[guide_list $net] eq $guides} continue
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        foreach entry $guides {
+            lassign $entry layer via_layer x0 y0 x1 y1 congested jumper to_term
+            set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+            $guide setIsJumper $jumper
+            $guide setIsConnectedToTerm $to_term
+        }
+        incr put_back
+    }
+    puts "reroute: [llength $nets] nets routed, guides of $put_back other nets put back"
+}
+
+# Guides of a net, each as layer, via layer, box and flags
+proc guide_list {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    return $guides
 }
 
 # Pins of a net, by instance and pin name

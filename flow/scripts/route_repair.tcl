@@ -200,13 +200,7 @@ puts "routed repair: [llength $changed] nets to route again"
 # same as before (a gate of it was sized or moved) therefore keeps its
 # guides and loses only its wires, and the detailed route takes it within
 # them. Only the nets that the hold buffers made or split are routed
-# globally. The router also routes again every net that the resizer
-# marked, including the nets of sizing moves that it tried and took back,
-# and writes their guides; in a trial of this stage on run 032's route,
-# E2's chain net chain_out[15], whose cells the repair left as they were,
-# went from 48 um of pins' half perimeter to 2,400 um of detailed route.
-# So every net's guides are saved before the global route, and each net
-# other than those it was given gets them back after it.
+# globally; every other net keeps its guides (reroute.tcl).
 global_connect
 set kept_nets {}
 set routed_nets {}
@@ -221,41 +215,7 @@ foreach net $changed {
     }
 }
 puts "routed repair: [llength $kept_nets] nets kept in their guides, [llength $routed_nets] routed globally"
-proc guide_list {net} {
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    return $guides
-}
-set all_guides [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set all_guides [$net getName] [guide_list $net]
-}
 reroute_changed $routed_nets $reports/congestion_route_repair.rpt
-set routed_names [lmap net $routed_nets {$net getName}]
-set put_back 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $all_guides $name] || $name in $routed_names} continue
-    set saved [dict get $all_guides $name]
-    if {[guide_list $net] eq $saved} continue
-    foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
-    }
-    foreach entry $saved {
-        lassign $entry layer via_layer x0 y0 x1 y1 congested jumper to_term
-        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-        $guide setIsJumper $jumper
-        $guide setIsConnectedToTerm $to_term
-    }
-    incr put_back
-}
-puts "routed repair: guides of $put_back nets put back"
 foreach net $kept_nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
