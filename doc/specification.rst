@@ -1153,10 +1153,12 @@ gate area of a small cell and is not taken from the SRAM layout.
 Signal and clock nets route on met1 to met4 (section 8.8); the macros
 obstruct met1 to met4, so every net runs in the channels of section 8.5.
 Every physical stage runs at twelve threads and the ECO stage at three,
-whatever the environment sets: the stages after global placement give
-other results at another count (first global-route overflow 325 in run
-031 at fourteen threads, 329 in run 032 at twelve, from the same files
-up to that stage).
+whatever the environment sets, so that a build runs at the count of the
+recorded run. The clock-tree stage names the SRAM clock buffers in order
+of their nets' names: in order of the nets' handles, which follow the
+session's memory layout, the names went to other nets in another build
+folder, and the first global route then ended at an overflow of 325
+instead of 329 from the same files at the same thread count.
 
 1. Global route of all nets (``flow/scripts/global_route.tcl``). To keep
    its overflow low the router sends some nets far round the macros, clock

@@ -234,8 +234,14 @@ estimate_parasitics -placement
 # A gate's input behind a balance delay cell is driven by that weak cell;
 # with the SRAM's clock pins on it as well, the gate's registers came 1.8
 # ns late. The pins get a buffer of their own there.
+# The nets are taken in order of name: in order of their handles, which
+# follow the memory layout of the session, the buffers' names went to
+# other nets in another build folder, and the global route then ended
+# otherwise (first route overflow 329 from one build folder, 325 from
+# another, with the same files and thread count).
 set sram_buffers 0
-foreach net [lsort -unique [lmap iterm $sram_clock_pins {$iterm getNet}]] {
+foreach name [lsort -unique [lmap iterm $sram_clock_pins {[$iterm getNet] getName}]] {
+    set net [$block findNet $name]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match clock_balance_* [[$driver getInst] getName]]} continue
     # One get_pins a name: a list of names reaches the timer with its
