@@ -1187,36 +1187,29 @@ instead of 329 from the same files at the same thread count.
    route after a repair in that session starts again from a rip-up of
    every net (2 h 05 min in run 028).
 4. Routed repair (``flow/scripts/route_repair.tcl``). The slow and fast
-   corners are extracted, each in a session of its own. Setup is repaired
-   on those parasitics by sizing gates up alone (no buffer, pin swap,
-   clone or removal), so that every net keeps its pins. The detours that
-   set the setup miss come from the global-route stage: each repair's
-   incremental reroute sends nets whose cells moved round the channels
-   that the first route had filled (run 032: E3's chain net
-   ``chain_out[9]`` had 552 um of guides in the first route and 3,257 um
-   after the repairs, and 34 nets were routed more than 1 mm longer than
-   their pins' half perimeter, most of them estimate read-chain nets);
-   sizing gives their drivers the strength for the wires they have. Hold
-   is then repaired with delay buffers at the flow's hold margin of 0.05
-   ns, with scan_en released. The resizer takes back a buffer after which
-   its driver's slew rises by more than a fifth, so each endpoint still
-   under the margin whose setup slack is at least 2 ns then gets a
-   ``dlygate4sd3_1`` in front of it (run 032: write_part[13]/SCD of the
-   estimate memory, -0.002 ns before). The new and resized cells are
-   legalized with every other cell locked, and only the nets that the
-   buffers made or split are routed globally. The global router also
-   routes again every net that a resizer move marked, tried moves that
-   were taken back among them, so every other net's guides are saved
-   before that route and put back after it (``flow/scripts/reroute.tcl``,
-   which the ECO stage uses too; in a trial on
-   run 032's route without this, E2's chain net ``chain_out[15]``, whose
-   cells the repair left as they were, went from 48 um of pins' half
-   perimeter to 2,400 um of detailed route, and the extracted setup slack
-   from -3.877 ns to -6.102 ns; in run 031 sizing without any guide kept
-   reached -2.022 ns by its own estimate, and sign-off gave -8.231 ns and
-   -9.208 ns). A net whose pins are unchanged loses only its wires, and
-   the detailed route runs from the database's wires and takes it within
-   its guides.
+   corners are extracted, each in a session of its own. The setup miss
+   comes from detours that the global-route stage makes: each repair
+   there is followed by an incremental reroute of the nets whose cells
+   moved, which sends them round the channels that the first route had
+   filled, most of them estimate read-chain nets. Setup is repaired on
+   the extracted parasitics by sizing gates up alone (no buffer, pin
+   swap, clone or removal), so that every net keeps its pins. Hold is
+   then repaired with delay buffers at the flow's hold margin of 0.05 ns,
+   with scan_en released; each endpoint that the resizer leaves under the
+   margin and whose setup slack is at least 2 ns gets a ``dlygate4sd3_1``
+   in front of it, since the resizer takes back a buffer after which its
+   driver's slew rises by more than a fifth. The new and resized cells are
+   legalized with every other cell locked. Each net on the worst path of
+   a failing endpoint whose guides are at least 200 um longer than in the
+   first global route takes its first-route guides back and loses its
+   wires; a pin that the repairs moved out of them is joined to them by a
+   patch of guides. Only the nets that the buffers made or split are
+   routed globally. The global router also routes again every net that a
+   resizer move marked, tried moves that were taken back among them, so
+   every other net's guides are saved before that route and put back
+   after it (``flow/scripts/reroute.tcl``, which the ECO stage uses too).
+   The detailed route then runs from the database's wires and takes each
+   net without wires within its guides.
 5. Antenna stage (``flow/scripts/route_antennas.tcl``): the repair
    places diodes on the detailed route with every wire kept, and one
    detailed route of up to 20 iterations, in that session and from the

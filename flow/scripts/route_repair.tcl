@@ -215,6 +215,162 @@ foreach net $changed {
     }
 }
 puts "routed repair: [llength $kept_nets] nets kept in their guides, [llength $routed_nets] routed globally"
+
+# Detours. Each repair of the global-route stage is followed by an
+# incremental reroute of the nets whose cells moved, with every other net
+# in place, and that reroute sends them round the channels that the first
+# route had filled: the guides of E3's chain net chain_out[9] went from
+# 552 um in run 032's first route to 3,257 um. A net on the worst path of
+# a failing endpoint whose guides are now at least detour_min um longer
+# than in the first route (route_first.guide, which the global-route stage
+# writes) takes its first-route guides back and loses its wires; a pin
+# that a repair moved out of them is joined to their nearest tile by a
+# patch of guides (pin_patch). The detailed route then takes it within
+# them. On run 032's route after this stage's sizing, two such nets
+# (net13111, 1,571 um, and E1's chain_out[24], 2,082 um) took setup at ss
+# from -2.700 to -2.085 ns on extracted parasitics, and the detailed route
+# ended at 8 violations as before.
+set detour_min  200.0
+set first_guides $run/route_first.guide
+if {![file exists $first_guides]} {
+    error "no guides of the first global route at $first_guides"
+}
+set on_failing [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            dict set on_failing [get_full_name $net] 1
+        }
+    }
+}
+foreach net $routed_nets {
+    dict unset on_failing [string map {\\ {}} [$net getName]]
+}
+# The guide file names nets as the database does, brackets escaped
+set first [dict create]
+set file [open $first_guides r]
+set name ""
+set current ""
+while {[gets $file line] >= 0} {
+    set line [string trim $line]
+    if {$current eq ""} {
+        if {$line eq "("} {
+            set current [expr {[dict exists $on_failing [string map {\\ {}} $name]] ? $name : "-"}]
+            set boxes {}
+        } else {
+            set name $line
+        }
+    } elseif {$line eq ")"} {
+        if {$current ne "-"} {
+            dict set first $current $boxes
+        }
+        set current ""
+    } elseif {$current ne "-"} {
+        if {[llength $line] != 5} {
+            close $file
+            error "unread guide line of $current in $first_guides: $line"
+        }
+        lappend boxes $line
+    }
+}
+close $file
+proc guide_length {boxes} {
+    set total 0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        incr total [expr {abs(($x1 - $x0) - ($y1 - $y0))}]
+    }
+    return $total
+}
+set tech [ord::get_db_tech]
+set tile [expr {round(6.9 * $dbu)}]
+set layer_order {li1 met1 met2 met3 met4}
+# Tile of a point, as a box
+proc tile_box {x y} {
+    global tile
+    set tx [expr {($x / $tile) * $tile}]
+    set ty [expr {($y / $tile) * $tile}]
+    return [list $tx $ty [expr {$tx + $tile}] [expr {$ty + $tile}]]
+}
+# Boxes that join the tile of a pin that lies outside a net's guides to the
+# nearest tile of those guides: li1 and met1 on the pin's tile, met1 along
+# the row, met2 along the column, and every layer from met1 up to the
+# guide's own on the tile that they reach.
+proc pin_patch {pin boxes} {
+    global tile layer_order
+    lassign [tile_box [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]] px0 py0 px1 py1
+    set best ""
+    set nearest -1
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1 layer
+        set tx [expr {min(max($px0, $x0), $x1 - $tile)}]
+        set ty [expr {min(max($py0, $y0), $y1 - $tile)}]
+        set distance [expr {abs($tx - $px0) + abs($ty - $py0)}]
+        if {$nearest < 0 || $distance < $nearest} {
+            set nearest $distance
+            set best [list $tx $ty $layer]
+        }
+    }
+    lassign $best tx ty layer
+    set patch [list [list $px0 $py0 $px1 $py1 li1] [list $px0 $py0 $px1 $py1 met1]]
+    lappend patch [list [expr {min($px0, $tx)}] $py0 [expr {max($px0, $tx) + $tile}] $py1 met1]
+    lappend patch [list $tx $py0 [expr {$tx + $tile}] $py1 met2]
+    lappend patch [list $tx [expr {min($py0, $ty)}] [expr {$tx + $tile}] [expr {max($py0, $ty) + $tile}] met2]
+    set top [lsearch $layer_order $layer]
+    for {set index 1} {$index <= max($top, 2)} {incr index} {
+        lappend patch [list $tx $ty [expr {$tx + $tile}] [expr {$ty + $tile}] [lindex $layer_order $index]]
+    }
+    return $patch
+}
+set given_back 0
+set patched_pins 0
+dict for {name boxes} $first {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set now [lmap guide [$net getGuides] {
+        set box [$guide getBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    set longer [expr {([guide_length $now] - [guide_length $boxes]) / double($dbu)}]
+    if {$longer < $detour_min} continue
+    set patches {}
+    foreach iterm [$net getITerms] {
+        set pin [$iterm getBBox]
+        set hit 0
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$pin xMax] >= $x0 && [$pin xMin] <= $x1 && [$pin yMax] >= $y0 && [$pin yMin] <= $y1} {
+                set hit 1
+                break
+            }
+        }
+        if {!$hit} {
+            lappend patches {*}[pin_patch $pin $boxes]
+            incr patched_pins
+        }
+    }
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    foreach box [concat $boxes $patches] {
+        lassign $box x0 y0 x1 y1 layer_name
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "unknown layer $layer_name in the guides of $name"
+        }
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "detour given back: $name, [format %.0f $longer] um of guides, [expr {[llength $patches] > 0}] pin patch"
+    incr given_back
+}
+puts "routed repair: [dict size $on_failing] nets on failing paths, $given_back given their first-route guides back, $patched_pins pins joined to them"
+
 reroute_changed $routed_nets $reports/congestion_route_repair.rpt
 foreach net $kept_nets {
     if {[$net getWire] ne "NULL"} {
