@@ -92,6 +92,20 @@ The flow's stages are described in the specification, section 8.10, and
 the ECO stage in `eco/README.rst`, section 6. How each setting came to be
 is in the runs table and records (`runs/README.rst`).
 
+The flow changed after run 032 (commits 8d1e2f0 and 57de2da): the
+routed repair now sizes gates up for setup on the extracted route, every
+net keeps its guides through the global route of the hold buffers' nets,
+and each net on a failing path that the global-route stage's reroutes
+sent round the channels takes its first-route guides back; the clock-tree
+stage names the SRAM clock buffers in order of their nets' names
+(specification, section 8.10; `runs/033_route_detours.rst`). On run
+032's detailed route the new routed repair took the extracted setup
+slack at ss from -3.877 ns to -2.077 ns. Run 033, the layout of both
+revisions with this flow from a clean checkout, had not finished when
+this was written: run 032 (the RTL of 271a712, flow of 436a86a) is the
+last finished layout, and the figures below and in `signoff/pending`
+are its own.
+
 Open, each with its figure and cause in `signoff/pending` (run 032):
 
 - Base revision (`SIGNOFF OPEN`, 25 passed). Setup misses by 3.875 ns at
@@ -100,9 +114,8 @@ Open, each with its figure and cause in `signoff/pending` (run 032):
   fF. Sizing on the routed database reached -2.022 ns by the resizer's
   own estimate in run 031, but the global route that follows a resizer
   move sent the moved nets round every other net's wires (sign-off
-  -8.231 ns and -9.208 ns), so the flow's routed repair places hold
-  buffers and delay cells alone (`runs/031_route_repair.rst`, section
-  6). Clock slew is 271.93 ps at tt on 24 pins: a leaf net of the ring
+  -8.231 ns and -9.208 ns), so the flow of 436a86a placed hold buffers
+  and delay cells alone in its routed repair. Clock slew is 271.93 ps at tt on 24 pins: a leaf net of the ring
   clock's tree runs from its buffer at y 982 um to the ring_dout
   registers at the north edge, 884 um of pins in y. Also open: 3,340
   slew and 15 capacitance misses at ss (83 and 4 at tt, 35 and 1 at
