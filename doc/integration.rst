@@ -21,12 +21,14 @@ null threshold in the slicer (section 8). Both have the same ports and
 outline.
 
 Every figure in these notes names the run that produced it. The latest
-layout is run 032, the RTL of commit 271a712 at the outline of RTL freeze
-(2,368.24 x 1,822.4 um), with the sign-off verdict ``SIGNOFF OPEN`` (every
-miss on the pending list: setup, routing, antenna, slew and clock slew).
-The views, the demapper pin order and the figures of these notes come from
-run 028, the RTL of commit b75f15c, and were not made again from run 032.
-Neither is signed off. Figures marked run 006 come from the first full
+layout is run 033, the RTL of commit 271a712 at the outline of RTL freeze
+(2,368.24 x 1,822.4 um) with the flow of commit 57de2da, with the
+base revision's sign-off verdict ``SIGNOFF OPEN`` (every miss on the
+pending list: setup by 0.808 ns at ss, routing, antenna, slew and clock
+slew). The demapper pin order was made again from run 033's final
+database. The views and the other figures of these notes come from run
+028, the RTL of commit b75f15c, and were not made again from runs 032 and
+033. Neither is signed off. Figures marked run 006 come from the first full
 pass on the trial outline of 2,400 x 1,850 um and serve only to check the
 views; all figures are replaced by those of the release run.
 

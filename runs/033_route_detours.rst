@@ -147,3 +147,84 @@ routed globally. 268 nets lay on failing paths; four took their
 first-route guides back (``_18576_``, 421 um, and E1's
 ``chain_out[18]`` and ``chain_out[22]`` and E3's ``chain_out[1]``, about
 2 mm each), with four pins joined to them.
+The routed repair's detailed route ended at 48 violations (19
+iterations; its start database held 675 nets without wires). The antenna
+stage found 95 antenna nets, placed 400 diodes and ended its route at 10
+violations with 12 antenna nets left. Stage times: detailed route 3,692
+s, routed repair 4,812 s, antenna stage 1,689 s, final 19 s; 3 h 43 min
+for the stages in all, with the probes of section 3 beside them. Final
+database sha256 631726cc....
+
+6 Sign-off of the base revision
+===============================
+
+``signoff run signoff/boxelder.toml`` (eight jobs, 14 minutes) in the
+clean checkout: ``SIGNOFF FAIL``, 23 passed, on the record check alone
+(setup -0.808 ns and 1,412 excepted endpoints, recorded -3.875 ns and
+1,414). The lock check had nothing to compare there, since the checkout
+lies outside the project's workspace. The pending list was renewed with
+this run's figures, ``--only
+slack,exceptions,constrained,size,placement,routing,power --record``
+wrote them to ``runs/signoff.csv``, and a second full run gave
+``SIGNOFF OPEN``, 24 passed. Open, each on the pending list:
+
+- setup -0.808 ns at ss_100C_1v60, 46 of 9,469 endpoints, 20.0 ns in
+  all, from ``u_estimate_memory.bank_2[0]`` to
+  ``u_estimate_memory.wait_re[10]`` through the bank select and the read
+  chain of E0 to E3, with no net on it over 200 fF (run 032: -3.875 ns
+  on 485 endpoints; run 025: -2.748 ns on 122); tt +2.590 ns, ff +2.833
+  ns;
+- hold passes at every corner: +0.302 ns at ss, +0.134 ns at tt, +0.050
+  ns at ff;
+- routing 5 items, all met1 spacing with the notch's obstructions at its
+  west edge (x 1,184.0 um, y 580 to 881 um); no short;
+- 12 antenna nets;
+- clock slew 265.63 ps at tt on 24 pins, on the ring clock's leaf net
+  ``clknet_3_3_0_ring_clk``;
+- 3,310 slew and 2 capacitance misses at ss, 94 and 1 at tt, 21 and 1
+  at ff.
+
+Passed: design, size, structure, placement (41,987 cells, 433,522 um2),
+grid, crossings, macros, parasitics, corners, equivalence, the bench,
+coverage (99.6% lines, 98.4% branches), mutants (30 of 30, 19 of 20
+control), gate-level simulation (24 runs), power (128.7 mW), IR (0.25%),
+port skew (0.188 ns), constraints, exceptions, DRC (0 markers), LVS and
+goals.
+
+``make own``: four-state, scan shift, slice netlist and clock skew pass
+(largest deviation 0.208 ns from the clk port registers' mean of 4.917
+ns at ss; ring clock 0.061 ns); utilization fails at 41.05%, as in runs
+031 and 032.
+
+Against the figures before the first round of repairs (run 025): setup
+-0.808 ns (-2.748), own clock skew 0.208 ns (0.264), DRC 0 (25), LVS
+clean (4 shorts), routing 5 items with no short (60 items, 5 shorts),
+antenna 12 nets (19), clock slew 265.63 ps (281.05), utilization 41.05%
+(40.78%).
+
+7 ECO revision
+==============
+
+``make eco-layout`` (the ECO stage of 57de2da, three threads, on run
+033's final database) started when the base revision's final database was
+written; it had not finished when this record was last written, so no
+ECO sign-off of run 033 is recorded. Run 032's ECO revision (the ECO stage
+of 436a86a on run 032's final database) is the last finished one, and
+the pending list's ``boxelder_eco`` rows give its figures.
+
+8 What the run decided
+======================
+
+- The routed repair sizes gates for setup on the extracted route, every
+  net outside the global route of the changed nets keeps its guides, and
+  nets on failing paths take their first-route guides back. Setup at ss
+  went from -3.875 ns (run 032) to -0.808 ns, on 46 endpoints.
+- The clock-tree stage no longer depends on the build folder. The same
+  files gave run 031's global route from one folder and run 032's from
+  another; pinning the thread count had not been the cause of that
+  difference. Whether a clean checkout of 57de2da in a third folder gives
+  this run's figures was not tried.
+- The global-route stage still makes the detours; the routed repair
+  gives back those on failing paths with a pin within reach, and the
+  others stay (section 5: 268 nets on failing paths, four of them
+  detoured).

@@ -95,6 +95,9 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 031   ECO stage, ECO sign-off (43)       7561855   GDS            -3.093      -304.7     +0.021    -      2 (4)            434,229 um2
 032   Twelve threads, sign-off (44)      436a86a   GDS            -3.875      -516.0     +0.052    489    0 (4)            432,570 um2
 032   ECO stage, ECO sign-off (45)       436a86a   GDS            -3.951      -564.7     +0.056    -      0 (4)            433,625 um2
+033   Sizing kept in guides, probe (46)  f7ca423   detail route   -2.700      -443.6     +0.052    -      8 (10)           -
+033   First-route guides back (46)       57de2da   detail route   -2.077      -359.1     +0.052    -      14 (10)          -
+033   Clean checkout, sign-off (47)      57de2da   GDS            -0.808      -20.0      +0.050    557    0 (4)            433,522 um2
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
@@ -141,6 +144,8 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 (43) The ECO stage on run 031's final database (134 new cells, 28 base gates swept; its repair on the routed database sized 12 ECO cells and routed 25 nets again), then signoff run signoff/boxelder_eco.toml (SIGNOFF FAIL, 23 passed, the record check alone failing on run 029's figures; after --record a second run gave SIGNOFF OPEN, 24 passed); the worst path is a base path (runs/031_route_repair.rst, section 7).
 (44) The flow of 436a86a from an empty build folder on a new machine, every physical stage at twelve threads (run 031: fourteen): 113 violations after the first detailed route, 22 hold buffers and 1 delay cell on the route, 321 diodes in the antenna stage, 8 router violations after it; full sign-off (SIGNOFF FAIL, 22 passed: the record check on run 031's figures and the DRC and LVS pending rows with nothing under them; after --record and without those rows a second run gave SIGNOFF OPEN, 25 passed); routing 4 items, no short; 10 antenna nets; own clock-skew check passes at 0.197 ns (runs/032_pinned_threads.rst).
 (45) The ECO stage of 436a86a (three threads) on run 032's final database (134 new cells, 28 base gates swept; its repair on the routed database sized 11 ECO cells and routed 21 nets again; 16 router violations after its last route), then signoff run signoff/boxelder_eco.toml (SIGNOFF FAIL, 23 passed: the record check on run 031's figures and the DRC and LVS pending rows with nothing under them; after --record and without those rows a second run gave SIGNOFF OPEN, 26 passed); 30 antenna nets; the worst path is a base path (runs/032_pinned_threads.rst, section 5).
+(46) The routed repair stage with setup sizing added, in a scratch session on run 032's detailed route (four threads for the second): every net's guides put back after the global route of the hold buffers' nets, then five nets on failing paths given their first-route guides back; extracted parasitics of the repaired route, not sign-off (runs/033_route_detours.rst, section 3).
+(47) The flow of 57de2da from a clean checkout at twelve threads, SRAM clock buffers named in order of their nets' names: 55 violations after the first detailed route, 304 gates sized and 13 hold buffers on the route, four nets given their first-route guides back, 400 diodes in the antenna stage, 10 router violations after it; full sign-off (SIGNOFF FAIL, 23 passed, the record check alone on run 032's figures; after --record a second run gave SIGNOFF OPEN, 24 passed); routing 5 items, no short; 12 antenna nets; own clock-skew check passes at 0.208 ns (runs/033_route_detours.rst).
 
 2 Records
 =========
@@ -177,7 +182,9 @@ with the first layout of the RTL of 271a712 (030), and that RTL's layout
 to GDS with antennas repaired on the guides and on the route, the
 repair on the detailed route and both revisions' sign-off (031), and the
 same layout at a pinned twelve threads with delay cells after the routed
-hold repair, both revisions signed off (032).
+hold repair, both revisions signed off (032), and the routed repair's
+sizing with every net's guides kept and failing nets' first-route guides
+given back, with the clean layout and sign-off (033).
 Run 004 is the flow as CI runs it,
 from a clean checkout at eight threads; its figures come from the flow's
 own placement report and the floorplan target script, and need no record

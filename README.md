@@ -10,38 +10,38 @@ echo beyond the guard interval leaves from the previous symbol, and returns
 each carrier times the conjugate channel estimate with a CSI value. The
 configuration arrives on an 8-bit register ring on its own clock.
 
-![Routed layout, run 032 (the RTL of 271a712, flow of 436a86a), metal layers](runs/images/routed_032.png)
+![Routed layout, run 033 (the RTL of 271a712, flow of 57de2da), metal layers](runs/images/routed_033.png)
 
 ## Targets and results
 
 Each figure names the run and the commit it comes from. The table lists the
 targets of the block specification against what has been measured so far.
-The layout of record is run 032: the flow of 436a86a on the RTL of record,
-271a712, to GDS and full sign-off on extracted parasitics, every physical
-stage at the pinned twelve threads. The first sign-off run failed on its
-record check, which held run 031's figures (made at fourteen threads),
-and on the DRC and LVS rows of the pending list, under which nothing
-failed any more; after `--record` and with those rows removed a second
-full run gave `SIGNOFF OPEN` (25 passed), every miss on the pending
+The layout of record is run 033: the flow of 57de2da on the RTL of
+record, 271a712, from a clean checkout at the pinned thread counts, to GDS
+and full sign-off on extracted parasitics. The base revision's first
+sign-off run failed on its record check alone, which held run 032's
+figures; after the pending list was renewed and `--record` written, a
+second full run gave `SIGNOFF OPEN` (24 passed; the lock check has nothing to compare in a
+checkout outside the project's workspace), every miss on the pending
 list with its figure. The design is not signed off.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | 6,817 clocks per symbol | 6,817 (`bench_symbol_cycles`) | run 021, 5cc98b7 |
 | Latency | at most 32 clocks, constant | 25 (`bench_latency_cycles`, TAPS = 6) with `dm_ready` high; stalls and gaps add to it as the interface specification's section 3.2 states | run 021, 5cc98b7 |
-| Bench runs | every run passes | 12 of 12 pass on the RTL of 271a712 (ECO revision 12 of 12); on its synthesized and routed netlists (gatesim, 24) | run 032, 436a86a |
-| Coverage | 90% lines and branches | 99.6% lines, 98.4% branches | run 032, 271a712 |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (ECO revision: the same) | run 032, 271a712 |
-| Cells | about 37,000 placed | 37,822 synthesized (sign-off's size check passes: 35,572 logic cells under 1.5 x 37,000); 41,844 placed with taps, buffers and diodes; 432,570 um2 of cells | run 032, 436a86a |
-| Core clock | 75 MHz at ss_100C_1v60, hold at ff_n40C_1v95 | setup WNS -3.875 ns at ss_100C_1v60 (485 of 9,470 endpoints, 516 ns in all) on the estimate read chain (Status); hold passes at every corner (+0.052 ns at ff) | run 032, 436a86a |
-| Utilization | 45% at the start | 41.05% on the placed database (own check, fails: 45% within 2 points) | run 032, 436a86a |
-| Die area | at most 4,330,000 um2 | 4,315,881 um2 (2,368.24 x 1,822.4 um, 1.3:1) | run 032, 436a86a |
-| Routing | met1 to met4, no violation | 8 router violations after the antenna stage; 4 items in sign-off's check, all met1 spacing at the notch's west edge, no short; 10 antenna nets | run 032, 436a86a |
-| Static IR drop | 3% per rail | 0.25% (4.55 mV), fed at the met5 strap ends | run 032, 436a86a |
-| Power | (estimate) | 128.9 mW | run 032, 436a86a |
-| DRC, LVS | clean | DRC 0 markers; LVS clean (SRAMs as black boxes) | run 032, 436a86a |
-| Clocks | port skew 0.5 ns, clock slew 150 ps | port skew passes (0.200 ns); own check passes (largest deviation 0.197 ns from the clk port registers' mean at ss, limit 0.3); clock slew 271.93 ps at tt on 24 pins (Status) | run 032, 436a86a |
-| ECO | at most 150 cells added or moved | 134 new cells on run 032's final database (4 flops and 74 gates of the patch, 30 repair cells, 26 isolation buffers) and 28 base gates swept; sign-off counts 134 cells changed (goal passes); frozen and equiv pass; ECO revision `SIGNOFF OPEN`, 26 passed: setup -3.951 ns at ss on 506 endpoints, a base path; hold +0.056 ns at ff; DRC and LVS clean; own checks pass | run 032, 436a86a |
+| Bench runs | every run passes | 12 of 12 pass on the RTL of 271a712 (ECO revision 12 of 12); on its synthesized and routed netlists (gatesim, 24) | run 033, 57de2da |
+| Coverage | 90% lines and branches | 99.6% lines, 98.4% branches | run 033, 271a712 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (ECO revision: the same) | run 033, 271a712 |
+| Cells | about 37,000 placed | 37,822 synthesized (sign-off's size check passes: 35,572 logic cells under 1.5 x 37,000); 41,987 placed with taps, buffers and diodes; 433,522 um2 of cells | run 033, 57de2da |
+| Core clock | 75 MHz at ss_100C_1v60, hold at ff_n40C_1v95 | setup WNS -0.808 ns at ss_100C_1v60 (46 of 9,469 endpoints, 20.0 ns in all) on the estimate read chain (Status); tt +2.590 ns, ff +2.833 ns; hold passes at every corner (+0.050 ns at ff) | run 033, 57de2da |
+| Utilization | 45% at the start | 41.05% on the placed database (own check, fails: 45% within 2 points) | run 033, 57de2da |
+| Die area | at most 4,330,000 um2 | 4,315,881 um2 (2,368.24 x 1,822.4 um, 1.3:1) | run 033, 57de2da |
+| Routing | met1 to met4, no violation | 10 router violations after the antenna stage; 5 items in sign-off's check, all met1 spacing at the notch's west edge, no short; 12 antenna nets | run 033, 57de2da |
+| Static IR drop | 3% per rail | 0.25% (4.55 mV), fed at the met5 strap ends | run 033, 57de2da |
+| Power | (estimate) | 128.7 mW | run 033, 57de2da |
+| DRC, LVS | clean | DRC 0 markers; LVS clean (SRAMs as black boxes) | run 033, 57de2da |
+| Clocks | port skew 0.5 ns, clock slew 150 ps | port skew passes (0.188 ns); own check passes (largest deviation 0.208 ns from the clk port registers' mean at ss, limit 0.3); clock slew 265.63 ps at tt on 24 pins (Status) | run 033, 57de2da |
+| ECO | at most 150 cells added or moved | 134 new cells on run 032's final database (4 flops and 74 gates of the patch, 30 repair cells, 26 isolation buffers) and 28 base gates swept; sign-off counts 134 cells changed (goal passes); frozen and equiv pass; ECO revision `SIGNOFF OPEN`, 26 passed: setup -3.951 ns at ss on 506 endpoints, a base path; hold +0.056 ns at ff; DRC and LVS clean; own checks pass | run 032, 436a86a (the ECO layout of run 033 had not finished) |
 
 ## RTL freeze and the changes after it
 
@@ -72,7 +72,7 @@ Changes after the freeze:
   follows it (section 4.4). The `weak` run checks it.
 
 The RTL of record is that of 271a712: 37,822 cells synthesized. Its
-layout is run 032, whose sign-off ran the bench, mutants, coverage,
+layout is run 033, whose sign-off ran the bench, mutants, coverage,
 equivalence and gate-level simulation on it.
 
 ## Status
@@ -92,49 +92,38 @@ The flow's stages are described in the specification, section 8.10, and
 the ECO stage in `eco/README.rst`, section 6. How each setting came to be
 is in the runs table and records (`runs/README.rst`).
 
-The flow changed after run 032 (commits 8d1e2f0 and 57de2da): the
-routed repair now sizes gates up for setup on the extracted route, every
-net keeps its guides through the global route of the hold buffers' nets,
-and each net on a failing path that the global-route stage's reroutes
-sent round the channels takes its first-route guides back; the clock-tree
-stage names the SRAM clock buffers in order of their nets' names
-(specification, section 8.10; `runs/033_route_detours.rst`). On run
-032's detailed route the new routed repair took the extracted setup
-slack at ss from -3.877 ns to -2.077 ns. Run 033, the layout of both
-revisions with this flow from a clean checkout, had not finished when
-this was written: run 032 (the RTL of 271a712, flow of 436a86a) is the
-last finished layout, and the figures below and in `signoff/pending`
-are its own.
+Open, each with its figure and cause in `signoff/pending`:
 
-Open, each with its figure and cause in `signoff/pending` (run 032):
-
-- Base revision (`SIGNOFF OPEN`, 25 passed). Setup misses by 3.875 ns at
-  ss on 485 endpoints, on the estimate read chain, whose chain nets the
-  global router sends round the macros; bank 3's chain buffer drives 591
-  fF. Sizing on the routed database reached -2.022 ns by the resizer's
-  own estimate in run 031, but the global route that follows a resizer
-  move sent the moved nets round every other net's wires (sign-off
-  -8.231 ns and -9.208 ns), so the flow of 436a86a placed hold buffers
-  and delay cells alone in its routed repair. Clock slew is 271.93 ps at tt on 24 pins: a leaf net of the ring
+- Base revision (run 033, `SIGNOFF OPEN`, 24 passed). Setup misses by
+  0.808 ns at ss on 46 endpoints, on the path from the estimate memory's
+  bank select through the read chain of all four column B and C banks
+  and the arithmetic after it; no net on it is over 200 fF. Before the
+  mends of b75f15c the miss was -2.748 ns (run 025), and in run 032
+  -3.875 ns, where the global-route stage's incremental reroutes after
+  each repair had sent chain nets round the filled B/C channel (E3's
+  `chain_out[9]`: 552 um of guides in the first route, 3,257 um after
+  the repairs). The routed repair now sizes gates on the extracted
+  route and gives such nets on failing paths their first-route guides
+  back (specification, section 8.10; `runs/033_route_detours.rst`).
+  Clock slew is 265.63 ps at tt on 24 pins: a leaf net of the ring
   clock's tree runs from its buffer at y 982 um to the ring_dout
-  registers at the north edge, 884 um of pins in y. Also open: 3,340
-  slew and 15 capacitance misses at ss (83 and 4 at tt, 35 and 1 at
-  ff); routing 4 items, all met1 spacing at the notch's west edge; 10
-  antenna nets; utilization 41.05% against 45% within 2 points (own
+  registers at the north edge, 884 um of pins in y. Also open: 3,310
+  slew and 2 capacitance misses at ss (94 and 1 at tt, 21 and 1 at ff);
+  routing 5 items, all met1 spacing at the notch's west edge, no short;
+  12 antenna nets; utilization 41.05% against 45% within 2 points (own
   check), from the smaller netlist in the freeze outline. Hold passes at
   every corner; DRC and LVS are clean.
-- ECO revision (the ECO stage of 436a86a on run 032's final database,
-  `SIGNOFF OPEN`, 26 passed after its record was renewed; frozen,
-  equivalence, bench, mutants, coverage, gate-level simulation, DRC, LVS
-  and the goal pass): setup -3.951 ns at ss on 506 endpoints, the base
-  revision's read-chain path; 3,548 slew and 22 capacitance misses at ss;
-  30 antenna nets (the stage repairs none); the base revision's routing
-  items and clock slew. Own checks: four-state, scan shift and clock skew
-  pass (largest deviation 0.187 ns at ss). Its rows are in
-  `signoff/pending` under `boxelder_eco`.
+- ECO revision: the ECO stage of 57de2da on run 033's final database had
+  not finished when this was written. The last finished ECO layout is
+  run 032's (the ECO stage of 436a86a on run 032's final database,
+  `SIGNOFF OPEN`, 26 passed: setup -3.951 ns at ss on 506 endpoints, the
+  base revision's read-chain path; 3,548 slew and 22 capacitance misses
+  at ss; 30 antenna nets; own checks pass), and the rows under
+  `boxelder_eco` in `signoff/pending` give its figures.
 - The hand-off views (`make views`) and the integration notes' sign-off
   comparison are of run 028's layout (the RTL of b75f15c); they were not
-  made again from run 032.
+  made again from runs 032 and 033. The demapper pin order was made again
+  from run 033's final database and is unchanged but for its sha256.
 - One control mutant survives (`hold_open` in the ring node stuck at 1). It
   could only show with a ring clock faster than `clk`, so no test within the
   specification can see it (Design Review, section 5).
@@ -177,10 +166,10 @@ the flow's own, at that thread count.
 `make signoff` rebuilds every stage from the committed files to GDS, runs
 the full `signoff run` and then the project's own checks, and then the ECO
 revision's bench, mutants, layout, full sign-off and own checks. In run
-032 the stages of the base revision's flow took about 2 h 27 min in all
-on twelve threads (global route 23 min, detailed route 69 min, routed
-repair 20 min, antenna stage 24 min) and its sign-off about 13 minutes
-on eight jobs; it runs outside CI.
+033 the stages of the base revision's flow took about 3 h 43 min in all
+on twelve threads, with probes running beside them (global route 36
+min, detailed route 62 min, routed repair 80 min, antenna stage 28 min),
+and its sign-off about 14 minutes on eight jobs; it runs outside CI.
 
 | Command | What it does |
 |---|---|
@@ -210,7 +199,7 @@ its `--inject` option builds at run time.
 |---|---|---|
 | Four-state | `make four-state` | The RTL in Icarus Verilog with the kit's SRAM and clock gate models. Both resets are held with every input known, then 1,200 clocks run with traffic on both streams and the ring. No control output (`fft_ready`, `dm_valid`, `dm_start`, `dm_pilot`, `ring_dout_valid`) may be unknown after reset, `scan_out` stays 0, and data must be known whenever its valid is high. It tests both resets together only. |
 | Scan shift | `make scan-shift` | The final netlist, traced from each `scan_out` to its `scan_in` through buffers (every flop on exactly one chain of one clock, at most 600 long), then simulated in shift mode with a random pattern 100 bits longer than the longest chain. Every bit must come out after exactly the traced length. No delays, so shift timing is left to sign-off. |
-| Utilization | `make utilization` | The placed database's cell area against the free area, to the specification's 45% within 2 points. |
+| Utilization | 45% at the start | 41.05% on the placed database (own check, fails: 45% within 2 points) | run 033, 57de2da |
 | Clock skew | `make clock-skew` | Insertion delay and skew of the clock at the port registers of the final database, at ss_100C_1v60 (late) and ff_n40C_1v95 (early), with the extracted parasitics of the last full sign-off run, and the arrivals of the bank slices, the interpolator and the canceller beside them. A port register more than 300 ps from the mean fails. |
 | Slice netlist | `make slice-netlist` | The synthesized netlist holds every bank slice's macro and every bit of its `chain_out`, each driven by one cell and loading at least one. |
 
