@@ -205,12 +205,39 @@ antenna 12 nets (19), clock slew 265.63 ps (281.05), utilization 41.05%
 7 ECO revision
 ==============
 
-``make eco-layout`` (the ECO stage of 57de2da, three threads, on run
-033's final database) started when the base revision's final database was
-written; it had not finished when this record was last written, so no
-ECO sign-off of run 033 is recorded. Run 032's ECO revision (the ECO stage
-of 436a86a on run 032's final database) is the last finished one, and
-the pending list's ``boxelder_eco`` rows give its figures.
+``make eco-layout``: the ECO stage of 57de2da, on three threads, on run
+033's final database. The patch added 4 registers and 74 gates and swept
+28 base gates; the stage added 28 repair cells and 26 isolation buffers
+and gave 26 base cells their master back: 132 new cells. Its first route
+of the 232 changed nets ended iteration 9 at 10 violations (no other
+net's guides changed in that global route). On that route, extracted at
+ss, the worst setup slack was -0.835 ns; the repair on the route sized 1
+ECO cell and routed 5 nets again (the guides of 7 other nets that the
+resizer had marked were put back), and the route after it ended at 20
+violations. The stage ran beside the base revision's sign-off and ended
+in 44 minutes.
+
+``signoff run signoff/boxelder_eco.toml --only
+slack,exceptions,constrained,size,placement,routing,power,frozen,goals
+--record`` (twelve jobs) renewed the record from run 032's figures, and
+the full run (twelve jobs) gave ``SIGNOFF OPEN``, 25 passed. Open, each
+on the pending list: setup -0.836 ns at ss on 52 endpoints, 21.7 ns in
+all, on the base revision's read-chain path (run 032: -3.951 ns; run
+026: -4.624 ns); 3,488 slew and 7 capacitance misses at ss, the worst on
+the ECO's own net (``eco_38548_/Y`` drives 301 fF, 5.25 ns slew at its
+loads), 139 and 2 at tt, 41 and 2 at ff; 28 antenna nets (run 026: 68);
+the base revision's 5 routing items and clock slew (265.88 ps). Passed:
+frozen, equivalence (4,561 registers), the bench, coverage (99.5% lines,
+98.2% branches), mutants (30 of 30, 19 of 20 control), gate-level
+simulation, crossings, placement (42,091 cells), power (128.5 mW), IR
+(0.25%), port skew (0.185 ns), DRC, LVS and the goals (132 cells
+changed, at most 150); hold +0.052 ns at ff.
+
+``make eco-own``: four-state, scan shift and clock skew pass (largest
+deviation 0.203 ns from the clk port registers' mean of 4.939 ns at ss).
+
+``.ci/run`` on a clean clone of 8191dd6 with an empty HOME, mostly beside the
+ECO stage: 10 passed, 0 failed, 1,064 s.
 
 8 What the run decided
 ======================

@@ -98,6 +98,7 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 033   Sizing kept in guides, probe (46)  f7ca423   detail route   -2.700      -443.6     +0.052    -      8 (10)           -
 033   First-route guides back (46)       57de2da   detail route   -2.077      -359.1     +0.052    -      14 (10)          -
 033   Clean checkout, sign-off (47)      57de2da   GDS            -0.808      -20.0      +0.050    557    0 (4)            433,522 um2
+033   ECO stage, ECO sign-off (48)       57de2da   GDS            -0.836      -21.7      +0.052    -      0 (4)            434,488 um2
 ===== ================================== ========= ============== =========== ========== ========= ====== ================ ============
 
 (1) Unplaced netlist, ideal wires, core reset excluded.
@@ -146,6 +147,7 @@ Run   Purpose                            Commit    Stage reached  WNS (ns)    TN
 (45) The ECO stage of 436a86a (three threads) on run 032's final database (134 new cells, 28 base gates swept; its repair on the routed database sized 11 ECO cells and routed 21 nets again; 16 router violations after its last route), then signoff run signoff/boxelder_eco.toml (SIGNOFF FAIL, 23 passed: the record check on run 031's figures and the DRC and LVS pending rows with nothing under them; after --record and without those rows a second run gave SIGNOFF OPEN, 26 passed); 30 antenna nets; the worst path is a base path (runs/032_pinned_threads.rst, section 5).
 (46) The routed repair stage with setup sizing added, in a scratch session on run 032's detailed route (four threads for the second): every net's guides put back after the global route of the hold buffers' nets, then five nets on failing paths given their first-route guides back; extracted parasitics of the repaired route, not sign-off (runs/033_route_detours.rst, section 3).
 (47) The flow of 57de2da from a clean checkout at twelve threads, SRAM clock buffers named in order of their nets' names: 55 violations after the first detailed route, 304 gates sized and 13 hold buffers on the route, four nets given their first-route guides back, 400 diodes in the antenna stage, 10 router violations after it; full sign-off (SIGNOFF FAIL, 23 passed, the record check alone on run 032's figures; after --record a second run gave SIGNOFF OPEN, 24 passed); routing 5 items, no short; 12 antenna nets; own clock-skew check passes at 0.208 ns (runs/033_route_detours.rst).
+(48) The ECO stage of 57de2da (three threads) on run 033's final database (132 new cells, 28 base gates swept; its repair on the routed database sized 1 ECO cell and routed 5 nets again; 20 router violations after its last route), then signoff run signoff/boxelder_eco.toml after --record on run 032's figures (SIGNOFF OPEN, 25 passed); 28 antenna nets; the worst path is a base path (runs/033_route_detours.rst, section 7).
 
 2 Records
 =========

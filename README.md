@@ -21,9 +21,11 @@ record, 271a712, from a clean checkout at the pinned thread counts, to GDS
 and full sign-off on extracted parasitics. The base revision's first
 sign-off run failed on its record check alone, which held run 032's
 figures; after the pending list was renewed and `--record` written, a
-second full run gave `SIGNOFF OPEN` (24 passed; the lock check has nothing to compare in a
-checkout outside the project's workspace), every miss on the pending
-list with its figure. The design is not signed off.
+second full run gave `SIGNOFF OPEN` (24 passed; the lock check has
+nothing to compare in a checkout outside the project's workspace), every
+miss on the pending list with its figure. The ECO revision's layout and
+sign-off followed on run 033's final database (`SIGNOFF OPEN`, 25
+passed). The design is not signed off.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -41,7 +43,7 @@ list with its figure. The design is not signed off.
 | Power | (estimate) | 128.7 mW | run 033, 57de2da |
 | DRC, LVS | clean | DRC 0 markers; LVS clean (SRAMs as black boxes) | run 033, 57de2da |
 | Clocks | port skew 0.5 ns, clock slew 150 ps | port skew passes (0.188 ns); own check passes (largest deviation 0.208 ns from the clk port registers' mean at ss, limit 0.3); clock slew 265.63 ps at tt on 24 pins (Status) | run 033, 57de2da |
-| ECO | at most 150 cells added or moved | 134 new cells on run 032's final database (4 flops and 74 gates of the patch, 30 repair cells, 26 isolation buffers) and 28 base gates swept; sign-off counts 134 cells changed (goal passes); frozen and equiv pass; ECO revision `SIGNOFF OPEN`, 26 passed: setup -3.951 ns at ss on 506 endpoints, a base path; hold +0.056 ns at ff; DRC and LVS clean; own checks pass | run 032, 436a86a (the ECO layout of run 033 had not finished) |
+| ECO | at most 150 cells added or moved | 132 new cells on run 033's final database (4 flops and 74 gates of the patch, 28 repair cells, 26 isolation buffers) and 28 base gates swept; sign-off counts 132 cells changed (goal passes); frozen and equiv pass; ECO revision `SIGNOFF OPEN`, 25 passed: setup -0.836 ns at ss on 52 endpoints, a base path; hold +0.052 ns at ff; DRC and LVS clean; own checks pass | run 033, 57de2da |
 
 ## RTL freeze and the changes after it
 
@@ -113,13 +115,16 @@ Open, each with its figure and cause in `signoff/pending`:
   12 antenna nets; utilization 41.05% against 45% within 2 points (own
   check), from the smaller netlist in the freeze outline. Hold passes at
   every corner; DRC and LVS are clean.
-- ECO revision: the ECO stage of 57de2da on run 033's final database had
-  not finished when this was written. The last finished ECO layout is
-  run 032's (the ECO stage of 436a86a on run 032's final database,
-  `SIGNOFF OPEN`, 26 passed: setup -3.951 ns at ss on 506 endpoints, the
-  base revision's read-chain path; 3,548 slew and 22 capacitance misses
-  at ss; 30 antenna nets; own checks pass), and the rows under
-  `boxelder_eco` in `signoff/pending` give its figures.
+- ECO revision (run 033: the ECO stage of 57de2da on run 033's final
+  database, `SIGNOFF OPEN`, 25 passed after its record was renewed;
+  frozen, equivalence, bench, mutants, coverage, gate-level simulation,
+  DRC, LVS and the goal pass): setup -0.836 ns at ss on 52 endpoints,
+  the base revision's read-chain path; 3,488 slew and 7 capacitance
+  misses at ss, the worst on an ECO net (`eco_38548_` drives 301 fF);
+  28 antenna nets (the stage repairs none); the base revision's routing
+  items and clock slew. Own checks: four-state, scan shift and clock skew
+  pass (largest deviation 0.203 ns at ss). Its rows are in
+  `signoff/pending` under `boxelder_eco`.
 - The hand-off views (`make views`) and the integration notes' sign-off
   comparison are of run 028's layout (the RTL of b75f15c); they were not
   made again from runs 032 and 033. The demapper pin order was made again
@@ -132,10 +137,10 @@ Open, each with its figure and cause in `signoff/pending`:
   parasitics; it is not quoted as one.
 - Release 1.0 is not made.
 
-`.ci/run` on a clean clone of f050460 on this machine, with an empty
-HOME and nothing else running, passed its 10 steps in 1,025 s, within the
-20 minutes it aims at (on d81653b, with the ECO stage running beside it
-on three threads, 1,447 s).
+`.ci/run` on a clean clone of 8191dd6 on this machine, with an empty
+HOME and the ECO stage running beside it for most of the run, passed its 10
+steps in 1,064 s, within the 20 minutes it aims at. The commits after it
+change only records, the pending list and documents.
 
 No script or patch of an earlier ECO or metal change is kept: the ECO
 revision's patch (`eco/eco.patch`) is the functional ECO itself and is
